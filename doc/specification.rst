@@ -1,0 +1,339 @@
+Tarpon-SF specification
+=======================
+
+Tarpon-SF finds straight track segments in one superlayer of a drift-tube chamber when the muons arrive at
+unknown times, as they do in cosmic and calibration runs. It takes up to four segment candidates a cycle, scores
+each candidate against a set of time-zero hypotheses with a least-squares line fit, keeps the best hypothesis and
+accepts it against a tracked chamber timing. Accepted candidates leave as 56-bit segments, and the winning offsets
+of all scored candidates are collected in one histogram for each lane.
+
+The block is built in IHP SG13G2. The compute clock ``clk`` runs at 120.24 MHz (8.3167 ns), three times the
+bunch clock, and the fabric clock ``hclk`` at 75 MHz (13.333 ns), asynchronous to ``clk``. Timing is signed off
+at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner.
+
+This document is the specification. The reference model in model/ is its executable form and is bit-exact with it.
+Ports, registers and the outcome of requests that meet on one resource are in the Tarpon-SF interface
+specification.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``tarpon_sf``
+     - four tiles, four candidate FIFOs, four histograms, the segment path, the AHB-Lite slave and the
+       configuration transfer, reset synchronizers
+   * - partition
+     - ``tarpon_tile``
+     - one lane's scoring pipeline and tracker, hardened once and placed four times (``u_tile0`` west to
+       ``u_tile3`` east)
+
+Lane k of ``cand_*`` and ``seg_*`` belongs to tile k. The lanes are independent: nothing in one lane changes
+the results of another.
+
+Number formats
+--------------
+
+Candidate word
+~~~~~~~~~~~~~~
+
+A candidate is one 64-bit word. Hit times are TDC counts of 25/32 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0, 23:12, 35:24, 47:36
+     - ``t0`` .. ``t3``
+     - hit time of layer 0 to layer 3, unsigned
+   * - 51:48
+     - ``lat``
+     - laterality, bit i for layer i: 1 when the track passes right of the wire, 0 when left
+   * - 63:52
+     - ``cell``
+     - base cell, carried into the segment
+
+Laterality 0000 and 1111 put every hit on one side of its wire. A shift of time zero then moves all four
+positions alike, the fit removes it, and every hypothesis gets the same score. Such a candidate carries no
+time-zero information and is called barred: it is scored, never accepted, and sends no histogram update. The
+sender should not send barred candidates, but they are legal on the port.
+
+Tracked timing
+~~~~~~~~~~~~~~
+
+The tracked chamber timing T is an unsigned 16-bit number with 4 fraction bits (12.4, units of 1/16 TDC count),
+0 to 4095.9375. Its asynchronous reset value is 0. Its integer part is ``T >> 4``.
+
+Segment word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``t0``
+     - the winning hypothesis time T0, two's complement, TDC counts
+   * - 29:14
+     - ``score``
+     - the winner's score, unsigned
+   * - 41:30
+     - ``cell``
+     - the candidate's base cell
+   * - 45:42
+     - ``lat``
+     - the candidate's laterality
+   * - 48:46
+     - ``hyp``
+     - the winning hypothesis index h
+   * - 55:49
+     - ``seq``
+     - segment count of the lane modulo 128, 0 for the first segment after T was loaded
+
+The sequence count lets a receiver see a lost segment.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each lane has six configuration values. They are written over AHB into staging registers and reach the lane
+through a transfer (see Configuration transfer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Bits
+     - Meaning
+     - Default
+   * - ``window``
+     - 10
+     - accept window, TDC counts
+     - 64
+   * - ``score_limit``
+     - 16
+     - highest accepted score
+     - 4096
+   * - ``step``
+     - 8
+     - hypothesis spacing, TDC counts
+     - 16
+   * - ``shift``
+     - 3
+     - tracker averaging shift, 0 to 7
+     - 3
+   * - ``t_init``
+     - 16
+     - value loaded into T, 12.4 format
+     - 0
+   * - ``hist_shift``
+     - 4
+     - histogram bin width, as a shift of the offset in 1/16 counts, 0 to 15
+     - 4
+
+Scoring
+-------
+
+The chamber's layers are equally spaced, and the wires of layers 1 and 3 are staggered by half a cell. In units
+of drift time the half cell is 493 TDC counts (21 mm at 54.5 um/ns), so the wire offsets are W = (0, 493, 0, 493).
+
+The lane has H = ``HYPOTHESES`` hypotheses, h = 0 to H-1 (H = 6; see Sizing). Hypothesis h has the offset
+k(h) = h - floor(H/2), which is -3 to 2 for H = 6. For candidate n of a lane, the hypothesis times are
+
+    T_h = (T_head >> 4) + k(h) * step
+
+where T_head is the tracked timing as it stood after the decision of candidate n - D (see History), a
+signed integer.
+
+Positions and residuals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With s_i = +1 when ``lat`` bit i is set and -1 otherwise, the position of hit i under hypothesis h is
+
+    x_i = W_i + s_i * (t_i - T_h)
+
+A least-squares line through four equally spaced points leaves the residual vector P x, where P projects onto the
+two vectors orthogonal to the constant and the slope, u = (1, -1, -1, 1) and v = (-1, 3, -3, 1). Since
+20 P = 5 u u' + v v' is an integer matrix, the scaled residuals
+
+    R = M x,   M = [[6, -8, -2, 4], [-8, 14, -4, -2], [-2, -4, 14, -8], [4, -2, -8, 6]]
+
+are integers, 20 times the true residuals, and need no division. Each R_i is exact (no intermediate
+saturation). Its magnitude is saturated to 8 bits, a_i = min(|R_i|, 255), and the score is
+
+    score_h = min(a_0^2 + a_1^2 + a_2^2 + a_3^2, 65535)
+
+Because R is linear in T_h, R_i(h) = C_i - k(h) * E_i with C = M (W + s * (t - (T_head >> 4))) shared by all
+hypotheses and E = step * (M s), so each lane is shift-and-add logic.
+
+Winner
+~~~~~~
+
+The winner is the hypothesis with the lowest score. Ties go to the lowest index h. The winner's time is
+T0 = T_h of the winner, which lies between -1020 and 4860 for every allowed H.
+
+Accept and tracker update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let T_live be the value of T just before this candidate's decision, that is, after the decision of candidate
+n - 1. The candidate is accepted when all three hold:
+
+- ``lat`` is neither 0000 nor 1111,
+- score <= ``score_limit``,
+- | 16 * T0 - T_live | <= 16 * ``window``.
+
+On an accept T becomes
+
+    T_new = clamp( floor( (16 * T0 + (T_live << shift) - T_live) / 2^shift ), 0, 65535 )
+
+which equals ``T_live + ((16 * T0 - T_live) >>> shift)`` with an arithmetic (flooring) shift, clamped to 16 bits.
+Otherwise T keeps its value. Every candidate, barred ones too, makes exactly one decision.
+
+History
+~~~~~~~
+
+D = 12. Candidate n of a lane is scored around T_head = T after the decision of candidate n - 12, counted in the
+lane's order of candidates since T was last loaded. For the first 12 candidates after a load, T_head is the
+loaded value. The pipeline keeps a short history of T that is pushed at every decision and supplies this value,
+so the result depends only on the order of the candidates and the configuration, never on the gaps between
+them. At full load the selected entry is the newest.
+
+Loading T
+~~~~~~~~~
+
+A configuration transfer that carries the load flag sets T and every history entry to ``t_init``, and sets the
+segment count to 0. The transfer that follows every compute reset carries the flag. Software sets the flag with
+the ``LOAD_T`` bit of the apply (see the interface specification), for example after writing a new ``t_init``
+once the lane has lost the chamber timing.
+
+Histogram bin
+~~~~~~~~~~~~~
+
+Every candidate that is not barred sends one histogram update with the bin
+
+    bin = clamp( ((16 * T0 - T_live) >>> hist_shift) + 128, 0, 255 )
+
+where ``>>>`` is an arithmetic shift. Each update adds 1 to that bin's 32-bit count, which saturates at
+2^32 - 1.
+
+Tile
+----
+
+The tile is a fixed-latency pipeline with no stall. ``cand_ready`` is high whenever the tile is out of reset and
+its ``cfg_valid`` input has been high for at least one cycle. A candidate is accepted at a rising edge of ``clk``
+at which ``cand_valid`` and ``cand_ready`` are both high. Its ``seg_valid`` (when accepted) and ``hist_valid``
+(when not barred) are high exactly L = 12 rising edges later, that is, they are sampled high at the twelfth
+edge after the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - input register, T_head from the history
+   * - 1-2
+     - positions relative to T_head, shared residual terms C and the lane step terms E
+   * - 3
+     - hypothesis residuals R_i(h), saturated magnitudes
+   * - 4-6
+     - squares and their sum, saturated
+   * - 7-8
+     - lowest score, ties to the lower index
+   * - 9
+     - window and score check, accept, tracker update
+   * - 10-11
+     - segment packing, histogram bin, output registers
+
+``seg_data`` and ``hist_bin`` change only when their valid is high, and hold their last value otherwise (0 after
+reset). ``cfg_window``, ``cfg_score_limit``, ``cfg_step``, ``cfg_shift`` and ``cfg_hist_shift`` are levels that
+the top changes only while the lane is idle. ``cfg_load_t`` is a one-cycle pulse that loads T, the history and the
+segment count from ``cfg_t_init`` at that edge. ``cfg_valid`` rises in the same cycle as the pulse that follows a
+compute reset, so ``cand_ready`` rises one edge after T is loaded.
+
+Tracker loop
+~~~~~~~~~~~~
+
+The loop from T through the update back to T is the one-cycle path that sets the clock. The update is computed in
+the form ``(16 * T0 + (T << shift) - T) >>> shift``, one carry-save row and one carry-propagate adder, with the
+window check made in parallel by carry-save comparison and the accept applied only at the final select. A third
+input of that select loads ``cfg_t_init``. T's register drives only the loop and the history, and the accept
+drives no clock-gate enable on T.
+
+Top
+---
+
+Candidate FIFO
+~~~~~~~~~~~~~~
+
+Each lane has a 512-entry FIFO of 64-bit candidates in two 512x32 two-port SRAMs (port A writes, port B reads).
+The path is: input register at the north pins, SRAM write, SRAM read (never of an address in the cycle it is
+written), a flip-flop at every read-data pin, a two-entry output buffer and a feed register to the tile.
+``cand_ready[k]`` is a register. It is high when the compute side is out of reset, the lane is configured and at
+least two entries are free. Nothing but the tile's own readiness holds the FIFO's output, so the histogram and the
+control logic cost the candidate stream no cycles.
+
+With the lane configured and its FIFO empty, a candidate accepted at the top at edge e is accepted by the tile at
+edge e + 6 and its segment is sampled on ``seg_valid[k]`` at edge e + 20. Because the tile takes one candidate
+every cycle, a configured lane's FIFO never builds a backlog, and the latency from ``cand_*`` to ``seg_*`` is
+exactly 20 cycles for every candidate accepted while the lane is configured.
+
+Segment path
+~~~~~~~~~~~~
+
+Each lane's segment passes two registers: one at the tile's south edge and one at the east edge. The tile's
+12 cycles and these two make 14 cycles from tile entry to ``seg_data``, within the limit of 15.
+
+Histogram
+~~~~~~~~~
+
+Each lane's 256 counts live in one 256x32 two-port SRAM (port A writes, port B reads). An update reads the bin,
+registers the read data at the SRAM pins, increments it with saturation and writes it back two cycles after the
+read. At full load every cycle carries an update, so three mechanisms keep the histogram off the candidate stream:
+
+- A 256-bit valid vector clears the histogram in one cycle. A bin whose flag is clear reads as zero without an
+  SRAM read, and its next update writes 1 and sets the flag.
+- Forwarding serves updates and AHB reads alike. The read port never reads a bin that the write port writes on
+  the same edge. The SRAM wrapper asserts this in simulation, because the macro has no conflict handling and its
+  model does not show the corruption.
+- An AHB read takes the read port in a cycle that needs no SRAM read (no update, a forwarded bin or a cleared
+  bin). If none comes, it displaces one update and keeps that update's count in a per-bin pending flag, which the
+  bin's next update or read adds. A bin whose pending flag is set is never displaced, so a read waits at most 257
+  cycles and no count is lost.
+
+The 32-bit saturation cannot be reached in simulation. It is proved on the increment logic and excluded from
+coverage with that reason.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration is written into ``hclk`` staging registers, which read back as written. An apply copies them into a
+holding register, which no reset clears and which changes only while the lane's transfer is idle, and sends them
+to the lane's ``clk`` copy through a four-phase handshake. The ``clk`` copy drives the tile's ``cfg_*`` inputs.
+A transfer lands at a cycle that depends on the clock phase, so configuration is applied with the lane idle (no
+candidate in the FIFO or the tile), and the ``BUSY`` status bit shows when the transfer has landed. Histogram reads
+and clears cross through a second handshake for each lane.
+
+Resets
+~~~~~~
+
+``rst_n`` is asynchronous in assertion and passes a reset synchronizer into the ``clk`` domain, which
+``test_mode`` bypasses. ``hresetn`` is asserted asynchronously and must be released synchronously to ``hclk``,
+as the chip's reset controller does. It resets the AHB logic directly, with recovery and removal timed, so the
+slave takes a transfer in the first cycle after release. What each reset does alone is in the interface
+specification.
+
+Sizing
+------
+
+``HYPOTHESES`` sets the lane count of the tile and so the time-zero range covered (H times ``step``), not the
+throughput. It may be 4 to 8 and is chosen after the first synthesis to bring the tile nearest 16,000 cells.
+The figures and the choice are recorded in runs/.

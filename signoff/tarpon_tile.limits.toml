@@ -1,0 +1,24 @@
+# Tarpon-SF tile partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                     # twice the tile's estimate of 16,000
+
+[limits]
+ir_drop_pct = 1.0                 # the tile's share of the 3% per rail
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "Metal5"       # TopMetal1 and TopMetal2 belong to the top's grid
+
+# Clocks, by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.3167
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
