@@ -337,3 +337,111 @@ Sizing
 ``HYPOTHESES`` sets the lane count of the tile and so the time-zero range covered (H times ``step``), not the
 throughput. It may be 4 to 8 and is chosen after the first synthesis to bring the tile nearest 16,000 cells.
 The figures and the choice are recorded in runs/.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as tall. A west strip holds the AHB slave, the control unit and the
+clock entry. Four columns follow, one for each lane, at the pitch of a tile plus its channel. Each column holds,
+from north to south, the FIFO band, the tile and the south band.
+
+.. code-block:: text
+
+    north: cand lane k pins above column k
+    +-------+---------------+---------------+---------------+---------------+
+    |       | FIFO high R0  |               |               |               |
+    |       | FIFO band 0   | FIFO band 1   | FIFO band 2   | FIFO band 3   |
+    | west  | FIFO low MX   |               |               |               |
+    | strip +---------------+---------------+---------------+---------------+
+    |       | u_tile0       | u_tile1       | u_tile2       | u_tile3       |  east:
+    |       |               |               |               |               |  seg pins
+    |       +---------------+---------------+---------------+---------------+
+    | AHB   | south band: histogram, segment registers, clock spine         |
+    | clock | hist SRAM MX  | hist SRAM     | hist SRAM     | hist SRAM     |
+    +-------+---------------+---------------+---------------+---------------+
+    southwest corner: clk, rst_n; south edge, west end: AHB, hclk, hresetn, scan
+
+Data flows from the north pins down each column to its tile and leaves the tile's south edge for the histogram
+and the east-going segment path. The two FIFO SRAMs of a lane face each other across a logic band, so both
+read-data buses end in flip-flops in the band. The candidate inputs and the feed to the tile run down a channel
+beside the SRAMs. The tiles stand in one row, unrotated, with channels of at most 30 um between them. The
+histogram SRAMs face up into the south band.
+
+Sizes
+~~~~~
+
+The tile's outline is derived from its synthesized cell area at 58% utilization. The plan's estimate, 16,000
+cells at about 20 um2 each with scan, needs about 570,000 um2, or about 730 x 780 um, which sets a column pitch of
+about 760 um. With a 160 um west strip the die is about 3,200 x 1,600 um. The measured figures, and the outline
+fixed at RTL freeze, are recorded in runs/.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid runs on TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal5 straps over each SRAM to reach
+its Metal4 supply pins. The tile's grid ends at Metal5, with Metal1 rails, Metal4 straps and Metal5 straps as its
+pins, onto which the top's TopMetal1 straps drop. Signals and clocks use Metal1 to Metal5 at both levels. The
+static drops of the two levels add, so the 3% per rail is shared out as 1.0% to the tile and 2.0% to the top,
+which is 12 mV and 24 mV of the 1.2 V typical supply.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner. A balanced trunk carries it east along the south band to a tree over the
+four columns, with a branch to each tile's clock pin at the middle of its south edge, to the histogram band, to
+the east-edge registers and up the side channels to each FIFO band and its SRAM clock pins. The insertion delay
+is at most 5.1 ns to any flip-flop or SRAM clock pin, and the skew at most 0.7 ns over the whole domain, tiles
+included. The top's tree is balanced against the tile's own insertion delay, which the tile's timing views give.
+
+The 0.7 ns of skew is larger than the FIFO's read margin (below), so each SRAM clock pin and its read-data
+flip-flops hang on the same last buffers, with the SRAM 0 to 0.3 ns earlier than its flip-flops.
+
+Budgets
+~~~~~~~
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock in every mode, and derates are 5% early
+and late. A ``clk`` path therefore has 8.3167 - 0.25 = 8.07 ns, less 5% on its cells and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Design
+   * - tracker loop
+     - 8.07 ns less 5%
+     - one carry-save row and one adder, window check in parallel, accept as the final select
+   * - FIFO read data
+     - about 0.5 ns after the SRAM's 7.21 ns (slow corner, derate, slow clock edge, full load)
+     - flip-flop at the pin, SRAM clock 0 to 0.3 ns early
+   * - candidate input
+     - 8.07 - 3.3 = 4.77 ns inside the block
+     - input register near the north pins
+   * - segment output
+     - 8.07 - 4.2 = 3.87 ns inside the block
+     - register at the east edge
+   * - segment crossing of the die
+     - about 2.7 mm for tile 0
+     - one full cycle with repeaters, between the south-edge and east-edge registers
+   * - tile ports
+     - 2.5 ns outside the tile, in and out
+     - each tile port meets a top register at the tile's edge
+   * - latency
+     - 15 cycles from tile entry to ``seg_data``
+     - tile 12, segment path 2
+   * - clock insertion, skew
+     - 5.1 ns, 0.7 ns
+     - trunk and tree
+   * - IR drop per rail
+     - tile 1.0%, top 2.0%
+     - grids above
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Each chain holds one clock domain, the chains of a level are balanced, and
+they are stitched by location after the first global placement. No chain ends on a synchronizer's first stage.
+The tile has four chains. The top has 24: the tiles' sixteen, seven of its own ``clk`` flip-flops and one of its
+``hclk`` flip-flops. Clock gates use ``tarpon_clock_gate`` around ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. Synchronizers use ``tarpon_sync`` and the reset synchronizer ``tarpon_reset_sync``, which
+``test_mode`` bypasses.

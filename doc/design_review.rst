@@ -1,0 +1,112 @@
+Tarpon-SF design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, each hunting
+one kind of fault through the whole design: ordinary operation; limits, errors and mode changes; budgets. A second
+reading of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
+``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All four lanes at one candidate a cycle. A histogram clear after reset held back 256 candidates and one
+       readout 256 more, so ``cand_ready`` fell and throughput dropped below 4.0, at a cycle set by the ``hclk``
+       phase.
+     - high
+     - The histogram never touches the candidate stream: a valid vector clears it in one cycle, and AHB reads
+       use free read-port cycles or displace one update into a per-bin pending flag, with a bounded wait.
+     - runs ``workload`` (4.0 candidates per cycle with reads and a clear) and ``distinct_bins``
+   * - R2
+     - Hypotheses centred on T as of the candidate's entry cycle. One cycle of delay from a reset, a transfer
+       or a clock phase changed the winner, and every later segment differed from vectors written in advance.
+     - high
+     - Candidate n is centred on T after the decision of candidate n - 12, from a history of T, so results
+       depend only on the order of candidates. The model is a transaction model; configuration is applied with
+       the lane idle.
+     - run ``gaps`` (one sequence back-to-back and with random gaps), gate-level runs
+   * - R3
+     - Bin 128 updated every cycle while an AHB read slot read it on the edge that wrote it. The macro has no
+       conflict handling, so the data was undefined, and its model did not show it.
+     - medium
+     - Forwarding serves AHB reads as well as updates, the read port never reads a bin written on the same edge,
+       and the SRAM wrapper asserts it in simulation.
+     - run ``same_bin`` and the wrapper assertion in every run
+   * - R4
+     - Two configuration writes two ``hclk`` cycles apart, or a fabric reset during a transfer. The ``clk``
+       side captured a mix of old and new bits, and readback showed a value that the tile did not use.
+     - high
+     - A holding register, loaded only while the handshake is idle and cleared by no reset, carries the data;
+       an apply during a busy transfer waits with ``ahb_hreadyout`` low.
+     - run ``applies`` (back-to-back applies, fabric reset during a transfer)
+   * - R5
+     - Compute reset released before any transfer. T kept its reset constant, nothing was accepted and T never
+       moved; in simulation T was X.
+     - high
+     - After a compute reset the lane pulls its staged configuration, T loads ``t_init`` through a third input
+       of its final select, and ``cand_ready`` rises only then.
+     - run ``compute_reset``, gate-level runs from random starts
+   * - R6
+     - A histogram read pending at a compute reset completed OKAY with 0, because the response was reset while
+       the ``hclk`` synchronizer already held the acknowledge.
+     - high
+     - The response data is not reset by ``rst_n``; the fabric side learns of every compute reset from the pull
+       request and ends an unanswered read with ERROR.
+     - runs ``compute_reset`` and ``fabric_reset``
+   * - R7
+     - The tracker update as subtract, shift, add, clamp and select came to 9.5 ns with derate against 8.07 ns.
+     - medium
+     - The update is computed as ``(16 * T0 + (T << shift) - T) >>> shift`` with one carry-propagate adder, the
+       window check in parallel and the accept as the last select.
+     - the loop path report of each tile instance after routing; model unit test of the identity for every
+       shift; run ``corners``
+   * - R8
+     - A tile latency of 15 plus two segment registers gave 17 cycles.
+     - medium
+     - The tile takes 12 cycles and the segment path 2.
+     - latency check on every segment in every run
+   * - R9
+     - 512x32 read data at 7.21 ns leaves about 0.54 ns; an SRAM clock 0.6 ns later than its read-data flops,
+       inside the 0.7 ns skew target, fails setup.
+     - medium
+     - Each SRAM clock pin and its read-data flops hang on the same last buffers, the SRAM 0 to 0.3 ns earlier.
+     - the project's clock report for each SRAM, slow-corner setup on the read paths after routing
+   * - S1
+     - Both resets released together: each lane pulls the default configuration and loads T = 0. Software then
+       writes ``t_init`` = 2000 and applies, but T was loaded only once after the reset, so it stays 0 and the
+       lane never accepts. Only a pulse on ``rst_n`` could restart it.
+     - high
+     - An apply carries a ``LOAD_T`` bit. A transfer with it loads T, every history entry and the segment count
+       from ``t_init``; the pull after a compute reset always carries it.
+     - run ``load_t``; model unit tests of the load
+   * - S2
+     - An AHB access while ``rst_n`` is held low: a histogram read waited for data that the compute side in
+       reset could not send, and a second apply waited for the first, so ``ahb_hreadyout`` stayed low for the
+       whole reset and could deadlock a chip whose reset is released over this bus.
+     - high
+     - The compute reset state is synchronized into ``hclk`` (``IN_RESET``). While it is set, histogram reads end
+       with ERROR and applies complete at once; the pull after the reset delivers the staged values.
+     - run ``compute_reset`` (accesses while ``rst_n`` is low)
+   * - S3
+     - Laterality 0000 or 1111 moves all four positions alike with time zero, so every hypothesis ties and
+       hypothesis 0 wins whatever the muon's time, pulling T early.
+     - medium
+     - Such candidates are barred: scored, never accepted, with no histogram update. The interface specification
+       asks the sender not to send them.
+     - run ``corners``; model unit test
+   * - S4
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises, with ``ahb_hready`` high from another slave,
+       was missed while the slave's own reset synchronizer still held it, and later completed OKAY with no
+       effect.
+     - medium
+     - ``hresetn`` must be released synchronously to ``hclk``; it resets the AHB logic directly with recovery and
+       removal timed, so the first transfer is taken.
+     - run ``fabric_reset`` (first transfer after release, ``ahb_hready`` driven apart from ``ahb_hreadyout``);
+       recovery and removal in sign-off timing
