@@ -1,0 +1,69 @@
+{
+  "top": "tarpon_tile",
+  "files": [
+    "rtl/tarpon_clock_gate.sv",
+    "rtl/tarpon_tile_register.sv",
+    "rtl/tarpon_tile_history.sv",
+    "rtl/tarpon_tile_fit.sv",
+    "rtl/tarpon_tile_lane.sv",
+    "rtl/tarpon_tile_best.sv",
+    "rtl/tarpon_tile_tracker.sv",
+    "rtl/tarpon_tile_output.sv",
+    "rtl/tarpon_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tarpon_sf_tb",
+    "files": [
+      "rtl/tarpon_ahb_slave.sv",
+      "rtl/tarpon_sync.sv",
+      "rtl/tarpon_control_config_link.sv",
+      "rtl/tarpon_control_hist_link.sv",
+      "rtl/tarpon_control.sv",
+      "rtl/tarpon_sram_512x32.sv",
+      "rtl/tarpon_fifo.sv",
+      "rtl/tarpon_hist_increment.sv",
+      "rtl/tarpon_hist_lookup.sv",
+      "rtl/tarpon_sram_256x32.sv",
+      "rtl/tarpon_hist.sv",
+      "rtl/tarpon_reset_sync.sv",
+      "rtl/tarpon_seg_path.sv",
+      "rtl/tarpon_sf.sv",
+      "tb/tarpon_sf_tb.sv"
+    ],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tarpon_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "constraints/tarpon_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
