@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, fields, replace
 
-HYPOTHESES = 6
+HYPOTHESES = 8
 HISTORY_DEPTH = 12
 LANES = 4
 BINS = 256

@@ -102,9 +102,10 @@ class Scoring(unittest.TestCase):
         candidate = straight(rng, 1500 - 10, cell=0xABC)
         decision = lane.decide(candidate.pack())
         self.assertTrue(decision.accept)
-        self.assertEqual((decision.hyp, decision.t0, decision.score), (1, 1490, 0))
+        hyp = tm.HYPOTHESES // 2 - 2
+        self.assertEqual((decision.hyp, decision.t0, decision.score), (hyp, 1490, 0))
         fields = tm.unpack_segment(decision.segment)
-        self.assertEqual(fields, {"t0": 1490, "score": 0, "cell": 0xABC, "lat": candidate.lat, "hyp": 1, "seq": 0})
+        self.assertEqual(fields, {"t0": 1490, "score": 0, "cell": 0xABC, "lat": candidate.lat, "hyp": hyp, "seq": 0})
         self.assertEqual(decision.t_new, 16 * 1500 + ((-160) >> 3))
 
     def test_common_terms_match_direct_residuals(self):
@@ -184,10 +185,12 @@ class Winner(unittest.TestCase):
     def test_edge_hypotheses_win(self):
         rng = random.Random(8)
         lane = configured_lane(window=1023, score_limit=0, step=255, shift=0, t_init=16 * 2000, hist_shift=4)
-        low = lane.decide(straight(rng, 2000 - 765).pack())
-        self.assertEqual((low.hyp, low.t0, low.accept), (0, 1235, True))
-        high = lane.decide(straight(rng, 2000 + 510).pack())
-        self.assertEqual((high.hyp, high.t0), (tm.HYPOTHESES - 1, 2510))
+        lowest = -(tm.HYPOTHESES // 2)
+        highest = tm.HYPOTHESES - 1 + lowest
+        low = lane.decide(straight(rng, 2000 + 255 * lowest).pack())
+        self.assertEqual((low.hyp, low.t0, low.accept), (0, 2000 + 255 * lowest, True))
+        high = lane.decide(straight(rng, 2000 + 255 * highest).pack())
+        self.assertEqual((high.hyp, high.t0), (tm.HYPOTHESES - 1, 2000 + 255 * highest))
 
 
 class Accept(unittest.TestCase):
@@ -198,12 +201,13 @@ class Accept(unittest.TestCase):
         return 16 * decision.t0 - decision.t_live, decision.accept
 
     def test_window_edges(self):
-        self.assertEqual(self.edge(16000, 20, 1), (-320, True))
-        self.assertEqual(self.edge(16001, 20, 1), (-321, False))
-        self.assertEqual(self.edge(16000, 20, 5), (320, True))
-        self.assertEqual(self.edge(16015, 19, 5), (305, False))
-        self.assertEqual(self.edge(16000, 0, 3), (0, True))
-        self.assertEqual(self.edge(16001, 0, 3), (-1, False))
+        middle = tm.HYPOTHESES // 2
+        self.assertEqual(self.edge(16000, 20, middle - 2), (-320, True))
+        self.assertEqual(self.edge(16001, 20, middle - 2), (-321, False))
+        self.assertEqual(self.edge(16000, 20, middle + 2), (320, True))
+        self.assertEqual(self.edge(16015, 19, middle + 2), (305, False))
+        self.assertEqual(self.edge(16000, 0, middle), (0, True))
+        self.assertEqual(self.edge(16001, 0, middle), (-1, False))
 
     def test_score_limit_edge(self):
         rng = random.Random(9)
