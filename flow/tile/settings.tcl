@@ -1,0 +1,45 @@
+# Tile layout settings
+
+# Floorplan
+# The tile is as wide as its column at the top (760 um) less a 30 um channel, so that the tiles stand in one
+# row with narrow channels. Its height follows from the synthesized cell area, with every flop swapped for its
+# scan twin, at the starting utilization.
+set tile(utilization) 0.58
+set tile(width) 730
+set tile(margin_x) 4.80
+set tile(margin_y) 7.56
+
+# Pins
+set tile(pin_layer_horizontal) Metal3
+set tile(pin_layer_vertical) Metal2
+set tile(north_pins) {cand_data[*] cand_valid cand_ready}
+set tile(clock_pin) clk
+set tile(south_pins) {clk rst_n scan_en scan_in[*] scan_out[*] cfg_* seg_data[*] seg_valid hist_bin[*] hist_valid}
+
+# Routing layers
+set tile(min_layer) Metal2
+set tile(max_layer) Metal5
+
+# Power grid
+# The Metal5 straps are the tile's supply pins, where the top's TopMetal1 straps drop onto it.
+set tile(rail_width) 0.44
+set tile(metal4_width) 2.20
+set tile(metal4_pitch) 50.40
+set tile(metal5_width) 2.20
+set tile(metal5_pitch) 50.40
+
+# Scan
+set tile(scan_chains) 4
+set tile(scan_enable) scan_en
+set tile(scan_in) scan_in
+set tile(scan_out) scan_out
+set tile(scan_clock) clk
+set tile(scan_band) 15.12
+set tile(scan_not_last) {*sync_stage1_q* *u_reset_sync.stage1_q*}
+
+# Placement
+set tile(place_density) 0.66
+set tile(keep_outs) {}
+
+# Reports
+set tile(loop_registers) {u_tracker.timing_q*}

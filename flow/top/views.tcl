@@ -1,0 +1,35 @@
+# Macro views of the top
+
+set top(sram_views) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set top(tile_views) $::env(TILE_VIEWS)
+
+# Liberty names of each corner, for the cells and the memories
+set top(corners) {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Read the layout views of the kit and the macros
+# The technology LEF is the platform's, which sign-off reads too. The kit's own copy names its TopVia
+# rules otherwise, and a DEF whose grid uses those vias does not load against the platform's LEF.
+proc read_top_lefs {} {
+  global top kit
+  read_lef $kit(platform)/lef/sg13g2_tech.lef
+  read_lef $kit(platform)/lef/sg13g2_stdcell.lef
+  read_lef $top(sram_views)/lef/$top(fifo_memory).lef
+  read_lef $top(sram_views)/lef/$top(histogram_memory).lef
+  read_lef $top(tile_views)/$top(tile).lef
+}
+
+# Read the timing views of one corner
+# The cells' Liberty is the platform's, as sign-off reads it.
+proc read_top_libraries {{corner slow}} {
+  global top kit
+  lassign [dict get $top(corners) $corner] cells memories
+  read_liberty $kit(platform)/lib/sg13g2_stdcell_$cells.lib
+  set_dont_use $kit(dont_use)
+  read_liberty $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
+  read_liberty $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
+  read_liberty $top(tile_views)/$top(tile)_$corner.lib
+}

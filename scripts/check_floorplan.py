@@ -1,0 +1,401 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed tile.
+
+Usage: check_floorplan.py --settings SETTINGS.tcl [--floorplan FLOORPLAN.def] [--lef CELLS.lef] PLACED.def
+
+Holds the placed DEF, and the floorplan DEF for the starting utilization, to the targets in the
+layout settings. Exits with 1 if any check fails and with 2 if the inputs cannot be read.
+"""
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+HIGHEST_LAYER = "Metal5"
+TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y")}
+CLOCK_GATES = {"sg13g2_slgcp_": ("CLK", "GCLK"), "sg13g2_lgcp_": ("CLK", "GCLK")}
+
+
+def pattern_regex(pattern):
+    """Turn a port or instance pattern, in which only * is a wildcard, into a regular expression."""
+    return re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+tile\((\w+)\)\s+(.*?)\s*$", line)
+            if match:
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    settings[match.group(1)] = value[1:-1].split()
+                else:
+                    settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(path):
+    """Return {macro: (width, height, {pin: direction})} and {site: (width, height)}."""
+    macros = {}
+    sites = {}
+    name = None
+    kind = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("MACRO", "SITE") and len(words) == 2 and name is None:
+                kind, name, pin = words[0], words[1], None
+                if kind == "MACRO":
+                    macros[name] = [0.0, 0.0, {}]
+            elif words[0] == "SIZE" and name:
+                size = (float(words[1]), float(words[3]))
+                if kind == "MACRO":
+                    macros[name][0:2] = size
+                else:
+                    sites[name] = size
+            elif words[0] == "PIN" and kind == "MACRO":
+                pin = words[1]
+                macros[name][2][pin] = "INOUT"
+            elif words[0] == "DIRECTION" and pin:
+                macros[name][2][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros, sites
+
+
+def statements(text, section):
+    """Return the statements of a DEF section, each as a list of words."""
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.split() for part in match.group(1).split(";") if part.strip()]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site, x, y, count, rows_by, step_x, _ = match.groups()
+        rows.append((site, float(x) / units, float(y) / units, int(count) * int(rows_by), float(step_x) / units))
+
+    components = {}
+    for words in statements(text, "COMPONENTS"):
+        if words[0] != "-":
+            continue
+        place = None
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) / units, float(words[at + 3]) / units, words[at + 5])
+        components[words[1]] = (words[2], place)
+
+    pins = {}
+    for words in statements(text, "PINS"):
+        if words[0] != "-":
+            continue
+        layers = [words[at + 1] for at, word in enumerate(words) if word == "LAYER"]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) / units, float(words[at + 3]) / units)
+        net = words[words.index("NET") + 1] if "NET" in words else words[1]
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
+        special = "SPECIAL" in words
+        pins[words[1]] = {"net": net, "layers": layers, "place": place, "direction": direction, "special": special}
+
+    nets = {}
+    for words in statements(text, "NETS"):
+        if words[0] != "-":
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[2:]).split("+")[0])
+        nets[words[1]] = connections
+
+    special_layers = set()
+    for words in statements(text, "SPECIALNETS"):
+        special_layers.update(word for word in words if word in LAYERS)
+    for words in statements(text, "NETS"):
+        special_layers.update(word for word in words if word in LAYERS)
+
+    blockages = []
+    for words in statements(text, "BLOCKAGES"):
+        if "PLACEMENT" in words and "RECT" in words:
+            at = words.index("RECT")
+            numbers = [float(word) / units for word in words[at + 1:] if re.match(r"-?\d+$", word)][:4]
+            blockages.append(numbers)
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "layers": special_layers, "blockages": blockages}
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def result(self, ok, text):
+        print(f"-- {'pass' if ok else 'FAIL'}: {text}")
+        if not ok:
+            self.failures += 1
+
+
+def utilization(design, macros, sites):
+    cell_area = sum(macros[master][0] * macros[master][1] for master, _ in design["components"].values())
+    row_area = sum(count * step * sites[site][1] for site, _, _, count, step in design["rows"])
+    return 100.0 * cell_area / row_area
+
+
+def core_box(design, sites):
+    x0 = min(row[1] for row in design["rows"])
+    y0 = min(row[2] for row in design["rows"])
+    x1 = max(row[1] + row[3] * row[4] for row in design["rows"])
+    y1 = max(row[2] + sites[row[0]][1] for row in design["rows"])
+    return x0, y0, x1, y1
+
+
+def check_outline(check, settings, floorplan, placed, macros, sites):
+    target = 100.0 * float(settings["utilization"])
+    start = utilization(floorplan, macros, sites)
+    check.result(abs(start - target) <= 1.5, f"utilization at the floorplan {start:.1f}% (target {target:.0f}%)")
+    x0, y0, x1, y1 = placed["die"]
+    width, height = x1 - x0, y1 - y0
+    slot = float(settings["width"])
+    check.result(slot - 1.0 <= width <= slot, f"tile {width:.2f} x {height:.2f} um fills its {slot:.0f} um slot")
+
+
+def check_pins(check, settings, design):
+    x0, y0, x1, y1 = design["die"]
+    north = [pattern_regex(pattern) for pattern in settings["north_pins"]]
+    south = [pattern_regex(pattern) for pattern in settings["south_pins"]]
+    wrong = []
+    unplaced = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["place"] is None:
+            unplaced.append(name)
+            continue
+        x, y = pin["place"]
+        edge = min((y1 - y, "north"), (y - y0, "south"), (x - x0, "west"), (x1 - x, "east"))[1]
+        wanted = "north" if any(regex.match(name) for regex in north) else \
+                 "south" if any(regex.match(name) for regex in south) else None
+        if wanted is None:
+            wrong.append(f"{name} (no side given)")
+        elif edge != wanted:
+            wrong.append(f"{name} on the {edge} edge, not the {wanted}")
+    check.result(not unplaced, f"every pin placed{': ' + ', '.join(unplaced[:5]) if unplaced else ''}")
+    check.result(not wrong, f"pins on their edges{': ' + ', '.join(wrong[:5]) if wrong else ''}")
+
+    clock = design["pins"].get(settings["clock_pin"])
+    if clock is None or clock["place"] is None:
+        check.result(False, f"clock pin {settings['clock_pin']} placed")
+    else:
+        offset = clock["place"][0] - (x0 + x1) / 2
+        check.result(abs(offset) <= 0.05 * (x1 - x0),
+                     f"clock pin {settings['clock_pin']} {offset:+.1f} um from the middle of the south edge")
+
+
+def check_layers(check, settings, design):
+    lowest, highest = settings["min_layer"], settings["max_layer"]
+    inside = LAYERS.index("Metal1") <= LAYERS.index(lowest) <= LAYERS.index(highest) <= LAYERS.index(HIGHEST_LAYER)
+    check.result(inside, f"routing layers {lowest}-{highest} within Metal1-{HIGHEST_LAYER}")
+    used = set(design["layers"])
+    for pin in design["pins"].values():
+        used.update(pin["layers"])
+    above = sorted(layer for layer in used if LAYERS.index(layer) > LAYERS.index(HIGHEST_LAYER))
+    check.result(not above, f"no pin, strap or wire above {HIGHEST_LAYER}{': ' + ', '.join(above) if above else ''}")
+
+
+def check_keep_outs(check, settings, design, macros, sites):
+    x0, y0, x1, y1 = core_box(design, sites)
+    boxes = [list(map(float, settings["keep_outs"][at:at + 4])) for at in range(0, len(settings.get("keep_outs", [])), 4)]
+    boxes += design["blockages"]
+    outside = []
+    blocked = []
+    unplaced = []
+    for name, (master, place) in design["components"].items():
+        if place is None:
+            unplaced.append(name)
+            continue
+        width, height = macros[master][0:2]
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom, right, top = place[0], place[1], place[0] + width, place[1] + height
+        if left < x0 - 1e-6 or bottom < y0 - 1e-6 or right > x1 + 1e-6 or top > y1 + 1e-6:
+            outside.append(name)
+        for box in boxes:
+            if left < box[2] and right > box[0] and bottom < box[3] and top > box[1]:
+                blocked.append(name)
+    check.result(not unplaced, f"every cell placed{': ' + ', '.join(unplaced[:5]) if unplaced else ''}")
+    check.result(not outside, f"no cell in the margin outside the core{': ' + ', '.join(outside[:5]) if outside else ''}")
+    check.result(not blocked, f"no cell in the {len(boxes)} keep-outs{': ' + ', '.join(blocked[:5]) if blocked else ''}")
+
+
+class Netlist:
+    """Pin-level connectivity of a DEF."""
+
+    def __init__(self, design, macros):
+        self.design = design
+        self.macros = macros
+        self.net_of = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if design["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                        self.loads[net].append((inst, pin))
+                    else:
+                        self.driver[net] = (inst, pin)
+                elif self.direction(inst, pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.design["components"][inst][0]
+
+    def direction(self, inst, pin):
+        return self.macros[self.master(inst)][2].get(pin, "INOUT")
+
+    def through(self, inst, table):
+        for prefix, pins in table.items():
+            if self.master(inst).startswith(prefix):
+                return pins
+        return None
+
+    def forward(self, net):
+        """Return the SCD pins and output ports that a net reaches through buffers and inverters."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in self.loads[net]:
+                if inst == "PIN":
+                    found.append((inst, pin))
+                elif pin == "SCD":
+                    found.append((inst, pin))
+                else:
+                    pins = self.through(inst, TREE_CELLS)
+                    if pins and pin == pins[0] and (inst, pins[1]) in self.net_of:
+                        pending.append(self.net_of[(inst, pins[1])])
+        return found
+
+    def clock_root(self, inst):
+        """Follow a flop's clock back through buffers, inverters and clock gates to its source."""
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(100):
+            if net is None or net not in self.driver:
+                return None
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin
+            pins = self.through(source, TREE_CELLS) or self.through(source, CLOCK_GATES)
+            if not pins or pin != pins[1]:
+                return f"{source}/{pin}"
+            net = self.net_of.get((source, pins[0]))
+        return None
+
+
+def check_scan(check, settings, design, macros):
+    netlist = Netlist(design, macros)
+    count = int(settings["scan_chains"])
+    flops = {name for name, (master, _) in design["components"].items() if "SCD" in macros[master][2]}
+    plain = [name for name, (master, _) in design["components"].items()
+             if master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll")]
+    check.result(not plain, f"every flop a scan flop{': ' + ', '.join(plain[:5]) if plain else ''}")
+
+    lengths = []
+    chained = set()
+    faults = []
+    clocks = []
+    for chain in range(count):
+        start = f"{settings['scan_in']}[{chain}]"
+        end = f"{settings['scan_out']}[{chain}]"
+        net = design["pins"].get(start, {}).get("net")
+        members = []
+        while True:
+            reached = netlist.forward(net) if net else []
+            scan_pins = [inst for inst, pin in reached if pin == "SCD"]
+            if ("PIN", end) in reached and not scan_pins:
+                break
+            if len(scan_pins) != 1:
+                faults.append(f"chain {chain} breaks after {len(members)} flops ({len(scan_pins)} next flops)")
+                break
+            flop = scan_pins[0]
+            if flop in chained:
+                faults.append(f"chain {chain} meets {flop} twice")
+                break
+            members.append(flop)
+            chained.add(flop)
+            net = netlist.net_of.get((flop, "Q"))
+        lengths.append(len(members))
+        roots = {netlist.clock_root(flop) for flop in members}
+        clocks.append(roots)
+        if roots != {settings["scan_clock"]}:
+            faults.append(f"chain {chain} has the clocks {sorted(str(root) for root in roots)}")
+
+    check.result(not faults and len(lengths) == count, f"{count} chains traced{': ' + '; '.join(faults[:4]) if faults else ''}")
+    check.result(chained == flops, f"every scan flop on a chain ({len(chained)} of {len(flops)})")
+    check.result(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chains balanced: {', '.join(map(str, lengths))} flops")
+    check.result(all(roots == {settings['scan_clock']} for roots in clocks),
+                 f"one clock ({settings['scan_clock']}) on each chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("placed")
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        macros, sites = read_lef(args.lef)
+        sites.update(read_lef(args.tech_lef)[1])
+        placed = read_def(args.placed)
+        floorplan = read_def(args.floorplan) if args.floorplan else placed
+    except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
+        print(f"check_floorplan: cannot read the inputs: {error}")
+        return 2
+    print(f"-- checking {args.placed} against {args.settings}")
+
+    check = Check()
+    try:
+        check_outline(check, settings, floorplan, placed, macros, sites)
+        check_pins(check, settings, placed)
+        check_layers(check, settings, placed)
+        check_keep_outs(check, settings, placed, macros, sites)
+        check_scan(check, settings, placed, macros)
+    except KeyError as error:
+        print(f"check_floorplan: missing setting or cell {error}")
+        return 2
+    if check.failures:
+        print(f"-- {check.failures} checks failed")
+        return 1
+    print("-- all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
