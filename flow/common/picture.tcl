@@ -5,5 +5,9 @@
 source flow/common/kit.tcl
 read_kit_lefs
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.5 $::env(PICTURE_PNG)
+set resolution 0.5
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
 puts "-- picture: $::env(PICTURE_PNG)"

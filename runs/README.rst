@@ -1,0 +1,55 @@
+Run records
+===========
+
+Each row is a run that decided something. Slack figures are in ns at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.25 ns setup uncertainty; hold is at the fast corner once a clock tree exists and at the slow corner
+with ideal clocks before it. Overflow is from global routing (a trial route at placement), and area is the
+standard-cell area in um2 without the macros. The record of each run is the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - ``tile-01-sizing`` (HYPOTHESES 6)
+     - 2026-12-21
+     - tile
+     - synthesis
+     - +0.04 (estimate)
+     -
+     -
+     -
+     -
+     - 164,503
+     - 10,404
+   * - ``tile-01-sizing`` (HYPOTHESES 8)
+     - 2026-12-21
+     - tile
+     - placement
+     - +0.873
+     - 0
+     - +0.291
+     - 0
+     -
+     - 193,032 (synthesis)
+     - 12,519
+   * - ``top-01-place``
+     - 2026-12-21
+     - top
+     - placement
+     - +0.838
+     - 0
+     - -0.678 (ideal clock)
+     - 0
+     -
+     -
+     - 18,868
