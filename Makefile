@@ -8,13 +8,15 @@ STAGE := flow/stage.sh
 
 include tools/tools.mk
 -include flow/top.mk
+include ci.mk
 
 # Read a key of a design description
 design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(" ".join(value) if isinstance(value, list) else value)' $(1))
 
 .PHONY: help
 help:
-	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-picture tile-check tile-early"
+	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds"
+	@echo "              tile-views tile-picture tile-check tile-early tile-signoff"
 	@echo "Top targets are in flow/top.mk."
 
 # Tile
@@ -27,7 +29,7 @@ TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
-.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-picture tile-check tile-early
+.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-check tile-early
 
 tile: tile-place tile-picture tile-check
 
@@ -54,6 +56,33 @@ tile-place: tile-floorplan
 	  $(addprefix -i ,$(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/place.tcl) \
 	  -o $(TILE_BUILD)/place.odb -o $(TILE_BUILD)/place.def -- \
 	  $(TILE_LAYOUT) flow/tile/place.tcl
+
+tile-cts: tile-place
+	@$(STAGE) cts $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/place.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/cts.tcl) \
+	  -o $(TILE_BUILD)/cts.odb -o $(TILE_BUILD)/cts.def -- \
+	  $(TILE_LAYOUT) flow/tile/cts.tcl
+
+tile-route: tile-cts
+	@$(STAGE) route $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/route.tcl) \
+	  -o $(TILE_BUILD)/final.odb -o $(TILE_BUILD)/final.def -- \
+	  $(TILE_LAYOUT) flow/tile/route.tcl
+
+tile-gds: tile-route
+	@$(STAGE) gds $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/final.def flow/common/gds.py) -o $(TILE_BUILD)/final.gds -- \
+	  $(STREAM) --def $(TILE_BUILD)/final.def --top $(TILE) --out $(TILE_BUILD)/final.gds
+
+# Each corner's timing model is written in a session of its own, and the abstract with the slow one.
+tile-views: tile-route
+	@for corner in slow typ fast; do \
+	  outputs="-o $(TILE_BUILD)/views/$(TILE)_$$corner.lib"; \
+	  if [[ $$corner == slow ]]; then outputs="$$outputs -o $(TILE_BUILD)/views/$(TILE).lef"; fi; \
+	  $(STAGE) views_$$corner $(TILE_BUILD) \
+	    $(addprefix -i ,$(TILE_BUILD)/final.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/views.tcl) $$outputs -- \
+	    env VIEW_CORNER=$$corner $(TILE_LAYOUT) flow/tile/views.tcl || exit 1; \
+	done
 
 tile-picture: tile-place
 	@$(STAGE) picture $(TILE_BUILD) \

@@ -1,0 +1,58 @@
+# Continuous integration
+
+.PHONY: ci ci-model ci-vectors tile-gate ci-function-tile ci-function-top
+
+# Run a placement gate check and count the constraint reader's warnings
+# Arguments: level build folder, stage, SDC, log file.
+define gate_check
+	env FLOW_BUILD=$(1) GATE_STAGE=$(2) GATE_SDC=$(3) $(LAYOUT) flow/common/gate_checks.tcl > $(4) 2>&1; \
+	status=$$?; \
+	grep '^-- ' $(4); \
+	warnings=$$(sed -n '/^-- gate: constraints begin/,/^-- gate: constraints end/p' $(4) | grep -c WARNING); \
+	sed -n '/^-- gate: constraints begin/,/^-- gate: constraints end/p' $(4) | grep WARNING; \
+	if [[ $$warnings -ne 0 ]]; then echo "-- FAIL: $$warnings constraint warnings (a pattern that matches nothing)"; status=1; \
+	else echo "-- pass: every constraint matches"; fi
+endef
+
+tile-gate: tile-place
+	@echo "== gate: placed tile (unconstrained endpoints, unmatched constraints, macros, supplies)"
+	@$(call gate_check,$(TILE_BUILD),place,$(TILE_SDC),$(TILE_BUILD)/gate.log); exit $$status
+	@echo "== gate: a bad constraint file must be rejected"
+	@$(call gate_check,$(TILE_BUILD),place,tests/cases/gate_bad/tarpon_tile.func.sdc,$(TILE_BUILD)/gate_bad.log); \
+	if [[ $$status -ne 0 ]]; then echo "== gate: the bad case was rejected, as it must be"; \
+	else echo "== gate: FAILED, the bad case passed"; exit 1; fi
+
+ci-model:
+	@echo "== model: unit tests"
+	python3 -m unittest discover -s model
+
+ci-vectors:
+	@echo "== vectors: the generator rewrites tests/cases unchanged"
+	@rm -rf build/ci/cases && mkdir -p build/ci/cases
+	python3 model/gen_cases.py --out build/ci/cases > /dev/null
+	@for case in $$(ls build/ci/cases); do \
+	  if [[ -d build/ci/cases/$$case ]]; then diff -r build/ci/cases/$$case tests/cases/$$case > /dev/null \
+	    || { echo "-- FAIL: tests/cases/$$case differs from the generator's output"; exit 1; }; fi; \
+	done; echo "-- pass: every case matches"
+
+ci-function-tile:
+	@echo "== function: lock, design and bench of the tile"
+	signoff run signoff/tarpon_tile.toml --only lock,design,bench
+
+ci-function-top:
+	@echo "== function: lock, design and bench of the top"
+	signoff run signoff/tarpon_sf.toml --only lock,design,bench
+
+# Every CI step, counted
+CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== ci: $$step FAILED"; fi; \
+	done; \
+	echo "== ci: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
