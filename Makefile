@@ -7,6 +7,7 @@ THREADS ?= 8
 STAGE := flow/stage.sh
 
 include tools/tools.mk
+include tools/checks.mk
 -include flow/top.mk
 include ci.mk
 
