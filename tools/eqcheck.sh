@@ -12,7 +12,7 @@ top=$1
 level=$2
 shift 2
 template=tools/eqcheck_$top.yaml
-liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 real=$(realpath "$level")
 mkdir -p "$real/eqcheck"
 

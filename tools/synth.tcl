@@ -5,7 +5,7 @@
 lassign $argv top out_dir sdc reset
 set sources [lrange $argv 4 end]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out_dir
 
 # Read the kit

@@ -21,3 +21,9 @@ EQUIVALENCE_FILES = tools/eqcheck.sh tools/strip_ports.py $(wildcard tools/eqche
 
 # Pictures: SCRIPT, with the open OpenROAD
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# GDS: the routed DEF with the kit's cell layouts, by KLayout's Python
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM = $(or $(PYTHON_EXE),python3) flow/common/gds.py --tech $(KIT_PLATFORM)/sg13g2.lyt \
+  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  --cells $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds
