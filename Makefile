@@ -17,7 +17,7 @@ design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.ar
 .PHONY: help
 help:
 	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds"
-	@echo "              tile-views tile-picture tile-check tile-early tile-signoff"
+	@echo "              tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff"
 	@echo "Top targets are in flow/top.mk."
 
 # Tile
@@ -30,9 +30,9 @@ TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
-.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-check tile-early
+.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff
 
-tile: tile-place tile-picture tile-check
+tile: tile-gds tile-views tile-picture tile-route-picture tile-check
 
 tile-synth:
 	@$(STAGE) synth $(TILE_BUILD)/synth \
@@ -90,10 +90,20 @@ tile-picture: tile-place
 	  $(addprefix -i ,$(TILE_BUILD)/place.def flow/common/picture.tcl) -o build/$(TILE)_place.png -- \
 	  env PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=build/$(TILE)_place.png $(PICTURE) flow/common/picture.tcl
 
-tile-check: tile-place
+# A small picture of the routed tile, for the run records
+tile-route-picture: tile-route
+	@$(STAGE) route_picture $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/final.def flow/common/picture.tcl) -o build/$(TILE)_final.png -- \
+	  env PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=build/$(TILE)_final.png PICTURE_RESOLUTION=2.0 \
+	  $(PICTURE) flow/common/picture.tcl
+
+tile-check: tile-route
 	@echo "== check: placed tile against the floorplan and scan targets"
 	@python3 scripts/check_floorplan.py --settings flow/tile/settings.tcl \
 	  --floorplan $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/place.def
+	@echo "== check: routed tile against the same targets"
+	@python3 scripts/check_floorplan.py --settings flow/tile/settings.tcl \
+	  --floorplan $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/final.def
 	@echo "== check: a bad placement must be rejected"
 	@python3 scripts/check_floorplan.py --settings tests/cases/bad_floorplan/settings.tcl \
 	  tests/cases/bad_floorplan/placed.def; status=$$?; \
@@ -106,3 +116,9 @@ tile-check: tile-place
 tile-early: tile-place
 	@echo "== early: sign-off constraints and taps on $(TILE_BUILD)/place.def"
 	signoff run signoff/$(TILE).toml --early $(TILE_BUILD)/place.def
+
+# Only one whole sign-off may run on the machine at a time, so the run waits for the lock.
+SIGNOFF_LOCK ?= /tmp/tarpon_signoff.lock
+tile-signoff: tile-gds tile-views
+	@echo "== signoff: whole run of $(TILE), waiting for $(SIGNOFF_LOCK)"
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TILE).toml -j $(THREADS)

@@ -8,14 +8,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# Timing model switch
+# A session that writes the tile's timing model sets ::timing_model to 1. The model then carries no derate
+# and no driving cell, because the top applies its own derates to the model's arcs and a driving cell on the
+# clock port would count into every arc.
+set tile_model [expr {[info exists ::timing_model] && $::timing_model}]
+
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -late 1.05 -net_delay
+if {!$tile_model} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -late 1.05 -net_delay
+}
 
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+if {!$tile_model} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival

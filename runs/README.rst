@@ -42,6 +42,28 @@ standard-cell area in um2 without the macros. The record of each run is the file
      -
      - 193,032 (synthesis)
      - 12,519
+   * - ``tile-02-route``
+     - 2026-12-21
+     - tile
+     - routing, GDS, views
+     - +1.016
+     - 0
+     - +0.063
+     - 0
+     - 0 (router)
+     - 235,660
+     - 14,262
+   * - ``tile-03-signoff``
+     - 2026-12-21
+     - tile
+     - whole sign-off (open: functional checks)
+     - +1.108
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 235,660
+     - 14,262
    * - ``top-01-place``
      - 2026-12-21
      - top

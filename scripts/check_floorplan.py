@@ -14,7 +14,8 @@ from collections import defaultdict
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 HIGHEST_LAYER = "Metal5"
-TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y")}
+# Cells that a chain or a clock passes through: buffers, inverters and the delay cells of hold repair
+TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y"), "sg13g2_dlygate": ("A", "X")}
 CLOCK_GATES = {"sg13g2_slgcp_": ("CLK", "GCLK"), "sg13g2_lgcp_": ("CLK", "GCLK")}
 
 
@@ -71,6 +72,18 @@ def read_lef(path):
     return macros, sites
 
 
+def pin_shape(box, place, orient):
+    """Return a pin's rectangle on the die from its shape about the pin's origin, its place and orientation."""
+    x1, y1, x2, y2 = box
+    corners = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x), "W": lambda x, y: (-y, x),
+               "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x)}
+    turn = corners.get(orient, corners["N"])
+    points = [turn(x, y) for x, y in ((x1, y1), (x2, y2))]
+    xs = [place[0] + x for x, _ in points]
+    ys = [place[1] + y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
 def statements(text, section):
     """Return the statements of a DEF section, each as a list of words."""
     match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END\s+{section}", text, re.S | re.M)
@@ -108,14 +121,23 @@ def read_def(path):
             continue
         layers = [words[at + 1] for at, word in enumerate(words) if word == "LAYER"]
         place = None
+        orient = "N"
         for status in ("PLACED", "FIXED", "COVER"):
             if status in words:
                 at = words.index(status)
                 place = (float(words[at + 2]) / units, float(words[at + 3]) / units)
+                orient = words[at + 5]
+        shapes = []
+        for at, word in enumerate(words):
+            if word == "LAYER":
+                numbers = [float(value) / units for value in words[at + 2:at + 10] if re.match(r"-?\d+$", value)][:4]
+                if len(numbers) == 4 and place:
+                    shapes.append(pin_shape(numbers, place, orient))
         net = words[words.index("NET") + 1] if "NET" in words else words[1]
         direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"
         special = "SPECIAL" in words
-        pins[words[1]] = {"net": net, "layers": layers, "place": place, "direction": direction, "special": special}
+        pins[words[1]] = {"net": net, "layers": layers, "place": place, "direction": direction, "special": special,
+                          "shapes": shapes}
 
     nets = {}
     for words in statements(text, "NETS"):
@@ -196,6 +218,12 @@ def check_pins(check, settings, design):
             wrong.append(f"{name} on the {edge} edge, not the {wanted}")
     check.result(not unplaced, f"every pin placed{': ' + ', '.join(unplaced[:5]) if unplaced else ''}")
     check.result(not wrong, f"pins on their edges{': ' + ', '.join(wrong[:5]) if wrong else ''}")
+
+    # A pin shape that crosses the die's edge makes the top's abstract block the channel beside the tile
+    tolerance = 1e-6
+    outside = [name for name, pin in design["pins"].items() for left, bottom, right, top in pin.get("shapes", [])
+               if left < x0 - tolerance or bottom < y0 - tolerance or right > x1 + tolerance or top > y1 + tolerance]
+    check.result(not outside, f"pin shapes inside the die{': ' + ', '.join(sorted(set(outside))[:5]) if outside else ''}")
 
     clock = design["pins"].get(settings["clock_pin"])
     if clock is None or clock["place"] is None:

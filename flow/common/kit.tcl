@@ -39,3 +39,14 @@ proc set_kit_wire_values {} {
   global kit
   source $kit(platform)/setRC.tcl
 }
+
+# Read the timing views of several corners, one scene each
+# The first corner is the one that reports and estimates default to.
+proc read_kit_corners {corners} {
+  global kit
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit(cells)/lib/sg13g2_stdcell_$corner.lib
+  }
+  set_dont_use $kit(dont_use)
+}

@@ -41,5 +41,28 @@ set tile(scan_not_last) {*sync_stage1_q* *u_reset_sync.stage1_q*}
 set tile(place_density) 0.66
 set tile(keep_outs) {}
 
+# Clock tree
+# The kit's fanout limit of 8 binds the clock nets too, so no cluster may hold more sinks.
+set tile(corners) {slow_1p08V_125C fast_1p32V_m40C}
+set tile(tree_cluster_size) 8
+set tile(tree_max_skew) 0.15
+set tile(tree_buffer) sg13g2_buf_8
+
+# Repair
+set tile(setup_margin) 0.05
+set tile(hold_margin) 0.08
+
+# Routing
+# Global routing keeps back part of each layer, most on the crowded lower layers, so that detailed routing
+# finds room where the cells' pins are.
+set tile(layer_adjustments) {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set tile(route_setup_floor) -0.15
+set tile(antenna_cell) sg13g2_antennanp
+set tile(antenna_margin) 10
+set tile(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views
+set tile(view_corners) {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
 # Reports
 set tile(loop_registers) {u_tracker.timing_q*}
