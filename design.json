@@ -56,10 +56,23 @@
       "tb/tarpon_sf_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=same_bin",
+      "+test=distinct_bins",
+      "+test=applies",
+      "+test=compute_reset",
+      "+test=fabric_reset",
+      "+test=corners",
+      "+test=registers",
+      "+test=load_t",
+      "+test=compute_reset +seed=2",
+      "+test=fabric_reset +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

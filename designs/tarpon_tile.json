@@ -45,8 +45,23 @@
     ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=gaps",
+      "+test=same_bin",
+      "+test=distinct_bins",
+      "+test=applies",
+      "+test=compute_reset",
+      "+test=fabric_reset",
+      "+test=corners",
+      "+test=registers",
+      "+test=load_t",
+      "+test=compute_reset +seed=2",
+      "+test=fabric_reset +seed=3"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5
   },
   "spec": "doc/specification.rst",
   "model": "model/tarpon_model.py",
