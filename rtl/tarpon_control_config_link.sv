@@ -204,7 +204,7 @@ module tarpon_control_config_link (
 
   // The slave applies only on an idle transfer with no pull waiting
   always_ff @(posedge hclk) begin
-    if (apply_start) begin
+    if (hresetn && apply_start) begin
       assert (idle && !pull_sync && !compute_in_reset);
     end
   end

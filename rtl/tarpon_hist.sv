@@ -343,7 +343,7 @@ module tarpon_hist (
 
   // One command at a time
   always_ff @(posedge clk) begin
-    if (cmd_valid) begin
+    if (rst_n && cmd_valid) begin
       assert (!(clear_q || read_wait_q || read_mem_valid_q || read_add_valid_q));
     end
   end
