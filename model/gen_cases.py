@@ -313,7 +313,8 @@ def case_distinct_bins(hypotheses):
 
 def case_corners(hypotheses):
     case = Case("corners", 505, "Ties, saturations, window and score edges, shift and bin limits, barred "
-                "laterality, T clamps and edge hypotheses.", hypotheses)
+                "laterality, T clamps and edge hypotheses, every laterality at every hypothesis, neighbouring "
+                "bins of one flag group, and saturated scores against the three highest limits.", hypotheses)
     rng = case.rng
     low = 0
     high = hypotheses - 1
@@ -456,6 +457,68 @@ def case_corners(hypotheses):
     for n in range(20):
         for lane in range(tm.LANES):
             add_exact(case, lane, rng.choice([low, high, middle, middle - 1]))
+
+    # Every laterality at every hypothesis
+    case.begin_phase([
+        config(window=1023, score_limit=65535, step=37, shift=7, t_init=16 * 2048, hist_shift=6),
+        config(window=1023, score_limit=65535, step=90, shift=7, t_init=16 * 2048 + 3, hist_shift=7),
+        config(window=1023, score_limit=65535, step=165, shift=7, t_init=16 * 2048 + 6, hist_shift=8),
+        config(window=1023, score_limit=65535, step=218, shift=7, t_init=16 * 2048 + 9, hist_shift=9),
+    ], [True] * 4)
+    for lane in range(tm.LANES):
+        trials = [(lat, h) for lat in range(16) if not tm.is_barred(lat) for h in range(hypotheses)]
+        for lat, h in rng.sample(trials, len(trials)):
+            word = exact(rng, case.hypothesis_time(lane, h), rng.randrange(4096), lat=lat)
+            decision = case.add(lane, word)
+            if decision.hyp != h or decision.score != 0 or not decision.accept:
+                raise AssertionError(f"laterality {lat:04b} at hypothesis {h} decided wrongly")
+
+    # Pending flags of neighbouring bins
+    # Nothing is accepted, so each hypothesis keeps one bin, and two of these share a flag group. Each lane
+    # repeats one bin of the pair, two bins of other groups, then the pair's other bin twice. A read that
+    # displaces the first bin is followed in the group by the other bin, and a displaced second bin is always
+    # taken up by its twin, so a flag written by its neighbour's update shows as one count too many.
+    fractions = (1, 5, 9, 13)
+    neighbours = ((6, 5), (2, 1), (3, 4), (5, 6))
+    spacers = (2, 6, 6, 2)
+    case.begin_phase([
+        config(window=0, score_limit=0, step=1, shift=3, t_init=16 * 1500 + fraction, hist_shift=1)
+        for fraction in fractions
+    ], [True] * 4)
+    for _ in range(350):
+        for lane in range(tm.LANES):
+            first, second = neighbours[lane]
+            for h in (first, low, high, second, spacers[lane], second):
+                add_exact(case, lane, h, expect_accept=False)
+    for lane in range(tm.LANES):
+        bins = {}
+        for line in case.lines:
+            if line[0] == case.phase and line[1] == lane:
+                bins[line[3].hyp] = line[3].bin
+        group = {h: bins[h] // 16 for h in bins}
+        first, second = neighbours[lane]
+        if group[first] != group[second] or len({group[h] for h in bins}) != 4:
+            raise AssertionError(f"lane {lane} pending pattern uses bins {bins}")
+
+    # Saturated scores against the three highest limits
+    # Scores below saturation are multiples of four, so the two low bits of the limit show only here.
+    tops = (65535, 65534, 65533)
+    for rotation in range(len(tops)):
+        case.begin_phase([
+            config(window=100, score_limit=tops[(lane + rotation) % len(tops)], step=3 + lane, shift=6,
+                   t_init=16 * 1900 + 5 * lane, hist_shift=5)
+            for lane in range(tm.LANES)
+        ], [True] * 4)
+        for _ in range(4):
+            for lane in range(tm.LANES):
+                limit = case.lanes[lane].config.score_limit
+                for times, lat in (((0xFFF, 0, 0xFFF, 0), 0b0110), ((0, 0xFFF, 0xFFF, 0), 0b1100)):
+                    decision = case.add(lane, tm.Candidate(times, lat, rng.randrange(4096)).pack())
+                    if decision.score != tm.SCORE_SATURATION or decision.accept != (limit == 65535):
+                        raise AssertionError(f"saturated score against limit {limit} decided wrongly")
+                for word in scored_candidates(case, lane, middle, limit):
+                    case.add(lane, word)
+                add_exact(case, lane, rng.randrange(hypotheses), expect_accept=True)
     return case
 
 

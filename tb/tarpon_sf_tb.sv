@@ -46,13 +46,15 @@ module tarpon_sf_tb;
   localparam int PICK_RANDOM = 0;
   localparam int PICK_BUSY = 1;
   localparam int PICK_RECENT = 2;
-  localparam int PICK_MIXED = 3;
+  localparam int PICK_QUIET = 3;
+  localparam int PICK_MIXED = 4;
 
   // ports
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic test_mode = 1'b0;
   logic [255:0] cand_data = '0;
   logic [3:0] cand_valid = '0;
   wire [3:0] cand_ready;
@@ -82,7 +84,7 @@ module tarpon_sf_tb;
     .hclk(hclk),
     .hresetn(hresetn),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(24'd0),
     .scan_out(scan_out),
     .cand_data(cand_data),
@@ -894,13 +896,33 @@ module tarpon_sf_tb;
         record_clear(lane, id);
     endtask
 
+    // A quiet bin was updated since the last clear but not lately, so that its read needs the memory's read
+    // port and displaces whatever update wants it.
+    static function automatic int quiet_bin(int lane);
+      int count;
+      count = update_bin[lane].size();
+      for (int attempt = 0; attempt < 8 && count - 64 > clear_high[lane]; attempt++) begin
+        int bin;
+        bit recent;
+        bin = update_bin[lane][clear_high[lane] + random_below(count - 64 - clear_high[lane])];
+        recent = 0;
+        for (int i = count - 64; i < count; i++)
+          recent |= update_bin[lane][i] == bin;
+        if (!recent)
+          return bin;
+      end
+      return random_below(256);
+    endfunction
+
     static function automatic int pick_bin(int lane, int style);
       if (style == PICK_MIXED)
-        style = random_below(3);
+        style = random_below(4);
       if (style == PICK_BUSY)
         return busy_bin[lane];
       if (style == PICK_RECENT && update_bin[lane].size() > 0)
         return update_bin[lane][update_bin[lane].size() - 1];
+      if (style == PICK_QUIET)
+        return quiet_bin(lane);
       return random_below(256);
     endfunction
 
@@ -1160,7 +1182,7 @@ module tarpon_sf_tb;
     static task automatic run_corners();
       load_case("corners");
       bring_up();
-      run_phases(0, 2, 40, PICK_MIXED, 4);
+      run_phases(0, 2, 40, PICK_QUIET, 4);
       check_hist_idle(1'b1);
     endtask
 
@@ -1451,6 +1473,54 @@ module tarpon_sf_tb;
       reads_during_traffic(PICK_MIXED, 0, -1, 4);
       wait_lanes_idle();
       check_hist_idle(1'b0);
+
+      // Let rst_n fall just after an APPLY's address phase, so that its transfer starts at the second hclk edge
+      // with the compute side already in reset, and rise so that the request comes up between the second and
+      // third clock edges after the release. The compute side must ignore it, and the pull must bring the
+      // staging value that the next transfer restores.
+      for (int k = 0; k < LANES; k++) begin
+        real start;
+        reg_write(field_reg(k, 0), cfg_field(1, k, 0) ^ 32'h155);
+        first = txn_count;
+        ahb_submit(apply_id, 1'b1, lane_reg(k, REG_CONTROL), APPLY | LOAD_T, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+        ahb_submit(id, 1'b1, field_reg(k, 0), cfg_field(1, k, 0), SIZE_WORD, TRANS_NONSEQ, 1'b1);
+        slot = apply_id % SLOTS;
+        while (!txn_started[slot])
+          @(txn_event);
+        start = txn_taken[slot] + 2.0 * hclk_period;
+        #(1.0);
+        rst_n = 1'b0;
+        do
+          @(posedge clk);
+        while ($realtime + 3.0 * clk_period < start + 0.2);
+        #(0.5);
+        rst_n = 1'b1;
+        $display("run %s: rst_n pulse of %0.2f ns ending %0.2f ns before lane %0d's transfer starts", test_name,
+                 $realtime - txn_taken[slot] - 1.0, start - $realtime, k);
+        wait_ids(first, id);
+        for (int i = first; i <= id; i++)
+          if (txn_resp[i % SLOTS] !== 1'b0)
+            report_error($sformatf("lane %0d: write to 0x%04h around a compute reset answered ERROR", k,
+                                   txn_addr[i % SLOTS]));
+        pulled_config(1);
+      end
+
+      // a compute reset with test_mode high, which takes the synchronizer out
+      test_mode = 1'b1;
+      #(1.0);
+      rst_n = 1'b0;
+      repeat (2 + random_below(3)) @(posedge clk);
+      #(random_below(1000) * clk_period / 1000.0);
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      #(1.0);
+      test_mode = 1'b0;
+      $display("run %s: compute reset in test mode at cycle %0d", test_name, cycle);
+      pulled_config(1);
+      start_phase(1, MODE_FULL, 0);
+      reads_during_traffic(PICK_MIXED, 0, -1, 4);
+      wait_lanes_idle();
+      check_hist_idle(1'b0);
     endtask
 
     static task automatic run_fabric_reset();
@@ -1546,7 +1616,18 @@ module tarpon_sf_tb;
       repeat (4) @(posedge clk);
       rst_n = 1'b1;
       repeat (6) @(posedge hclk);
+
+      // a register read in the first cycle after the release waits for the synchronizers to settle
+      ahb_submit(id, 1'b0, field_reg(0, 0), 32'd0, SIZE_WORD, TRANS_NONSEQ, 1'b1);
+      slot = id % SLOTS;
       release_fabric_reset();
+      ahb_wait(id);
+      if (txn_taken[slot] > fabric_release_time + 1.01 * hclk_period)
+        report_error($sformatf("first transfer after both resets taken at %0.3f ns, released at %0.3f ns",
+                               txn_taken[slot], fabric_release_time));
+      if (txn_resp[slot] !== 1'b0 || txn_rdata[slot] !== field_default(0))
+        report_error($sformatf("WINDOW read in the first cycle after both resets: resp %b, 0x%08h", txn_resp[slot],
+                               txn_rdata[slot]));
       for (int k = 0; k < LANES; k++) begin
         wait_status(k, CONFIGURED | BUSY | IN_RESET, CONFIGURED, "the pull after both resets");
         check_fields(k, 1'b1, 0, 1'b1, "after both resets");
