@@ -36,12 +36,12 @@ ci-vectors:
 	done; echo "-- pass: every case matches"
 
 ci-function-tile:
-	@echo "== function: lock, design and bench of the tile"
-	signoff run signoff/tarpon_tile.toml --only lock,design,bench
+	@echo "== function: lock, design, bench, coverage and mutants of the tile"
+	signoff run signoff/tarpon_tile.toml --only lock,design,bench,coverage,mutants
 
 ci-function-top:
-	@echo "== function: lock, design and bench of the top"
-	signoff run signoff/tarpon_sf.toml --only lock,design,bench
+	@echo "== function: lock, design, bench, coverage and mutants of the top"
+	signoff run signoff/tarpon_sf.toml --only lock,design,bench,coverage,mutants
 
 # Every CI step, counted
 CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad

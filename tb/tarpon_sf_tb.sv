@@ -52,8 +52,8 @@ module tarpon_sf_tb;
   // ports
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   logic test_mode = 1'b0;
   logic [255:0] cand_data = '0;
   logic [3:0] cand_valid = '0;
