@@ -64,6 +64,17 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 235,660
      - 14,262
+   * - ``tile-04-signoff-pass``
+     - 2026-12-21
+     - tile
+     - sign-off, PASS
+     - +1.108
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 235,660
+     - 14,262
    * - ``top-01-place``
      - 2026-12-21
      - top
@@ -75,3 +86,47 @@ standard-cell area in um2 without the macros. The record of each run is the file
      -
      -
      - 18,868
+   * - ``top-02-cts``
+     - 2026-12-21
+     - top
+     - clock tree
+     - +0.963
+     - 0
+     - +0.095
+     -
+     -
+     - 589,074
+     - 29,797
+   * - ``top-03-route``
+     - 2026-12-21
+     - top
+     - routing, GDS
+     - +0.966
+     - 0
+     - +0.039
+     - 0
+     - 0 (router)
+     - 595,522
+     - 30,813
+   * - ``top-04-reset`` (flat, shift mode)
+     - 2026-12-21
+     - top with tiles
+     - flat timing
+     - +0.620
+     - 0
+     - +0.059
+     - 0
+     - 0 (router)
+     - 595,522
+     - 30,813
+   * - ``top-05-signoff``
+     - 2026-12-21
+     - top
+     - whole sign-off (failed: crossings, mutants, levels, record)
+     - +0.967
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 595,522
+     - 30,813
