@@ -56,3 +56,20 @@ ci:
 	echo "== ci: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
+
+# Sign-off of every level from a clean checkout, then the project's own checks
+.PHONY: signoff top-signoff
+SIGNOFF_LOCK ?= /tmp/tarpon_signoff.lock
+
+top-signoff: top-gds
+	@echo "== signoff: whole run of tarpon_sf, waiting for $(SIGNOFF_LOCK)"
+	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS)
+
+signoff:
+	$(MAKE) --no-print-directory tile-signoff
+	$(MAKE) --no-print-directory top-route top-gds
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
+	$(MAKE) --no-print-directory scan-shift-bad

@@ -371,9 +371,37 @@ Sizes
 ~~~~~
 
 The tile's outline is derived from its synthesized cell area at 58% utilization. The plan's estimate, 16,000
-cells at about 20 um2 each with scan, needs about 570,000 um2, or about 730 x 780 um, which sets a column pitch of
-about 760 um. With a 160 um west strip the die is about 3,200 x 1,600 um. The measured figures, and the outline
-fixed at RTL freeze, are recorded in runs/.
+cells at about 20 um2 each with scan, needed about 570,000 um2, or about 730 x 780 um. The tile synthesized to
+12,519 cells (193,032 um2, 220,341 um2 with scan flops), so at 58% its core needs about 380,000 um2. The width is
+fixed by the column pitch, which the FIFO SRAMs set (685.49 um and a 74 um side channel), less the 30 um channel
+between tiles, and the height follows from the area: the tile is 729.60 x 544.32 um. A square tile would have
+left channels of about 160 um between the tiles.
+
+The die's width is the 160 um west strip, four columns at a pitch of 759.36 um and an 80 um east strip. The stack
+of FIFO band, tile and south band needs about 1,370 um, and the bands are made taller to give the outline of about
+2:1 that the requirements ask for.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit d18547e. From then on an RTL change needs a reason from a report, a review or a
+failing test. The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die of ``tarpon_sf``
+     - 3,252.96
+     - 1,629.18
+     - 5,299,657
+   * - ``tarpon_tile``
+     - 729.60
+     - 544.32
+     - 397,136
 
 Power grid
 ~~~~~~~~~~
