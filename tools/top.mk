@@ -9,7 +9,7 @@ TOP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # It follows tools/synth.tcl, and adds the memories' Liberty and the black box, which that script has no
 # place for. Each word after -e is one command of the synthesis tool.
 top_synthesize = env THREADS=$(TOP_THREADS) gatesyn -e \
-  'set kit $$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell' \
+  'set kit $$::env(FLOW_HOME)/platforms/ihp-sg13g2' \
   'file mkdir $(1)' \
   'read_liberty $$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib' \
   'read_liberty $(TOP_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib' \
