@@ -8,11 +8,13 @@ TOP_BUILD := build/$(TOP)
 TOP_RTL = $(call design_key,$(TOP_JSON),["files"])
 TOP_RESETS := rst_n hresetn
 TOP_SDC := constraints/$(TOP).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 
-# Tile views, made from the most advanced tile database there is
+# Tile views
+# The tile's own flow writes them from the routed tile (make tile-views), one corner a session. The top only
+# reads them, so that every level times the tile by the same files.
 TILE_VIEWS := build/tarpon_tile/views
-TILE_VIEW_DB ?= $(lastword $(wildcard $(foreach stage,place cts route final,build/tarpon_tile/$(stage).odb)))
-TILE_VIEW_FILES := $(TILE_VIEWS)/tarpon_tile.lef $(TILE_VIEWS)/tarpon_tile_slow.lib
+TILE_VIEW_FILES := $(TILE_VIEWS)/tarpon_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/tarpon_tile_$(corner).lib)
 
 TOP_LAYOUT_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT)
 TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/settings.tcl \
@@ -22,9 +24,11 @@ TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flo
 TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
-.PHONY: top top-synth top-views top-floorplan top-place top-picture top-early
+.PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-detail-route
+.PHONY: top-eco top-route top-gds top-flat-timing
+.PHONY: top-picture top-route-picture top-early
 
-top: top-place top-picture
+top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
 
 top-synth:
 	@$(STAGE) synth $(TOP_BUILD)/synth \
@@ -32,18 +36,12 @@ top-synth:
 	  $(call top_synthesize,$(TOP_BUILD)/synth,$(TOP_SDC),$(TOP_RESETS),$(TOP_RTL))
 	@sed -n 's/^-- /   /p' $(TOP_BUILD)/synth/synth.log
 
-# Each corner's view is written in a session of its own. The tile's database comes from its own flow
-# (make tile-place or later), which this target does not run.
+# Check that the tile's views are there. This target runs none of the tile's flow.
 top-views:
-	@test -n "$(TILE_VIEW_DB)" || { echo "== views: no tile database under build/tarpon_tile (make tile-place)"; exit 1; }
-	@echo "== views: from $(TILE_VIEW_DB)"
-	@for corner in slow typ fast; do \
-	  outputs="-o $(TILE_VIEWS)/tarpon_tile_$$corner.lib"; \
-	  if [ $$corner = slow ]; then outputs="$$outputs -o $(TILE_VIEWS)/tarpon_tile.lef"; fi; \
-	  $(STAGE) views_$$corner $(TILE_VIEWS) -i $(TILE_VIEW_DB) -i flow/top/tile_views.tcl $$outputs -- \
-	    env TILE_DB=$(TILE_VIEW_DB) TILE_VIEWS=$(TILE_VIEWS) VIEW_CORNER=$$corner \
-	    $(TOP_LAYOUT) flow/top/tile_views.tcl || exit 1; \
+	@for view in $(TILE_VIEW_FILES); do \
+	  test -f $$view || { echo "== views: $$view is missing (make tile-views)"; exit 1; }; \
 	done
+	@echo "== views: tile views in $(TILE_VIEWS)"
 
 top-floorplan: top-synth top-views
 	@$(STAGE) floorplan $(TOP_BUILD) \
@@ -58,12 +56,109 @@ top-place: top-floorplan
 	  -o $(TOP_BUILD)/place.odb -o $(TOP_BUILD)/place.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/place.tcl
 
+top-cts: top-place
+	@$(STAGE) cts $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) flow/top/cts.tcl) \
+	  -o $(TOP_BUILD)/cts.odb -o $(TOP_BUILD)/cts.def -- \
+	  $(TOP_LAYOUT_RUN) flow/top/cts.tcl
+
+top-global-route: top-cts
+	@$(STAGE) global_route $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_COMMON) flow/top/global_route.tcl) \
+	  -o $(TOP_BUILD)/global_route.odb -o $(TOP_BUILD)/global_route.def -- \
+	  $(TOP_LAYOUT_RUN) flow/top/global_route.tcl
+
+top-detail-route: top-global-route
+	@$(STAGE) route $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/global_route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/route.tcl) \
+	  -o $(TOP_BUILD)/route.odb -o $(TOP_BUILD)/route.def -- \
+	  $(TOP_LAYOUT_RUN) flow/top/route.tcl
+
+# Repairs of what routing left, fill, and the final database, netlist and parasitics
+top-eco: top-detail-route
+	@$(STAGE) eco $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/eco.tcl) \
+	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v \
+	  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,-o $(TOP_BUILD)/parasitics/$(corner).spef) -- \
+	  $(TOP_LAYOUT_RUN) flow/top/eco.tcl
+
+top-route: top-eco
+
+# GDS: the routed top with the kit's cells, the kit's memories and the tile's own layout
+TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACRO_LEFS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/lef/$(memory).lef) $(TILE_VIEWS)/tarpon_tile.lef
+TOP_MACRO_GDS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/gds/$(memory).gds) build/tarpon_tile/final.gds
+TOP_MERGE = $(or $(PYTHON_EXE),python3) flow/top/merge_gds.py --tech $(KIT_PLATFORM)/sg13g2.lyt \
+  --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
+  --cells $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(addprefix --macro ,$(TOP_MACRO_GDS))
+
+top-gds: top-eco
+	@$(STAGE) gds $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS)) \
+	  -o $(TOP_BUILD)/final.gds -- \
+	  $(TOP_MERGE) --def $(TOP_BUILD)/final.def --top $(TOP) --out $(TOP_BUILD)/final.gds
+
+# Flat timing of the top with the tiles' logic and parasitics, in each mode
+# The tile's netlist and parasitics are the ones that its sign-off run wrote, and the top's are its own. A tile
+# run on another layout than the current one is named.
+FLAT_TILE_NETLIST ?= build/signoff/tarpon_tile/layout/final.v
+FLAT_TILE_PARASITICS ?= build/signoff/tarpon_tile/parasitics
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),\
+  $(FLAT_TILE_PARASITICS)/$(corner).spef $(FLAT_TOP_PARASITICS)/$(corner).spef)
+signoff_layout_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' $(1) $(2)
+
+top-flat-timing: top-eco
+	@current=$$(sha256sum build/tarpon_tile/final.def | cut -d' ' -f1); \
+	if [[ $(FLAT_TILE_NETLIST) == build/signoff/* ]] && \
+	  [[ $$($(call signoff_layout_of,build/signoff/tarpon_tile/report.json,build/tarpon_tile/final.def)) != $$current ]]; then \
+	  echo "== flat timing: the tile's sign-off files come from another layout than build/tarpon_tile/final.def"; \
+	fi
+	@for mode in func shift; do \
+	  $(STAGE) flat_$$mode $(TOP_BUILD) \
+	    $(addprefix -i ,$(FLAT_INPUTS) $(TOP_COMMON) flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) -- \
+	    env FLAT_MODE=$$mode FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	    $(TOP_LAYOUT_RUN) flow/top/flat_timing.tcl || exit 1; \
+	done
+
+# Clock report of the latest top database: insertion, skew with the tiles, each memory against its read flops
+# and the registers at ports. A second run with tightened limits must fail.
+TOP_CLOCK_DB ?= $(lastword $(wildcard $(foreach stage,cts final,$(TOP_BUILD)/$(stage).odb)))
+TOP_CLOCK_PARASITICS = $(if $(filter %/final.odb,$(TOP_CLOCK_DB)),$(TOP_BUILD)/parasitics)
+TOP_CLOCK_RUN = env CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_PARASITICS=$(TOP_CLOCK_PARASITICS) $(TOP_LAYOUT_RUN) \
+  flow/top/clock_report.tcl
+
+top-clock-check:
+	@test -n "$(TOP_CLOCK_DB)" || { echo "== clock: no clock tree yet (make top-cts)"; exit 1; }
+	@echo "== clock: report of $(TOP_CLOCK_DB)"
+	@set -o pipefail; $(TOP_CLOCK_RUN) 2>&1 | tee $(TOP_BUILD)/clock_check.log | grep '^-- .*\(FAIL\|clock report\)'
+	@echo "== clock: tightened limits must fail (skew 0.05 ns, memory lead 0.2 to 0.3 ns)"
+	@env CLOCK_LIMIT_SKEW=0.05 CLOCK_LIMIT_LEAD_LOW=0.2 CLOCK_REPORT=$(TOP_BUILD)/reports/clock_check_tight.rpt \
+	  $(TOP_CLOCK_RUN) >$(TOP_BUILD)/clock_check_tight.log 2>&1; status=$$?; \
+	grep '^-- clock report: \(PASS\|FAIL\)' $(TOP_BUILD)/clock_check_tight.log; \
+	if [[ $$status -eq 1 ]] && grep -q '^-- FAIL skew/clk' $(TOP_BUILD)/clock_check_tight.log; then \
+	  echo "== clock: the tightened run failed, as it must"; \
+	else \
+	  echo "== clock: FAILED, the tightened run ended with status $$status"; exit 1; \
+	fi
+
 top-picture: top-place
 	@$(STAGE) picture $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/place.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
 	  -o build/$(TOP)_place.png -- \
 	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=build/$(TOP)_place.png \
 	  $(TOP_PICTURE) flow/top/picture.tcl
+
+top-route-picture: top-eco
+	@$(STAGE) route_picture $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/final.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
+	  -o build/$(TOP)_route.png -- \
+	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=build/$(TOP)_route.png \
+	  PICTURE_RESOLUTION=4 $(TOP_PICTURE) flow/top/picture.tcl
 
 top-early: top-$(TOP_EARLY_FROM)
 	@echo "== early: sign-off constraints on $(TOP_EARLY_INPUT)"

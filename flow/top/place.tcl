@@ -33,6 +33,16 @@ save_stage global_place
 # The scan enable gets its buffer tree here, from the fanout limit.
 estimate_parasitics -placement
 buffer_ports
+
+# Keep a buffer at every port
+# Timing repair takes out buffers that it finds of no use, port buffers too, and sign-off wants one at each
+# port. A port's own net is held, so that its buffer stays, though it may still be resized.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getName] ni $top(clock_ports)} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 report_enable_tree $top(scan_enable)
 

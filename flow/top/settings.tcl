@@ -40,6 +40,7 @@ set top(pin_layer_horizontal) {Metal3 Metal5}
 set top(pin_layer_vertical) {Metal2 Metal4}
 set top(lane_pin_span) 140.0
 set top(corner_pins) {clk rst_n}
+set top(clock_ports) {clk hclk}
 set top(west_pins) {hclk hresetn ahb_* scan_en test_mode scan_in[*] scan_out[*]}
 
 # Routing layers
@@ -68,3 +69,47 @@ set top(scan_not_last) {*sync_stage1_q*}
 
 # Placement
 set top(place_density) 0.50
+
+# Clock targets
+# Insertion counts to every flop and memory clock pin, and skew spans the whole domain, tiles included. Each
+# memory clock pin leads its read-data flops by 0 to 0.3 ns. Registers at ports keep within sign-off's bar
+# for a layout with macros, a share of the period or a fixed time, whichever is larger.
+set top(clock_insertion_limit) 5.1
+set top(clock_skew_limit) 0.7
+set top(memory_lead) {0.0 0.3}
+set top(port_skew) {0.03 0.5}
+
+# Clock tree
+# The kit's fanout limit of 8 binds the clock nets too, so no cluster may hold more sinks.
+set top(repair_corners) {slow fast}
+set top(tree_cluster_size) 8
+set top(tree_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set top(tree_max_skew) 0.20
+set top(branch_root) sg13g2_buf_8
+set top(branch_leaf) sg13g2_buf_4
+
+# Repair
+# Hold into the memories' pins needs more in hand than hold between flops.
+set top(setup_margin) 0.05
+set top(hold_margin) 0.10
+
+# Routed hold below this margin is repaired on the routed layout, because sign-off's own extraction differs
+# a little from the flow's.
+set top(eco_hold_margin) 0.03
+
+# The tile's timing model takes the tile's own clock latency, about 1 ns at the slow corner, off its reset
+# check, while the reset's bound ignores clock latency. The shift repair keeps that much more in hand, so that
+# the bound holds in flat timing too.
+set top(shift_setup_margin) 1.20
+set top(reset_port) rst_n
+
+# Routing
+# Global routing keeps back part of each layer, most on the crowded lower layers, so that detailed routing
+# finds room where the cells' pins are.
+set top(layer_adjustments) {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set top(antenna_cell) sg13g2_antennanp
+set top(antenna_margin) 10
+set top(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Reports
+set top(loop_registers) {u_tracker.timing_q*}

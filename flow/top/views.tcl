@@ -33,3 +33,23 @@ proc read_top_libraries {{corner slow}} {
   read_liberty $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
   read_liberty $top(tile_views)/$top(tile)_$corner.lib
 }
+
+# Read the timing views of several corners, one scene each, named as the cells' Liberty files end
+# The first corner is the one that reports and estimates default to.
+proc read_top_corners {corners} {
+  global top kit
+  set scenes {}
+  foreach corner $corners {
+    lappend scenes [lindex [dict get $top(corners) $corner] 0]
+  }
+  define_corners {*}$scenes
+  foreach corner $corners scene $scenes {
+    lassign [dict get $top(corners) $corner] cells memories
+    read_liberty -corner $scene $kit(platform)/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $scene $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
+    read_liberty -corner $scene $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
+    read_liberty -corner $scene $top(tile_views)/$top(tile)_$corner.lib
+  }
+  set_dont_use $kit(dont_use)
+  return $scenes
+}
