@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Equivalence of a synthesized level against its RTL
+# Equivalence of a level's netlist against its RTL
 #
-# tools/eqcheck.sh TOP LEVEL_DIR SOURCES...
+# tools/eqcheck.sh TOP LEVEL_DIR NETLIST SOURCES...
 #
 # The job is tools/eqcheck_TOP.yaml, with the kit's Liberty and the thread count filled in.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
@@ -10,7 +10,8 @@ set -euo pipefail
 
 top=$1
 level=$2
-shift 2
+netlist=$3
+shift 3
 template=tools/eqcheck_$top.yaml
 liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 real=$(realpath "$level")
@@ -27,7 +28,8 @@ if [[ -n $doubtful ]]; then
 fi
 
 # Copy the netlist without the scan outputs
-python3 tools/strip_ports.py "$real/synth/synth.v" "$real/eqcheck/synth.v" scan_out
+echo "-- eqcheck: netlist $netlist"
+python3 tools/strip_ports.py "$netlist" "$real/eqcheck/netlist.v" scan_out
 
 # Run the job
 sed -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|${THREADS:-8}|" "$template" >"$real/eqcheck/job.yaml"
