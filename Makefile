@@ -40,10 +40,13 @@ tile-synth:
 	  $(SYNTHESIZE) $(TILE) $(TILE_BUILD)/synth $(TILE_SDC) $(TILE_RESET) $(TILE_RTL)
 	@sed 's/^/   /' $(TILE_BUILD)/synth/cell_count.rpt
 
-tile-equivalence: tile-synth
+tile-equivalence: tile-place
+	@$(STAGE) netlist $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/place.odb flow/common/write_netlist.tcl) -o $(TILE_BUILD)/place.v -- \
+	  env NETLIST_STAGE=place $(TILE_LAYOUT) flow/common/write_netlist.tcl
 	@$(STAGE) equivalence $(TILE_BUILD) \
-	  $(addprefix -i ,$(TILE_RTL) $(TILE_BUILD)/synth/synth.v $(EQUIVALENCE_FILES)) -- \
-	  $(EQUIVALENCE) $(TILE) $(TILE_BUILD) $(TILE_RTL)
+	  $(addprefix -i ,$(TILE_RTL) $(TILE_BUILD)/place.v $(EQUIVALENCE_FILES)) -- \
+	  $(EQUIVALENCE) $(TILE) $(TILE_BUILD) $(TILE_BUILD)/place.v $(TILE_RTL)
 
 tile-floorplan: tile-synth
 	@$(STAGE) floorplan $(TILE_BUILD) \
