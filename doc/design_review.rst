@@ -1,11 +1,11 @@
 Tarpon-SF design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, each hunting
-one kind of fault through the whole design: ordinary operation; limits, errors and mode changes; budgets. A second
-reading of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix that the
-specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
-``tb/README.rst``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each hunted
+one kind of fault through the whole design, namely ordinary operation, then limits, errors and mode changes, then
+budgets. A second reading of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix
+that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
+the testbench guide.
 
 .. list-table::
    :header-rows: 1
