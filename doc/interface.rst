@@ -115,7 +115,9 @@ The slave follows AHB-Lite. A transfer is taken at an ``hclk`` edge where ``ahb_
 ``ahb_hready`` are high. Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are legal. IDLE and
 BUSY transfers, and transfers with ``ahb_hsel`` low, get a zero-wait OKAY. An ERROR response takes two cycles:
 ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. ``ahb_hrdata`` is 0 except in the last cycle of a
-read's OKAY response, and ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` are register outputs.
+read's OKAY response, and ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` are register outputs. A register read
+takes one wait state, so its data always comes from a register and a write just before it is already seen. A
+staging write takes none.
 
 Register map
 ~~~~~~~~~~~~
@@ -257,7 +259,8 @@ the lanes' ``clk`` configuration copies. ``cand_ready`` is low and ``seg_valid``
 ``seg_data`` returns to 0. The ``hclk`` side sees ``IN_RESET`` after a synchronizer delay. A histogram read that
 is waiting, or issued while ``IN_RESET`` is 1, ends with ERROR. A ``CLEAR`` then completes with OKAY, since the
 histogram is empty after the reset. An ``APPLY`` completes as in the table above. The response data register is
-not reset by ``rst_n``.
+not reset by ``rst_n``. ``IN_RESET`` stays 1 for about three ``clk`` and two ``hclk`` cycles after ``rst_n``
+rises, so a histogram read in that time also ends with ERROR.
 
 After ``rst_n`` rises, each lane pulls its staged configuration: the ``hclk`` side copies the staging registers
 into the holding register and transfers them with the load flag set. When the transfer lands, T is loaded from
@@ -274,7 +277,11 @@ running on their last transferred configuration, which ``ACTIVE_*`` and ``CONFIG
 register is not reset. A transfer in flight completes on the ``clk`` side with the data it carried, and the
 ``clk`` side takes no second copy. A histogram read in flight is dropped: its count is not used. A pull that
 follows a compute reset during the fabric reset is served after ``hresetn`` rises, with the default staging
-values.
+values. A transfer that the fabric reset cut before the ``clk`` side had seen it is sent once more, with its
+original load flag, so that ``ACTIVE_*`` always shows what the lane uses. For the first two ``hclk`` cycles after
+the release, while the synchronizers refill, accesses to ``STATUS``, ``CONTROL`` and ``HIST`` wait. If the fabric
+reset cut a histogram command, the next read of that lane can first wait for the dropped answer, up to about
+twice the 257-cycle bound.
 
 Because ``hresetn`` is released synchronously to ``hclk``, the slave takes a transfer in the first cycle after
 the release and answers it normally.
