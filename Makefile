@@ -9,6 +9,7 @@ STAGE := flow/stage.sh
 include tools/tools.mk
 include tools/checks.mk
 -include flow/top.mk
+include flow/handoff.mk
 include ci.mk
 
 # Read a key of a design description
