@@ -77,4 +77,4 @@ renamed on a clash. The merged GDS holds 300 cells below ``tarpon_sf``.
 Stage times on 4 threads: clock tree 27 s, global routing 15 s, detailed routing 22 s, repairs and fill 10 s,
 GDS 11 s. The picture of the routed top is ``top-route.png``.
 
-The kit's stricter antenna deck was not run on the merged GDS.
+The kit's antenna deck in its stricter form found no marker on the merged GDS (see ``top-05-signoff``).

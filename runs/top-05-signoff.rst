@@ -33,9 +33,20 @@ that item.
 
 The crossing entry named the holding register of the old histogram link. The RTL now lets ``hclk`` take the
 count straight from each lane's answer register ``u_hist*.rsp_data_q``, which holds until the next command, so
-the entry names that register now. The run that recorded the top's figures in ``runs/signoff.csv`` also ran the
-crossings check again (see the table below). The mutants are the bench's, and the tile's run has to be made
-again on the present RTL. Both stand in ``signoff/pending``.
+the entry names that register now. The other three failures were not the top's. The mutants were run against
+a bench from before four more of them were caught, the tile's run was made before two RTL files changed, and the
+top had no row in ``runs/signoff.csv`` yet. Runs of single checks on the same layout then passed every one:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 63 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   FAIL  levels       1 of 2 items passed, 10 s
+           fail pending/*: nothing fails under the pending row tarpon_sf:levels: remove the row
+   FAIL  mutants      2 of 3 items passed, 543 s
+           fail pending/*: nothing fails under the pending row tarpon_sf:mutants: remove the row
+
+Both pending rows were then taken out, and the top has none.
 
 .. list-table::
    :header-rows: 1
@@ -70,4 +81,8 @@ again on the present RTL. Both stand in ``signoff/pending``.
 
 The shift mode's slack differs because sign-off times each tile by its model, which credits the tile's clock
 latency against the reset bound (see ``top-04-reset``). Flat timing is not judged by sign-off, so
-``make top-flat-timing`` stands for it. The kit's stricter antenna deck was not run.
+``make top-flat-timing`` stands for it.
+
+Sign-off's antenna check reads the LEF figures only. The kit's antenna deck, made stricter so that it counts no
+driver that only a higher metal joins, was run once by hand on the merged GDS, tiles and all (23 minutes on 4
+threads), and found no marker.
