@@ -130,3 +130,14 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 595,522
      - 30,813
+   * - ``top-06-signoff``
+     - 2026-12-21
+     - top
+     - sign-off, FAIL on record only
+     - +0.967
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 595,522
+     - 30,813
