@@ -51,7 +51,6 @@ proc clock_buffer {name master input output x y} {
 # A root buffer below the memory's clock pins drives both pins and the leaf buffers of its read-data flops,
 # which stand among those flops along the pin edge. The memory is so clocked one buffer ahead of its
 # flops, and the tree builder balances the branch as a whole against the rest of the tree.
-set branches {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $top(fifo_memory) $top(histogram_memory)]} {
     continue
@@ -78,7 +77,7 @@ foreach inst [$block getInsts] {
     set y [expr {[$box yMin] / $units - $top(macro_halo_y) - 2 * $kit(row_height)}]
   }
   set branch [odb::dbNet_create $block ${name}_clock]
-  set root [clock_buffer ${name}_clock_root $top(branch_root) $clock $branch $x $y]
+  clock_buffer ${name}_clock_root $top(branch_root) $clock $branch $x $y
   foreach pin {A_CLK B_CLK} {
     [$inst findITerm $pin] disconnect
     [$inst findITerm $pin] connect $branch
@@ -110,7 +109,6 @@ foreach inst [$block getInsts] {
       $pin connect $leaf_net
     }
   }
-  lappend branches $name
   progress "cts: branch of $name, clock pins and $count read flops under $groups leaf buffers"
 }
 global_connect
