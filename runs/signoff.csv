@@ -12,6 +12,7 @@ tarpon_sf,period_ns,8.3167
 tarpon_sf,power_mw,79.1826
 tarpon_sf,setup_slack_ns,0.967043
 tarpon_sf,synth_cells,18868
+tarpon_sf,timed_endpoints,35619
 tarpon_sf,wire_length_um,2.97719e+06
 tarpon_tile,bench_candidates_per_cycle,4
 tarpon_tile,bench_cycles,7377

@@ -9,7 +9,8 @@ committed flow.
 Every check of function, logic, timing, layout and decks passed. The one failure is the record of figures:
 ``timed_endpoints`` (35,619) is a figure that ``runs/signoff.csv`` did not hold yet, because the run that first
 recorded the top's figures had left out the timing checks. So the verdict is FAIL on ``record`` alone, and the
-top is not signed off by this run. A run of the timing checks with ``--record`` writes the missing figure.
+top is not signed off by this run. A run of the check ``constrained`` with ``--record`` then wrote the missing figure (``timed_endpoints=35619``), so
+the next whole run has every figure to compare against.
 
 .. code-block:: text
 
