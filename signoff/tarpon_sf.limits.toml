@@ -74,3 +74,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_candidates_per_cycle"
 min = 4.0
+
+# Outline, fixed at RTL freeze: 3,252.96 x 1,629.18 um
+[[goal]]
+figure = "die_area_um2"
+max = 5300000

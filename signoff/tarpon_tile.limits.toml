@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline, fixed at RTL freeze: 729.60 x 544.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 397200
