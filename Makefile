@@ -29,7 +29,7 @@ TILE_RTL = $(call design_key,$(TILE_JSON),["files"])
 TILE_RESET = $(call design_key,$(TILE_JSON),["reset"]["port"])
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
-TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
+TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
 .PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff
 

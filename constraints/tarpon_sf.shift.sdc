@@ -15,10 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Test controls
-# Hold scan enable and test mode high, so that every chain shifts and test mode bypasses the
-# reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode
+# Hold test mode high, so that it bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -46,6 +44,16 @@ set_input_delay {*}$hclk_outside -max 10.0 $hclk_inputs
 set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
+
+# Scan enable
+# The scan enable is timed against the flops and clock gates of each clock with the shift port budget,
+# so that its tree is checked. Its launch by one clock into the other clock's flops is no path.
+set_input_delay {*}$clk_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$hclk_outside -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_nets scan_en] -to [get_clocks clk]
 
 # Compute reset
 # With the synchronizers bypassed, rst_n drives every compute flop's reset directly and still

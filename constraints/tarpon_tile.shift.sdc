@@ -8,10 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Scan enable
-# Shift mode holds scan_en high, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Timing model switch
 # A session that writes the tile's timing model sets ::timing_model to 1. The model then carries no derate
 # and no driving cell, because the top applies its own derates to the model's arcs and a driving cell on the
@@ -51,6 +47,7 @@ set_output_delay {*}$outside -max 10.0 [get_ports {seg_data[*] seg_valid hist_bi
 set_output_delay {*}$outside -min 0.0 [get_ports {seg_data[*] seg_valid hist_bin[*] hist_valid}]
 
 # Scan ports
+# The scan enable is timed like any other input, so that its tree is checked against the shift clock.
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out[*]]

@@ -17,7 +17,7 @@ TILE_VIEWS := build/tarpon_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/tarpon_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/tarpon_tile_$(corner).lib)
 
 TOP_LAYOUT_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT)
-TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/top/settings.tcl \
+TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/top/settings.tcl \
   flow/top/views.tcl flow/top/scan.tcl flow/top/report.tcl $(TILE_VIEW_FILES) $(LAYOUT_FILES)
 
 # Early sign-off reads the synthesized netlist, or the placed DEF with TOP_EARLY_FROM=place

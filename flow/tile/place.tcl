@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/net_tree.tcl
 source flow/tile/settings.tcl
 
 # Read the floorplan
@@ -28,12 +29,27 @@ report_stage global_place
 scan_stitch $tile(scan_chains) $tile(scan_in) $tile(scan_out) $tile(scan_band) $tile(scan_not_last)
 save_stage global_place
 
-# Buffer the ports and repair slew, load and fanout
-# The scan enable gets its buffer tree here, from the fanout limit.
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports
+
+# Plan the trees of the scan enable and the reset
+# Each is rebuilt from its port buffer as a balanced tree and held, so that the repairs neither chain it nor
+# make it smaller.
+foreach port $tile(tree_ports) {
+  set net [port_tree_net $port $tile(tree_root)]
+  flatten_net $net
+  plan_net_tree $net ${port}_tree $tile(tree_levels) $tile(tree_fanout)
+  hold_net_tree $net 1
+}
+detailed_placement
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
 repair_design
-report_enable_tree $tile(scan_enable)
+foreach port $tile(tree_ports) {
+  report_net_tree $port [port_tree_net $port]
+}
 
 # Legalize
 detailed_placement

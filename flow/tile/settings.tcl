@@ -39,6 +39,13 @@ set tile(scan_not_last) {*sync_stage1_q* *u_reset_sync.stage1_q*}
 
 # Placement
 set tile(place_density) 0.66
+
+# Trees of the scan enable and the reset
+# The kit's fanout limit of 8 sets the group size, so each level has about an eighth of the buffers below it.
+set tile(tree_ports) {scan_en rst_n}
+set tile(tree_root) sg13g2_buf_8
+set tile(tree_levels) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tile(tree_fanout) 8
 set tile(keep_outs) {}
 
 # Clock tree

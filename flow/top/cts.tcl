@@ -154,62 +154,6 @@ read_sdc constraints/tarpon_sf.func.sdc
 estimate_parasitics -placement
 report_top_stage tree
 
-# Find the cells of the compute reset network, from the port through the bypass to the flops and tiles
-proc reset_network {port} {
-  set cells {}
-  set queue [list [port_net $port]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach pin [$net getITerms] {
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {![$pin isInputSignal] || [$master isSequential] || [$master isBlock] || [dict exists $cells $inst]} {
-        continue
-      }
-      dict set cells $inst 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $cells]
-}
-
-# Repair the compute reset of the shift mode
-# With test_mode high, rst_n reaches every flop straight through the bypass, within the bound of one compute
-# period, across the die and through each tile's own reset tree. Only these paths are near their limit in
-# shift mode. Every other cell is held while the repair rebuilds the reset network's buffers, since the
-# shift mode's slack elsewhere would have it trade their speed for area.
-set reset_cells {}
-foreach inst [reset_network $top(reset_port)] {
-  dict set reset_cells $inst 1
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && ![dict exists $reset_cells $inst]} {
-    lappend held $inst
-    $inst setDoNotTouch 1
-  }
-}
-read_sdc constraints/tarpon_sf.shift.sdc
-report_top_stage cts_shift_start
-repair_timing -setup -setup_margin $top(shift_setup_margin)
-report_top_stage cts_shift
-read_sdc constraints/tarpon_sf.func.sdc
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-
-# Keep the reset network as the shift repair left it
-# The functional mode has time to spare on these cells, so later repairs would make them smaller again.
-set reset_cells [reset_network $top(reset_port)]
-foreach inst $reset_cells {
-  $inst setDoNotTouch 1
-}
-progress "cts: [llength $reset_cells] cells of the reset network kept"
-
 # Repair setup, then hold at both corners, in the functional mode
 repair_timing -setup -setup_margin $top(setup_margin)
 repair_timing -hold -hold_margin $top(hold_margin)

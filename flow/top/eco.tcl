@@ -2,6 +2,8 @@
 
 source flow/common/kit.tcl
 source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/net_tree.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/report.tcl
@@ -100,6 +102,10 @@ global_connect
 check_placement -verbose
 set antennas [check_antennas -report_file $reports/final.antenna.rpt]
 progress "eco: $antennas nets over the antenna rules"
+
+# Report the planned trees as routed
+report_net_tree $top(scan_enable) [port_tree_net $top(scan_enable)]
+report_net_tree $top(reset_port) [$block findNet rst_n_tree_root_net]
 
 # Save before extraction, which drops the router's patches
 save_stage final

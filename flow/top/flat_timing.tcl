@@ -139,6 +139,109 @@ if {$mode eq "func"} {
     }
   }
 }
+# Tell the level of a pin by its instance path
+proc level_of {name} {
+  foreach tile $::tiles {
+    if {[string match $tile/* $name]} {
+      return $tile
+    }
+  }
+  return top
+}
+
+# Report a network from its root, level by level
+# For each level: the ends reached, the worst slack of each side at each corner, and the latest arrival after
+# the level's entry at the slow corner. A tile's entry is its first pin inside the tile, and the top's the pin
+# top_entry. At the top, the arrival counts to the top's own ends and to each tile's entry.
+proc report_network {label root top_entry} {
+  global scenes tiles report failures
+  set worst [dict create]
+  set latest [dict create]
+  set ends [dict create]
+  foreach scene $scenes {
+    foreach side {max min} {
+      foreach path [find_timing_paths -scene $scene -path_delay $side -from $root -group_path_count 100000 \
+          -endpoint_path_count 1] {
+        set level [level_of [get_full_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        set key "$level $scene $side"
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+        if {$scene ne [lindex $scenes 0] || $side ne "max"} {
+          continue
+        }
+        dict incr ends $level
+        set top_arrival ""
+        set tile_arrival ""
+        foreach point [get_property $path points] {
+          set pin [get_full_name [get_property $point pin]]
+          if {$top_arrival eq "" && [string match $top_entry $pin]} {
+            set top_arrival [get_property $point arrival]
+          }
+          if {$tile_arrival eq "" && $level ne "top" && [string match $level/* $pin]} {
+            set tile_arrival [get_property $point arrival]
+          }
+        }
+        set end_arrival [get_property $path arrival]
+        if {$level ne "top" && $tile_arrival ne ""} {
+          set delay [expr {$end_arrival - $tile_arrival}]
+          if {![dict exists $latest $level] || $delay > [dict get $latest $level]} {
+            dict set latest $level $delay
+          }
+          set end_arrival $tile_arrival
+        }
+        if {$top_arrival ne ""} {
+          set delay [expr {$end_arrival - $top_arrival}]
+          if {![dict exists $latest top] || $delay > [dict get $latest top]} {
+            dict set latest top $delay
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $ends]} {
+    progress "flat timing: FAIL, no timed path from the root of $label"
+    incr failures
+    return
+  }
+  foreach level [list top {*}$tiles] {
+    if {![dict exists $ends $level]} {
+      set line "$label $level: no ends"
+    } else {
+      set insertion -
+      if {[dict exists $latest $level]} {
+        set insertion [format %.3f [dict get $latest $level]]
+      }
+      set line [format "%s %s: %d ends, insertion %s ns" $label $level [dict get $ends $level] $insertion]
+      foreach scene $scenes {
+        foreach side {max min} {
+          set key "$level $scene $side"
+          if {[dict exists $worst $key]} {
+            append line [format ", %s %s %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $scene \
+              [dict get $worst $key]]
+            if {[dict get $worst $key] < 0} {
+              incr failures
+            }
+          }
+        }
+      }
+    }
+    progress "flat timing: $line"
+    puts $report $line
+  }
+}
+
+# Report the compute reset and, in shift mode, the scan enable
+# Reset ends are recovery and removal checks, so setup stands for recovery and hold for removal there.
+if {$mode eq "func"} {
+  report_network "compute reset (recovery/removal)" [get_pins -of_objects [get_cells $top(reset_flops)] \
+    -filter "direction == output"] $top(reset_root)
+} else {
+  report_network "compute reset (recovery/removal)" [get_ports $top(reset_port)] $top(reset_root)
+  report_network "scan enable" [get_ports $top(scan_enable)] $top(scan_enable)
+}
+
 close $report
 progress "flat timing: [expr {$failures ? "FAIL, $failures items" : "PASS"}] ($reports/flat_$mode.rpt)"
 if {$failures} {

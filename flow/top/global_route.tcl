@@ -29,7 +29,11 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create $block $diode_master tile_diode_$diodes]
   $diode setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $diode setPlacementStatus PLACED
+  # Free a held tree net for the moment that the diode joins it
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 foreach tile [$block getInsts] {

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/net_tree.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/scan.tcl
@@ -23,16 +24,78 @@ global_placement -timing_driven -density $top(place_density)
 estimate_parasitics -placement
 report_top_stage global_place
 
+# Move the reset synchronizer and its bypass to the root of the reset tree, beside rst_n
+# The placer puts them among their loads in the middle of the south band, far from the pin.
+set units [expr {double([$block getDbUnitsPerMicron])}]
+lassign [pin_centre [lindex [[$block findBTerm $top(reset_port)] getBPins] 0]] pin_x pin_y
+set bypass ""
+foreach pin [[$block findNet $top(reset_stage)] getITerms] {
+  if {[$pin isInputSignal] && [string match sg13g2_mux2_* [[[$pin getInst] getMaster] getName]]} {
+    set bypass [$pin getInst]
+  }
+}
+if {$bypass eq ""} {
+  error "place: no bypass multiplexer behind $top(reset_stage)"
+}
+set reset_cells [list $bypass {*}[lmap name $top(reset_flops) {$block findInst $name}]]
+set offset 0.0
+foreach inst $reset_cells {
+  $inst setLocation [expr {round(($pin_x + $top(reset_root_offset) + $offset) * $units)}] \
+    [expr {round(($pin_y + $top(reset_root_offset)) * $units)}]
+  set offset [expr {$offset + 8.0}]
+}
+progress "place: reset synchronizer and bypass moved beside $top(reset_port)"
+
 # Stitch the top's chains by location, one clock at a time
 dict for {clock numbers} $top(scan_chains) {
   stitch_clock_chains $clock $numbers $top(scan_band) $top(scan_not_last)
 }
 save_stage global_place
 
-# Buffer the ports and repair slew, load and fanout
-# The scan enable gets its buffer tree here, from the fanout limit.
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports
+
+# Plan the trees of the scan enable and the compute reset
+# Each is a balanced tree from its root, with repeaters along the south band to the columns far from the
+# southwest corner, and is held so that the repairs neither chain it nor make it smaller. The reset tree's
+# root buffer stands beside the bypass.
+set spine [expr {([[[$block findInst $top(spine_below)] getBBox] yMax] + \
+  [[[$block findInst $top(spine_above)] getBBox] yMin]) / 2.0 / $units}]
+set cuts {}
+for {set lane 1} {$lane < $top(lanes)} {incr lane} {
+  set west [[[$block findInst u_tile[expr {$lane - 1}]] getBBox] xMax]
+  set east [[[$block findInst u_tile$lane] getBBox] xMin]
+  lappend cuts [expr {($west + $east) / 2.0 / $units}]
+}
+set scan_net [port_tree_net $top(scan_enable) $top(tree_root)]
+flatten_net $scan_net
+plan_net_tree $scan_net scan_en_tree $top(tree_levels) $top(tree_fanout) $top(tree_reach) $spine $cuts
+hold_net_tree $scan_net 1
+
+set reset_net [[$bypass findITerm X] getNet]
+flatten_net $reset_net
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $top(tree_root)] rst_n_tree_root]
+set root_net [odb::dbNet_create $block rst_n_tree_root_net]
+$root setLocation {*}[$bypass getLocation]
+$root setPlacementStatus PLACED
+foreach pin [$reset_net getITerms] {
+  if {[$pin isInputSignal]} {
+    $pin disconnect
+    $pin connect $root_net
+  }
+}
+[$root findITerm A] connect $reset_net
+[$root findITerm X] connect $root_net
+plan_net_tree $root_net rst_n_tree $top(tree_levels) $top(tree_fanout) $top(tree_reach) $spine $cuts
+hold_net_tree $reset_net 1
+foreach inst $reset_cells {
+  $inst setDoNotTouch 1
+}
+detailed_placement
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
 
 # Keep a buffer at every port
 # Timing repair takes out buffers that it finds of no use, port buffers too, and sign-off wants one at each
@@ -44,7 +107,8 @@ foreach port [$block getBTerms] {
   }
 }
 repair_design
-report_enable_tree $top(scan_enable)
+report_net_tree $top(scan_enable) [port_tree_net $top(scan_enable)]
+report_net_tree $top(reset_port) $reset_net
 
 # Repair setup on the estimated wires
 repair_timing -setup

@@ -70,6 +70,20 @@ set top(scan_not_last) {*sync_stage1_q*}
 # Placement
 set top(place_density) 0.50
 
+# Trees of the scan enable and the compute reset
+# The kit's fanout limit of 8 sets the group size. The reset synchronizer stands at the tree's root, a few um
+# from rst_n, and long branches get a repeater every tree_reach um along the middle of the south band.
+set top(reset_stage) u_reset_sync.sync_stage2_q
+set top(reset_flops) {u_reset_sync.sync_stage1_q$_DFF_PN0_ u_reset_sync.sync_stage2_q$_DFF_PN0_}
+set top(reset_root_offset) 12.0
+set top(tree_root) sg13g2_buf_16
+set top(reset_root) rst_n_tree_root/A
+set top(tree_levels) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set top(tree_fanout) 8
+set top(tree_reach) 500.0
+set top(spine_below) u_hist0.u_sram.u_macro
+set top(spine_above) u_tile0
+
 # Clock targets
 # Insertion counts to every flop and memory clock pin, and skew spans the whole domain, tiles included. Each
 # memory clock pin leads its read-data flops by 0 to 0.3 ns. Registers at ports keep within sign-off's bar
@@ -97,10 +111,6 @@ set top(hold_margin) 0.10
 # a little from the flow's.
 set top(eco_hold_margin) 0.03
 
-# The tile's timing model takes the tile's own clock latency, about 1 ns at the slow corner, off its reset
-# check, while the reset's bound ignores clock latency. The shift repair keeps that much more in hand, so that
-# the bound holds in flat timing too.
-set top(shift_setup_margin) 1.20
 set top(reset_port) rst_n
 
 # Routing
