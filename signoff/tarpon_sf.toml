@@ -3,6 +3,9 @@ include = "signoff/tarpon_sf.limits.toml"
 design = "design.json"
 patience = 3                      # a die of 5.3 mm2 with four hardened tiles and twelve memories
 
+[vars]
+handoff = "build/handoff"         # the hand-off folder of make handoff
+
 [files]
 synth = "build/tarpon_sf/synth/synth.v"
 def = "build/tarpon_sf/final.def"
@@ -48,6 +51,20 @@ name = "tarpon_tile"
 lef = "build/tarpon_tile/views/tarpon_tile.lef"
 gds = "build/tarpon_tile/final.gds"
 lib = { slow = "build/tarpon_tile/views/tarpon_tile_slow.lib", typical = "build/tarpon_tile/views/tarpon_tile_typ.lib", fast = "build/tarpon_tile/views/tarpon_tile_fast.lib" }
+
+# Hand-off views
+# The committed abstract and timing models must equal the ones that make handoff writes from this layout.
+[[rebuilt]]
+committed = "views/tarpon_sf.lef"
+built = "$handoff/tarpon_sf.lef"
+
+[[rebuilt]]
+committed = "views/tarpon_sf_slow_1p08V_125C.lib"
+built = "$handoff/tarpon_sf_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/tarpon_sf_fast_1p32V_m40C.lib"
+built = "$handoff/tarpon_sf_fast_1p32V_m40C.lib"
 
 # Scan
 [[inserted]]
