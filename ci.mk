@@ -65,11 +65,14 @@ top-signoff: top-gds
 	@echo "== signoff: whole run of tarpon_sf, waiting for $(SIGNOFF_LOCK)"
 	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS)
 
+# The top's sign-off compares the committed views with those that make handoff writes, so the hand-off
+# comes first.
 signoff:
 	$(MAKE) --no-print-directory tile-signoff
-	$(MAKE) --no-print-directory top-route top-gds
+	$(MAKE) --no-print-directory top-route top-gds handoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
+	$(MAKE) --no-print-directory handoff-check handoff-check-bad
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift-bad

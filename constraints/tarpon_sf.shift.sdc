@@ -46,14 +46,10 @@ set_output_delay {*}$hclk_outside -max 10.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
 # Scan enable
-# The scan enable is timed against the flops and clock gates of each clock with the shift port budget,
-# so that its tree is checked. Its launch by one clock into the other clock's flops is no path.
+# The scan enable has the shift port budget on clk, so that its tree is timed to the flops and clock gates of
+# both clocks at the 40 ns of the shift mode.
 set_input_delay {*}$clk_outside -max 10.0 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
-set_input_delay {*}$hclk_outside -max 10.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_nets scan_en] -to [get_clocks clk]
 
 # Compute reset
 # With the synchronizers bypassed, rst_n drives every compute flop's reset directly and still
@@ -63,8 +59,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
 # Each chain holds flops of one clock, so only the functional handshake paths cross, through
-# synchronizers and holding registers. Bound them as in functional mode and leave out hold.
+# synchronizers and holding registers. Bound them as in functional mode and leave out hold. The bound
+# into hclk and its hold exception start at clk's registers, so that scan_en keeps its own budget to the
+# hclk flops.
 set_max_delay 8.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 8.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 8.3 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]

@@ -3,7 +3,8 @@ Tarpon-SF design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each hunted
 one kind of fault through the whole design, namely ordinary operation, then limits, errors and mode changes, then
-budgets. A second reading of the plan added cases S1 to S4. Each row gives the failing case, its severity, the fix
+budgets. A second reading of the plan added cases S1 to S4, and a review of the routed layouts for the hand-off
+added findings C1 to C5. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -110,3 +111,22 @@ the testbench guide.
        removal timed, so the first transfer is taken.
      - run ``fabric_reset`` (first transfer after release, ``ahb_hready`` driven apart from ``ahb_hreadyout``);
        recovery and removal in sign-off timing
+   * - C1
+     - The compute reset network. The synchronizer and its test-mode bypass stood in the middle of the south
+       band, far from ``rst_n``, and the reset reached the flops through chains of small buffers (1,125 after
+       the bypass, 32 levels), 3.6 ns of them inside a tile, leaving 0.62 ns of flat margin in shift mode.
+     - medium
+     - The synchronizer and the bypass stand beside ``rst_n`` at the southwest corner with the tree's root
+       buffer. Each level builds its reset as a balanced tree of groups of at most eight by location, one
+       subtree a column at the top with repeaters along the south band, held through the repairs.
+     - ``top-07-trees``: 735 buffers in 13 levels at the top, 270 in 4 in each tile, tile insertion 0.92 to
+       1.03 ns, flat shift margin +4.205 ns, removal +0.172 ns; the release run
+   * - C2
+     - The scan enable reached 5,769 pins through 1,038 buffers in 24 levels at placement and 35 after the
+       routing repairs, and was never timed, because both modes held it by case analysis.
+     - medium
+     - The scan enable is built as a planned tree from its pin at both levels, like the reset. The shift
+       constraints give it the shift port budget of 10 ns on ``clk`` instead of a case value, so that its
+       arrival at every scan flop and clock gate of both clocks is timed at 40 ns.
+     - ``top-07-trees``: 858 buffers in 13 levels at the top, 272 in 4 in each tile, worst setup +25.0 ns,
+       worst hold +0.316 ns; the release run

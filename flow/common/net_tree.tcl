@@ -274,15 +274,39 @@ proc report_net_tree {label net} {
 }
 
 # Return the net behind a port's buffer, giving the buffer another master if one is named
+# Where the port's own net feeds more than its one buffer, as the timing-driven placer can leave it, the
+# buffers behind the port are taken out and a new port buffer drives every load.
 proc port_tree_net {port {master ""}} {
-  set buffer ""
-  foreach pin [[port_net $port] getITerms] {
-    if {[$pin isInputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
-      set buffer [$pin getInst]
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
     }
   }
-  if {$buffer eq ""} {
-    error "tree: $port has no port buffer"
+  set buffer ""
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+  } elseif {$master eq ""} {
+    error "tree: $port has no single port buffer"
+  } else {
+    flatten_net $net
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    lassign [pin_centre [lindex [[$block findBTerm $port] getBPins] 0]] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_tree_root]
+    set output [odb::dbNet_create $block ${port}_tree_root_net]
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    progress "tree: $port gets a port buffer of its own"
   }
   if {$master ne ""} {
     $buffer swapMaster [[ord::get_db] findMaster $master]
