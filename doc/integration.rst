@@ -1,0 +1,409 @@
+Tarpon-SF integration guide
+===========================
+
+Tarpon-SF is a hardened block ``tarpon_sf`` in IHP SG13G2, 3,252.96 x 1,629.18 um, with four hardened
+``tarpon_tile`` instances and twelve two-port SRAMs inside it. It runs on the compute clock ``clk`` at
+120.24 MHz (8.3167 ns) and the fabric clock ``hclk`` at 75 MHz (13.333 ns), which are asynchronous to each
+other. Candidates enter on the north edge, segments leave on the east edge, and the AHB-Lite slave, the clocks,
+the resets and the scan ports sit at the west end of the south edge. The block is signed off with 5% on-chip
+variation at the slow corner (1.08 V, 125 C) and for hold at the fast corner (1.32 V, -40 C).
+
+This guide tells you what you receive, how the views are built and checked, and what the block expects of the
+chip around it. The behaviour at the ports is in the Tarpon-SF interface specification, and the design's budgets
+are derived in the Tarpon-SF specification. Figures name the run that made them. A figure marked
+``(run release-1.0)`` will come from the clean build of the release, which has not been made yet.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the signed-off layout into ``build/handoff``. The abstract and the two
+timing models are also committed in ``views/``, and the block's sign-off compares the committed copies with
+the ones just built (the ``rebuilt`` check, which allows Liberty figures to differ by 1% or 0.5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Committed
+   * - ``tarpon_sf.gds``
+     - the routed block with the tiles' layout and the SRAMs' layout merged in
+     - no
+   * - ``tarpon_sf.lef``
+     - abstract: size, signal pins on the edges, supply pins on the TopMetal1 and TopMetal2 straps,
+       obstructions over Metal1 to TopMetal2 on the whole die
+     - ``views/``
+   * - ``tarpon_sf_slow_1p08V_125C.lib``
+     - timing model at the slow corner
+     - ``views/``
+   * - ``tarpon_sf_fast_1p32V_m40C.lib``
+     - timing model at the fast corner
+     - ``views/``
+   * - ``tarpon_sf.v``
+     - routed netlist, tiles and SRAMs as instances
+     - no
+   * - ``tarpon_sf_slow_1p08V_125C.spef``, ``tarpon_sf_fast_1p32V_m40C.spef``
+     - parasitics of the top's own wiring at each corner
+     - no
+   * - ``tarpon_sf.func.sdc``, ``tarpon_sf.shift.sdc``
+     - constraints of the functional and the scan shift mode
+     - in ``constraints/``
+   * - ``MANIFEST.txt``
+     - the commit the views were built from and the SHA-256 of every file
+     - no
+
+Each timing model describes the functional mode. It holds the setup and hold constraints of every input
+against ``clk`` or ``hclk``, the clock-to-output delays of every output with early and late values, and the
+latency from each clock pin to the block's registers as clock tree path arcs. Each corner is written in a
+session of its own, because with several corners loaded every model gets the slow corner's clock-to-output.
+The model is written from the routed block with its extracted parasitics and the tiles' own models, under the
+functional constraints without derates and without driving cells, so that your own derates apply once and no
+driver is counted into the arcs.
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole die. You route nothing over the block,
+and the only connections on TopMetal1 and TopMetal2 are the supply pins at the die's edge. Signal pins carry
+antenna figures.
+
+Rebuilding and checking the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You rebuild and check the views with:
+
+.. code-block:: text
+
+   make handoff              # layout stages as needed, then the views, the copies and the manifest
+   make handoff-check        # the views against the routed DEF and against flat timing
+   make handoff-check-bad    # corrupted copies of the views, which the check must reject
+   make handoff-copy         # copy the abstract and both models into views/ for a commit
+
+``HANDOFF=folder`` writes to another folder, and ``HANDOFF_LAYOUT=`` writes the views of the layout as it
+stands without running any layout stage. The committed copies must be refreshed with ``make handoff-copy``
+whenever the layout changes, or the block's sign-off fails on ``rebuilt``.
+
+The check compares the abstract with the routed DEF. The size must equal the die, every pin must have the same
+shapes, direction and use, every signal pin must reach the die's edge, the supply pins must cover every
+TopMetal1 and TopMetal2 strap of their net, and obstructions and pins together must cover the extent of the
+metal on every layer.
+
+It then times every port twice at each corner under the same constraints, once on the flat block with each tile
+as its own netlist and parasitics, and once on the model alone. The constraints are the functional ones without
+derates and driving cells, with each port's budget counted from the clock at the port, and with ``rst_n`` timed
+as an input on ``clk``, because the model gives its recovery only as a setup arc against the clock. The worst
+setup and hold slack of each port must agree within 20 ps, and within 75 ps for scan chains 0 to 15, whose
+paths run into the tiles, so that the tile's model is compared with the tile's netlist as well. The clock tree
+path arcs must equal the earliest and latest flat clock arrival at the registers within 75 ps, since the
+tiles' registers are among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - largest difference, top's ports
+     - (run release-1.0)
+     - (run release-1.0)
+   * - largest difference, chain ports 0 to 15
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``clk`` latency in the model, earliest to latest
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``hclk`` latency in the model, earliest to latest
+     - (run release-1.0)
+     - (run release-1.0)
+
+The bad case takes copies with 1.26 um less height, ``seg_valid[0]`` moved by 4.8 um, the VSS pins on
+TopMetal2 and the Metal3 obstruction removed, and 0.05 ns more setup on ``cand_valid[0]`` in the slow model.
+It passes only if the check fails and reports each of the five.
+
+Pins and budgets
+----------------
+
+The pins are placed by edge and region as below. The exact position and layer of every pin is in the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Region
+   * - north
+     - ``cand_valid[k]``, ``cand_ready[k]``, ``cand_data[64k+63:64k]``
+     - Metal2
+     - lane k above the side channel of column k, at x = 206.88 + 759.36 k um and about 62 um wide
+       (layout of ``top-06-signoff``)
+   * - east
+     - ``seg_data``, ``seg_valid``
+     - Metal3, Metal5
+     - between the histogram memories and the tiles, y = 308.70 to 445.62 um (layout of
+       ``top-06-signoff``)
+   * - south
+     - ``clk``, ``rst_n``
+     - Metal4, Metal2
+     - southwest corner, x = 4.8 to 20.8 um
+   * - south
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal2, Metal4
+     - west end, x = 24.8 to 155.2 um
+
+The block assumes the budgets below of its neighbours in the functional mode. An input budget is the time the
+neighbour takes from its clock edge to the pin, and an output budget is the time the neighbour needs after the
+pin, both counted from the mean clock arrival at the block's registers. Every input is assumed to be driven by
+``sg13g2_buf_2``, and every output carries 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - In
+     - Out
+   * - ``cand_data``, ``cand_valid``, ``cand_ready``
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``seg_data``, ``seg_valid``
+     - ``clk``
+     -
+     - 4.2 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``hresetn``
+     - ``hclk``
+     - 6.0 ns
+     -
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``hclk``
+     - 2.0 ns
+     - 2.0 ns
+   * - every port in scan shift
+     - both at 40 ns
+     - 10 ns
+     - 10 ns
+
+The hold budgets are 0 ns, so a neighbour's output may change at the clock edge itself.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner and ``hclk`` at the west end of the south edge. Inside the block each
+clock has its own tree, and each tile's clock pin is fed at the middle of its south edge. The block's tree is
+balanced over the top's registers, the SRAMs' clock pins and the tiles' registers together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival (slow corner, flat)
+     - Earliest
+     - Latest
+     - Skew
+   * - top's own registers
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``u_tile0``
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``u_tile1``
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``u_tile2``
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+   * - ``u_tile3``
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+   * - whole ``clk`` domain
+     - (run release-1.0)
+     - (run release-1.0)
+     - (run release-1.0)
+
+``top-02-cts`` recorded the routed ``clk`` domain, flat with the tiles, at 2.134 to 2.538 ns at the slow corner
+(skew 0.404 ns, each tile's registers at 2.381 to 2.487 ns) and 0.849 to 1.054 ns at the fast corner, against
+the limits of 5.1 ns insertion and 0.7 ns skew.
+
+The port budgets count from the mean arrival at the block's registers, which was 2.494 ns for ``clk`` and
+1.199 ns for ``hclk`` at the slow corner and 1.059 ns and 0.513 ns at the fast corner (``top-06-signoff``). You
+must balance the chip's tree so that the registers that talk to the block are clocked that much later than the
+block's clock pin, (run release-1.0) for the release layout. The models' clock tree path arcs give the earliest
+and latest arrival for a tree builder that reads them. Measured from the clock pin rather than from the mean
+arrival, the block's inputs need hold time and its outputs come late, by about the latency, so an unbalanced
+chip tree fails hold at the inputs.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Alone it
+   * - ``rst_n``
+     - asynchronous, any time
+     - asynchronous, through a synchronizer into the ``clk`` domain
+     - empties the FIFOs, clears the tiles, T and the histograms, and holds ``cand_ready`` low until each lane
+       has pulled its configuration
+   * - ``hresetn``
+     - asynchronous, any time
+     - synchronous to ``hclk``, within the 6.0 ns input budget
+     - returns the staging registers to their defaults and the slave to idle, and leaves the lanes running on
+       their last configuration
+
+``hresetn`` resets the AHB logic directly, and its recovery and removal are timed (removal slack +0.536 ns in
+``top-06-signoff``), so the slave takes a transfer in the first ``hclk`` cycle after the release. An
+asynchronous release of ``hresetn`` is not allowed. The Tarpon-SF interface specification, section Resets, gives
+the outcome of every access during and after each reset and with both together.
+
+In scan shift ``test_mode`` bypasses the ``rst_n`` synchronizer, and ``rst_n`` then reaches every ``clk`` flop
+directly within a bound of 8.3 ns. The tester must hold ``rst_n`` steady while the chains shift.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Constraints
+   * - functional
+     - 0
+     - 0
+     - ``clk`` 8.3167 ns, ``hclk`` 13.333 ns
+     - ``tarpon_sf.func.sdc``
+   * - scan shift
+     - 1
+     - 1
+     - both 40 ns
+     - ``tarpon_sf.shift.sdc``
+
+Every flop is a scan flop, and each chain holds flops of one clock. The SRAMs are disabled while ``scan_en`` is
+high, and every clock gate passes the clock. Keep both controls low in normal operation. They carry no arcs in the
+timing models, which describe the functional mode only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Length
+   * - 0 to 15 (tile k, chain j is chain 4k + j)
+     - ``clk``
+     - the tiles' flops
+     - (run release-1.0)
+   * - 16 to 22
+     - ``clk``
+     - the top's compute flops
+     - (run release-1.0)
+   * - 23
+     - ``hclk``
+     - the top's fabric flops
+     - (run release-1.0)
+
+Supply
+------
+
+The block has one supply, VDD and VSS. Its top grid is a mesh of 3.00 um straps at 50 um pitch on TopMetal1
+(upright, the full height of the die) and TopMetal2 (level, the full width), and it reaches the tiles' Metal5
+straps and the SRAMs through the layers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal1 strap centres (x)
+     - TopMetal2 strap centres (y)
+   * - VSS
+     - 17.30 + 50 n um, n = 0 to 64
+     - 16.28 + 50 n um, n = 0 to 32
+   * - VDD
+     - 42.30 + 50 n um, n = 0 to 64
+     - 41.28 + 50 n um, n = 0 to 31
+
+The chip's grid must join every strap where it meets the die's edge, at both ends of every strap on all four
+edges, 194 points on VDD and 196 on VSS. Sign-off fed the grid at exactly those points, and the static drop at the
+block's own power was 0.186% on VDD and 0.181% on VSS (2.23 mV, at ``u_tile1``), against the top's share of 2.0%
+(``top-06-signoff``). The tile's own drop of 0.041% (``tile-04-signoff-pass``) adds to it. A chip that joins
+fewer straps will see more drop, which has not been analysed.
+
+Power
+-----
+
+The figures are from the bench's ``workload`` run, four lanes at one candidate a cycle, with each tile counted
+by its own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Leakage
+     - Run
+   * - ``tarpon_sf``, whole block
+     - 79.2 mW
+     - (run release-1.0)
+     - ``top-06-signoff``
+   * - top's own cells (clock tree 6.7, registers 11.3, logic 3.1 mW)
+     - 21.1 mW
+     - 0.011 mW
+     - ``top-06-signoff``
+   * - each ``tarpon_tile``
+     - 10.3 mW
+     - (run release-1.0)
+     - ``tile-04-signoff-pass``
+   * - twelve SRAMs, the rest of the 58.1 mW in macros
+     - about 16.9 mW
+     - (run release-1.0)
+     - ``top-06-signoff``
+
+Fill and density
+----------------
+
+The block is not filled. Its rows hold plain fill cells, but it has no metal or active fill, and its DRC ran the
+kit's rules without the density rules (``top-06-signoff``). Density is therefore open for the chip's assembly,
+which must fill the block's area and run the density rules on the whole chip.
+
+Open items and weaknesses
+-------------------------
+
+- The block is not signed off yet. Its last whole run, ``top-06-signoff``, failed only the record of one
+  figure, which has since been recorded. The release run (run release-1.0) is to rebuild the layout with new
+  reset and scan trees and sign it off, and every (run release-1.0) figure here comes from it.
+- Three mutants survive at the top: the synchronizer flop ``u_request_sync.sync_stage2_q`` without reset, a
+  bit of the residual magnitude at the saturation edge that no input can show, and the histogram's choice of a
+  read slot, which moves only a read's timing within the window of the interface specification. The tile's
+  survivors are listed in ``tile-04-signoff-pass``.
+- On the layout of ``top-04-reset`` the ``rst_n`` network of the shift mode was a chain of buffers with the
+  synchronizer in the middle of the south band, and kept only 0.62 ns of flat margin at the slow corner. The
+  release layout replaces it with a tree, (run release-1.0).
+- The ``clk`` branch to the FIFO bands climbs one channel between ``u_tile1`` and ``u_tile2`` rather than each
+  column's side channel (``top-02-cts``).
+- The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
+  than the block. ``rst_n`` appears as a setup arc against ``clk`` that counts the block's clock latency in its
+  favour, whereas the block's own bound leaves latency out, so time ``rst_n`` as an asynchronous input in the
+  chip.
+- Both constraint files take ``at_mean_arrival`` from the sign-off command's SDC helper, so they read only
+  where that helper is installed. Outside the block, use the timing models and the budgets above.
+- The view check's tolerance for chains 0 to 15 is wider than for the rest, because it includes the tile's own
+  model error. Its flat timing uses the tile's netlist and parasitics from the tile's sign-off run, and
+  ``make handoff-check`` only warns when that run was made on another tile layout than the current one.
+- Density, metal fill and the chip-level antenna deck on the merged GDS are left to the chip. The kit's antenna
+  deck, made stricter, found no marker on the block's GDS of ``top-05-signoff``, (run release-1.0) for the
+  release.
