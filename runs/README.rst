@@ -141,3 +141,25 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 595,522
      - 30,813
+   * - ``top-07-trees`` (tile)
+     - 2026-12-21
+     - tile
+     - routing, sign-off checks (record of new figures)
+     - +1.114
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 237,926
+     - 13,985
+   * - ``top-07-trees``
+     - 2026-12-21
+     - top
+     - routing, sign-off checks without DRC and LVS
+     - +0.932
+     - 0
+     - +0.048
+     - 0
+     - 0 (router)
+     - 604,415
+     - 29,944
