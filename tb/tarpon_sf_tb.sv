@@ -415,6 +415,7 @@ module tarpon_sf_tb;
   int seg_line [LANES][$];
   logic [55:0] seg_last [LANES];
   bit ready_seen [LANES];
+  logic [31:0] segment_takes [LANES];
   int edges_out_of_reset = 0;
   bit compute_reset_fell = 0;
   int accepted_total = 0;
@@ -441,6 +442,7 @@ module tarpon_sf_tb;
       lane_first_accept[k] = -1;
       seg_last[k] = '0;
       ready_seen[k] = 0;
+      segment_takes[k] = '0;
       clear_low[k] = 0;
       clear_high[k] = 0;
       busy_bin[k] = 128;
@@ -471,7 +473,9 @@ module tarpon_sf_tb;
     for (int k = 0; k < LANES; k++) begin
       logic [55:0] seen;
       bit taken;
+      bit gives_segment;
       seen = seg_data[56*k +: 56];
+      gives_segment = 0;
       taken = cand_valid[k] === 1'b1 && cand_ready[k] === 1'b1;
 
       // ready rules
@@ -544,6 +548,7 @@ module tarpon_sf_tb;
           if (exp_words[line][56]) begin
             seg_due[k].push_back(cycle + LATENCY);
             seg_line[k].push_back(line);
+            gives_segment = 1;
           end
           if (exp_words[line][57]) begin
             update_bin[k].push_back(int'(exp_words[line][65:58]));
@@ -554,6 +559,9 @@ module tarpon_sf_tb;
                      accepted_total, line_count, segments_total, hist_reads_total, cycle);
         end
       end
+
+      // bit i: the candidate taken i edges ago gives a segment, and so a histogram update
+      segment_takes[k] = {segment_takes[k][30:0], gives_segment && !in_reset};
 
       // next offer
       if (lane_mode[k] != MODE_STOP && lane_next[k] < lane_limit[k]) begin
@@ -807,6 +815,19 @@ module tarpon_sf_tb;
       end
       for (int k = 0; k < LANES; k++)
         lane_mode[k] = MODE_STOP;
+    endtask
+
+    // Wait for a clock edge at which the lane's candidates taken 14 to 19 edges before have all given segments,
+    // so that the tile's last stages hold a segment and a histogram update.
+    static task automatic wait_segment_flow(input int lane);
+      int start;
+      start = cycle;
+      do begin
+        if (cycle - start > 4000)
+          fatal($sformatf("lane %0d: no six segments in a row at full rate", lane));
+        @(posedge clk);
+        #(0.5);
+      end while ((segment_takes[lane] & 32'h000F_C000) != 32'h000F_C000);
     endtask
 
     // histogram checks
@@ -1504,6 +1525,36 @@ module tarpon_sf_tb;
                                    txn_addr[i % SLOTS]));
         pulled_config(1);
       end
+
+      // A compute reset in test mode, shorter than a cycle and between two clock edges, with every lane at full
+      // rate and staging values that differ from the lane's own. The synchronizer is out, so no clock edge
+      // falls in the reset. Every register must still clear at once: no segment or histogram update may follow
+      // from the candidates in flight, and each lane must pull the new staging values.
+      for (int k = 0; k < LANES; k++)
+        reg_write(field_reg(k, 0), cfg_field(1, k, 0) ^ 32'h155);
+      start_phase(1, MODE_FULL, 0);
+      wait_segment_flow(0);
+      #(0.5);
+      test_mode = 1'b1;
+      width = (0.2 + random_below(1000) * 0.6 / 1000.0) * clk_period;
+      rst_n = 1'b0;
+      #(width);
+      rst_n = 1'b1;
+      for (int k = 0; k < LANES; k++)
+        lane_mode[k] = MODE_STOP;
+      repeat (3) @(posedge clk);
+      #(1.0);
+      test_mode = 1'b0;
+      $display("run %s: rst_n pulse of %0.2f ns in test mode at cycle %0d, lane 0 at full rate", test_name, width,
+               cycle);
+      for (int k = 0; k < LANES; k++)
+        wait_status(k, CONFIGURED | BUSY | IN_RESET, CONFIGURED, "the pull after a reset in test mode");
+      for (int k = 0; k < LANES; k++) begin
+        reg_expect(active_reg(k, 0), cfg_field(1, k, 0) ^ 32'h155, "ACTIVE_WINDOW pulled after a reset in test mode");
+        hist_read(k, 0, "idle read after a reset in test mode");
+        write_staging(k, 1);
+      end
+      repeat (LATENCY) @(posedge clk);
 
       // a compute reset with test_mode high, which takes the synchronizer out
       test_mode = 1'b1;
