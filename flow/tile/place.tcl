@@ -42,6 +42,7 @@ foreach port $tile(tree_ports) {
   plan_net_tree $net ${port}_tree $tile(tree_levels) $tile(tree_fanout)
   hold_net_tree $net 1
 }
+global_connect
 detailed_placement
 
 # Repair slew, load and fanout

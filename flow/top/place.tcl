@@ -92,6 +92,7 @@ hold_net_tree $reset_net 1
 foreach inst $reset_cells {
   $inst setDoNotTouch 1
 }
+global_connect
 detailed_placement
 
 # Repair slew, load and fanout
