@@ -119,8 +119,8 @@ the testbench guide.
      - The synchronizer and the bypass stand beside ``rst_n`` at the southwest corner with the tree's root
        buffer. Each level builds its reset as a balanced tree of groups of at most eight by location, one
        subtree a column at the top with repeaters along the south band, held through the repairs.
-     - ``top-07-trees``: 735 buffers in 13 levels at the top, 270 in 4 in each tile, tile insertion 0.92 to
-       1.03 ns, flat shift margin +4.205 ns, removal +0.172 ns; the release run
+     - ``top-07-trees`` and ``release-1.0``: 735 buffers in 13 levels at the top, 270 in 4 in each tile, tile
+       insertion 0.92 to 1.01 ns, flat shift margin +4.122 ns, removal +0.170 ns
    * - C2
      - The scan enable reached 5,769 pins through 1,038 buffers in 24 levels at placement and 35 after the
        routing repairs, and was never timed, because both modes held it by case analysis.
@@ -128,5 +128,29 @@ the testbench guide.
      - The scan enable is built as a planned tree from its pin at both levels, like the reset. The shift
        constraints give it the shift port budget of 10 ns on ``clk`` instead of a case value, so that its
        arrival at every scan flop and clock gate of both clocks is timed at 40 ns.
-     - ``top-07-trees``: 858 buffers in 13 levels at the top, 272 in 4 in each tile, worst setup +25.0 ns,
-       worst hold +0.316 ns; the release run
+     - ``top-07-trees`` and ``release-1.0``: 858 buffers in 13 levels at the top, 272 in 4 in each tile,
+       worst setup +25.0 ns, worst hold +0.317 ns
+   * - C3
+     - Mutants that survived were only reasoned in the run records: three at the top (a synchronizer stage
+       without reset, a residual bit at the saturation edge, the histogram's read slot) and two or more at the
+       tile (the older history entries without reset, a comparator bit that never decides, two output
+       registers without reset).
+     - low
+     - The bench's ``compute_reset`` run ends a short ``rst_n`` pulse between clock edges in test mode, and three
+       proofs in ``tests/proofs`` show that the tile's older history entries need no reset. Every mutant that is
+       neither caught in sign-off nor proved keeps its reason in the record.
+     - ``mutants-c3``: tile 6 proved unobservable (proofs run in CI); top 17 and tile 91, 95 caught under the
+       project's simulator but not under the sign-off's; top 23, 31, 91, 100 and tile 19 remain survivors with
+       their reasons
+   * - C4
+     - No run had built both levels from an empty build folder and signed them off in one go.
+     - medium
+     - ``make signoff`` builds both levels, writes the hand-off views, signs off both levels and runs the
+       project's own checks, from a fresh clone with ``build/`` linked to an empty folder.
+     - ``release-1.0``
+   * - C5
+     - The DRC ran the kit's rules without the density rules, and the block holds no metal or active fill.
+     - medium
+     - Stated in the README, the integration guide and the release record. Fill and the density rules are
+       left to the chip's assembly, where the fill of the whole die is drawn.
+     - open for chip assembly

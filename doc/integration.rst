@@ -10,8 +10,7 @@ variation at the slow corner (1.08 V, 125 C) and for hold at the fast corner (1.
 
 This guide tells you what you receive, how the views are built and checked, and what the block expects of the
 chip around it. The behaviour at the ports is in the Tarpon-SF interface specification, and the design's budgets
-are derived in the Tarpon-SF specification. Figures name the run that made them. A figure marked
-``(run release-1.0)`` will come from the clean build of the release, which has not been made yet.
+are derived in the Tarpon-SF specification. Figures name the run that made them. ``release-1.0`` is the clean build of the release.
 
 Hand-off views
 --------------
@@ -101,17 +100,17 @@ tiles' registers are among them.
      - Slow
      - Fast
    * - largest difference, top's ports
-     - (run release-1.0)
-     - (run release-1.0)
+     - 5.3 ps
+     - 3.2 ps
    * - largest difference, chain ports 0 to 15
-     - (run release-1.0)
-     - (run release-1.0)
+     - 35.0 ps
+     - 36.0 ps
    * - ``clk`` latency in the model, earliest to latest
-     - (run release-1.0)
-     - (run release-1.0)
+     - 1.749 to 2.091 ns
+     - 0.744 to 0.887 ns (0.902 ns flat)
    * - ``hclk`` latency in the model, earliest to latest
-     - (run release-1.0)
-     - (run release-1.0)
+     - 0.988 to 1.027 ns
+     - 0.420 to 0.434 ns
 
 The bad case takes copies with 1.26 um less height, ``seg_valid[0]`` moved by 4.8 um, the VSS pins on
 TopMetal2 and the Metal3 obstruction removed, and 0.05 ns more setup on ``cand_valid[0]`` in the slow model.
@@ -133,12 +132,12 @@ The pins are placed by edge and region as below. The exact position and layer of
      - ``cand_valid[k]``, ``cand_ready[k]``, ``cand_data[64k+63:64k]``
      - Metal2
      - lane k above the side channel of column k, at x = 206.88 + 759.36 k um and about 62 um wide
-       (layout of ``top-06-signoff``)
+       (layout of ``release-1.0``)
    * - east
      - ``seg_data``, ``seg_valid``
      - Metal3, Metal5
      - between the histogram memories and the tiles, y = 308.70 to 445.62 um (layout of
-       ``top-06-signoff``)
+       ``release-1.0``)
    * - south
      - ``clk``, ``rst_n``
      - Metal4, Metal2
@@ -201,43 +200,41 @@ balanced over the top's registers, the SRAMs' clock pins and the tiles' register
 .. list-table::
    :header-rows: 1
 
-   * - Clock arrival (slow corner, flat)
+   * - Clock arrival (slow corner, flat, ``release-1.0``)
      - Earliest
      - Latest
      - Skew
    * - top's own registers
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 1.843 ns
+     - 2.184 ns
+     - 0.341 ns
    * - ``u_tile0``
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 2.015 ns
+     - 2.112 ns
+     - 0.097 ns
    * - ``u_tile1``
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 2.017 ns
+     - 2.114 ns
+     - 0.097 ns
    * - ``u_tile2``
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 1.958 ns
+     - 2.055 ns
+     - 0.097 ns
    * - ``u_tile3``
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 2.047 ns
+     - 2.144 ns
+     - 0.097 ns
    * - whole ``clk`` domain
-     - (run release-1.0)
-     - (run release-1.0)
-     - (run release-1.0)
+     - 1.843 ns
+     - 2.184 ns
+     - 0.341 ns
 
-``top-02-cts`` recorded the routed ``clk`` domain, flat with the tiles, at 2.134 to 2.538 ns at the slow corner
-(skew 0.404 ns, each tile's registers at 2.381 to 2.487 ns) and 0.849 to 1.054 ns at the fast corner, against
-the limits of 5.1 ns insertion and 0.7 ns skew.
+At the fast corner the domain spans 0.779 to 0.936 ns. The limits are 5.1 ns of insertion and 0.7 ns of skew.
 
-The port budgets count from the mean arrival at the block's registers, which was 2.494 ns for ``clk`` and
-1.199 ns for ``hclk`` at the slow corner and 1.059 ns and 0.513 ns at the fast corner (``top-06-signoff``). You
+The port budgets count from the mean arrival at the block's registers, which is 2.194 ns for ``clk`` and
+1.138 ns for ``hclk`` at the slow corner and 1.004 ns and 0.502 ns at the fast corner (``release-1.0``). You
 must balance the chip's tree so that the registers that talk to the block are clocked that much later than the
-block's clock pin, (run release-1.0) for the release layout. The models' clock tree path arcs give the earliest
+block's clock pin. The models' clock tree path arcs give the earliest
 and latest arrival for a tree builder that reads them. Measured from the clock pin rather than from the mean
 arrival, the block's inputs need hold time and its outputs come late, by about the latency, so an unbalanced
 chip tree fails hold at the inputs.
@@ -263,8 +260,8 @@ Resets
      - returns the staging registers to their defaults and the slave to idle, and leaves the lanes running on
        their last configuration
 
-``hresetn`` resets the AHB logic directly, and its recovery and removal are timed (removal slack +0.536 ns in
-``top-06-signoff``), so the slave takes a transfer in the first ``hclk`` cycle after the release. An
+``hresetn`` resets the AHB logic directly, and its recovery and removal are timed (removal slack +0.390 ns at the
+fast corner in ``release-1.0``), so the slave takes a transfer in the first ``hclk`` cycle after the release. An
 asynchronous release of ``hresetn`` is not allowed. The Tarpon-SF interface specification, section Resets, gives
 the outcome of every access during and after each reset and with both together.
 
@@ -307,15 +304,15 @@ timing models, which describe the functional mode only.
    * - 0 to 15 (tile k, chain j is chain 4k + j)
      - ``clk``
      - the tiles' flops
-     - (run release-1.0)
+     - 469 or 470 (469, 470, 469, 470 in each tile)
    * - 16 to 22
      - ``clk``
      - the top's compute flops
-     - (run release-1.0)
+     - 716 or 717
    * - 23
      - ``hclk``
      - the top's fabric flops
-     - (run release-1.0)
+     - 632
 
 Supply
 ------
@@ -339,8 +336,8 @@ straps and the SRAMs through the layers below.
 
 The chip's grid must join every strap where it meets the die's edge, at both ends of every strap on all four
 edges, 194 points on VDD and 196 on VSS. Sign-off fed the grid at exactly those points, and the static drop at the
-block's own power was 0.186% on VDD and 0.181% on VSS (2.23 mV, at ``u_tile1``), against the top's share of 2.0%
-(``top-06-signoff``). The tile's own drop of 0.041% (``tile-04-signoff-pass``) adds to it. A chip that joins
+block's own power was 0.182% on VDD and 0.178% on VSS (2.18 mV, at ``u_tile1``), against the top's share of 2.0%
+(``release-1.0``). The tile's own drop of 0.038% on VDD and 0.032% on VSS (``release-1.0``) adds to it. A chip that joins
 fewer straps will see more drop, which has not been analysed.
 
 Power
@@ -357,42 +354,41 @@ by its own run's power.
      - Leakage
      - Run
    * - ``tarpon_sf``, whole block
-     - 79.2 mW
-     - (run release-1.0)
-     - ``top-06-signoff``
-   * - top's own cells (clock tree 6.7, registers 11.3, logic 3.1 mW)
-     - 21.1 mW
+     - 78.9 mW
+     - 0.023 mW without the SRAMs
+     - ``release-1.0``
+   * - top's own cells (clock tree 7.0, registers 11.3, logic 3.4 mW)
+     - 21.7 mW
      - 0.011 mW
-     - ``top-06-signoff``
+     - ``release-1.0``
    * - each ``tarpon_tile``
-     - 10.3 mW
-     - (run release-1.0)
-     - ``tile-04-signoff-pass``
-   * - twelve SRAMs, the rest of the 58.1 mW in macros
+     - 10.1 mW
+     - 0.003 mW
+     - ``release-1.0``
+   * - twelve SRAMs, the rest of the 57.2 mW in macros
      - about 16.9 mW
-     - (run release-1.0)
-     - ``top-06-signoff``
+     - not reported apart
+     - ``release-1.0``
 
 Fill and density
 ----------------
 
 The block is not filled. Its rows hold plain fill cells, but it has no metal or active fill, and its DRC ran the
-kit's rules without the density rules (``top-06-signoff``). Density is therefore open for the chip's assembly,
+kit's rules without the density rules (``release-1.0``). Density is therefore open for the chip's assembly,
 which must fill the block's area and run the density rules on the whole chip.
 
 Open items and weaknesses
 -------------------------
 
-- The block is not signed off yet. Its last whole run, ``top-06-signoff``, failed only the record of one
-  figure, which has since been recorded. The release run (run release-1.0) is to rebuild the layout with new
-  reset and scan trees and sign it off, and every (run release-1.0) figure here comes from it.
-- Three mutants survive at the top: the synchronizer flop ``u_request_sync.sync_stage2_q`` without reset, a
-  bit of the residual magnitude at the saturation edge that no input can show, and the histogram's choice of a
-  read slot, which moves only a read's timing within the window of the interface specification. The tile's
-  survivors are listed in ``tile-04-signoff-pass``.
-- On the layout of ``top-04-reset`` the ``rst_n`` network of the shift mode was a chain of buffers with the
-  synchronizer in the middle of the south band, and kept only 0.62 ns of flat margin at the slow corner. The
-  release layout replaces it with a tree, (run release-1.0).
+- Density, metal fill and the chip-level antenna deck on the merged GDS are left to the chip. The block's DRC
+  ran without the kit's density rules. The kit's antenna deck, made stricter so that a driver joined only
+  through a higher metal is not counted, found no marker on the block's GDS of ``release-1.0`` (run by hand
+  with KLayout, about 25 minutes).
+- Nine mutants of the sign-off draw survive, each with its reason in ``mutants-c3``. The tile's older history
+  entries without reset are proved unobservable by the project's own proofs, and three reset mutants are
+  caught by the bench under the project's simulator but not under the sign-off's.
+- The fabric reset ``hresetn`` is buffered by the repairs rather than planned as a tree, since it reaches only
+  the AHB logic at the west end (``top-07-trees``).
 - The ``clk`` branch to the FIFO bands climbs one channel between ``u_tile1`` and ``u_tile2`` rather than each
   column's side channel (``top-02-cts``).
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
@@ -404,6 +400,4 @@ Open items and weaknesses
 - The view check's tolerance for chains 0 to 15 is wider than for the rest, because it includes the tile's own
   model error. Its flat timing uses the tile's netlist and parasitics from the tile's sign-off run, and
   ``make handoff-check`` only warns when that run was made on another tile layout than the current one.
-- Density, metal fill and the chip-level antenna deck on the merged GDS are left to the chip. The kit's antenna
-  deck, made stricter, found no marker on the block's GDS of ``top-05-signoff``, (run release-1.0) for the
-  release.
+- The timing models describe the functional mode only. ``scan_en`` and ``test_mode`` carry no arcs.

@@ -163,3 +163,25 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0 (router)
      - 604,415
      - 29,944
+   * - ``release-1.0`` (tile)
+     - 2026-12-21
+     - tile
+     - clean build, whole sign-off: SIGNOFF PASS
+     - +1.098
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 237,926
+     - 13,985
+   * - ``release-1.0``
+     - 2026-12-21
+     - top
+     - clean build, whole sign-off: SIGNOFF PASS, hand-off
+     - +0.927
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 607,924
+     - 30,267

@@ -98,3 +98,7 @@ a port whose own net feeds more than one buffer now gets a new port buffer of it
 
 What was not done: the fabric reset ``hresetn`` is still buffered by the repairs, since it reaches only the AHB
 logic at the west end.
+
+The placed tile's gate check in CI then found the tree buffers with their supply pins on no net until the fill
+stage joined them. They are now joined before they are legalized, which moved the legalized cells a little and
+changed the clock tree, so the final figures of both levels are those of ``release-1.0``.
