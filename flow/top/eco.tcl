@@ -106,13 +106,14 @@ progress "eco: $antennas nets over the antenna rules"
 # Report the planned trees as routed
 report_net_tree $top(scan_enable) [port_tree_net $top(scan_enable)]
 report_net_tree $top(reset_port) [$block findNet rst_n_tree_root_net]
+report_net_tree $top(fabric_reset_port) [port_tree_net $top(fabric_reset_port)]
 
 # Save before extraction, which drops the router's patches
-save_stage final
+# Fill adds no cell, so the netlist is final here.
+save_stage routed
 write_verilog $build/final.v
 progress "eco: wrote $build/final.v"
 
-# Time the final top on extracted parasitics, and keep the typical corner's file for the clock report
-read_extracted_parasitics $scenes
-file copy -force $build/parasitics/nominal.spef $build/parasitics/typ_1p20V_25C.spef
-report_top_stage final
+# Time the routed top on extracted parasitics, before fill
+read_extracted_parasitics $scenes routed_parasitics
+report_top_stage routed

@@ -232,8 +232,9 @@ proc report_network {label root top_entry} {
   }
 }
 
-# Report the compute reset and, in shift mode, the scan enable
+# Report both resets and, in shift mode, the scan enable
 # Reset ends are recovery and removal checks, so setup stands for recovery and hold for removal there.
+report_network "fabric reset (recovery/removal)" [get_ports $top(fabric_reset_port)] $top(fabric_reset_root)
 if {$mode eq "func"} {
   report_network "compute reset (recovery/removal)" [get_pins -of_objects [get_cells $top(reset_flops)] \
     -filter "direction == output"] $top(reset_root)

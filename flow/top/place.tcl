@@ -92,6 +92,14 @@ hold_net_tree $reset_net 1
 foreach inst $reset_cells {
   $inst setDoNotTouch 1
 }
+
+# Plan the tree of the fabric reset
+# Its ends are the bus slave's and the control's flops in the west strip, so it needs neither repeaters
+# nor a subtree per column.
+set fabric_net [port_tree_net $top(fabric_reset_port) $top(tree_root)]
+flatten_net $fabric_net
+plan_net_tree $fabric_net hresetn_tree $top(tree_levels) $top(tree_fanout)
+hold_net_tree $fabric_net 1
 global_connect
 detailed_placement
 
@@ -110,6 +118,7 @@ foreach port [$block getBTerms] {
 repair_design
 report_net_tree $top(scan_enable) [port_tree_net $top(scan_enable)]
 report_net_tree $top(reset_port) $reset_net
+report_net_tree $top(fabric_reset_port) $fabric_net
 
 # Repair setup on the estimated wires
 repair_timing -setup
