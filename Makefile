@@ -18,7 +18,7 @@ design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.ar
 
 .PHONY: help
 help:
-	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds"
+	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds"
 	@echo "              tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff"
 	@echo "Top targets are in flow/top.mk."
 
@@ -30,9 +30,10 @@ TILE_RTL = $(call design_key,$(TILE_JSON),["files"])
 TILE_RESET = $(call design_key,$(TILE_JSON),["reset"]["port"])
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
+FILL_FILES := flow/common/fill.py flow/common/fill.tcl flow/common/straps.tcl
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
-.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff
+.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff
 
 tile: tile-gds tile-views tile-picture tile-route-picture tile-check
 
@@ -69,11 +70,23 @@ tile-cts: tile-place
 	  -o $(TILE_BUILD)/cts.odb -o $(TILE_BUILD)/cts.def -- \
 	  $(TILE_LAYOUT) flow/tile/cts.tcl
 
-tile-route: tile-cts
+tile-detail-route: tile-cts
 	@$(STAGE) route $(TILE_BUILD) \
 	  $(addprefix -i ,$(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/route.tcl) \
-	  -o $(TILE_BUILD)/final.odb -o $(TILE_BUILD)/final.def -- \
+	  -o $(TILE_BUILD)/routed.odb -o $(TILE_BUILD)/routed.def -- \
 	  $(TILE_LAYOUT) flow/tile/route.tcl
+
+# Metal fill, computed from the routed tile's GDS and added to the database
+tile-fill: tile-detail-route
+	@$(STAGE) fill_gds $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/routed.def flow/common/gds.py) -o $(TILE_BUILD)/routed.gds -- \
+	  $(STREAM) --def $(TILE_BUILD)/routed.def --top $(TILE) --out $(TILE_BUILD)/routed.gds
+	@$(STAGE) fill $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed.gds $(TILE_SDC) $(TILE_COMMON) $(FILL_FILES) \
+	    flow/tile/fill.tcl) -o $(TILE_BUILD)/final.odb -o $(TILE_BUILD)/final.def -- \
+	  $(TILE_LAYOUT) flow/tile/fill.tcl
+
+tile-route: tile-fill
 
 tile-gds: tile-route
 	@$(STAGE) gds $(TILE_BUILD) \
@@ -96,10 +109,10 @@ tile-picture: tile-place
 	  env PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=build/$(TILE)_place.png $(PICTURE) flow/common/picture.tcl
 
 # A small picture of the routed tile, for the run records
-tile-route-picture: tile-route
+tile-route-picture: tile-detail-route
 	@$(STAGE) route_picture $(TILE_BUILD) \
-	  $(addprefix -i ,$(TILE_BUILD)/final.def flow/common/picture.tcl) -o build/$(TILE)_final.png -- \
-	  env PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=build/$(TILE)_final.png PICTURE_RESOLUTION=2.0 \
+	  $(addprefix -i ,$(TILE_BUILD)/routed.def flow/common/picture.tcl) -o build/$(TILE)_final.png -- \
+	  env PICTURE_DEF=$(TILE_BUILD)/routed.def PICTURE_PNG=build/$(TILE)_final.png PICTURE_RESOLUTION=2.0 \
 	  $(PICTURE) flow/common/picture.tcl
 
 tile-check: tile-route

@@ -17,7 +17,7 @@ TILE_VIEWS := build/tarpon_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/tarpon_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/tarpon_tile_$(corner).lib)
 
 TOP_LAYOUT_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT)
-TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/top/settings.tcl \
+TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/straps.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/top/settings.tcl \
   flow/top/views.tcl flow/top/scan.tcl flow/top/report.tcl $(TILE_VIEW_FILES) $(LAYOUT_FILES)
 
 # Early sign-off reads the synthesized netlist, or the placed DEF with TOP_EARLY_FROM=place
@@ -25,7 +25,7 @@ TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-detail-route
-.PHONY: top-eco top-route top-gds top-flat-timing
+.PHONY: top-eco top-fill top-route top-gds top-flat-timing
 .PHONY: top-picture top-route-picture top-early
 
 top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
@@ -78,11 +78,24 @@ top-detail-route: top-global-route
 top-eco: top-detail-route
 	@$(STAGE) eco $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/eco.tcl) \
-	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def -o $(TOP_BUILD)/final.v \
-	  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,-o $(TOP_BUILD)/parasitics/$(corner).spef) -- \
+	  -o $(TOP_BUILD)/routed.odb -o $(TOP_BUILD)/routed.def -o $(TOP_BUILD)/final.v \
+	  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,-o $(TOP_BUILD)/routed_parasitics/$(corner).spef) -- \
 	  $(TOP_LAYOUT_RUN) flow/top/eco.tcl
 
-top-route: top-eco
+# Metal fill, computed from the routed top's GDS with the tiles and memories, and added to the database
+top-fill: top-eco
+	@$(STAGE) fill_gds $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/routed.def flow/top/merge_gds.py $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS)) \
+	  -o $(TOP_BUILD)/routed.gds -- \
+	  $(TOP_MERGE) --def $(TOP_BUILD)/routed.def --top $(TOP) --out $(TOP_BUILD)/routed.gds
+	@$(STAGE) fill $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.gds $(TOP_SDC) $(TOP_COMMON) $(FILL_FILES) \
+	    flow/top/fill.tcl) \
+	  -o $(TOP_BUILD)/final.odb -o $(TOP_BUILD)/final.def \
+	  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,-o $(TOP_BUILD)/parasitics/$(corner).spef) -- \
+	  $(TOP_LAYOUT_RUN) flow/top/fill.tcl
+
+top-route: top-fill
 
 # GDS: the routed top with the kit's cells, the kit's memories and the tile's own layout
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -93,7 +106,7 @@ TOP_MERGE = $(or $(PYTHON_EXE),python3) flow/top/merge_gds.py --tech $(KIT_PLATF
   --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
   --cells $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(addprefix --macro ,$(TOP_MACRO_GDS))
 
-top-gds: top-eco
+top-gds: top-fill
 	@$(STAGE) gds $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS)) \
 	  -o $(TOP_BUILD)/final.gds -- \
@@ -111,7 +124,7 @@ FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_C
   $(FLAT_TILE_PARASITICS)/$(corner).spef $(FLAT_TOP_PARASITICS)/$(corner).spef)
 signoff_layout_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' $(1) $(2)
 
-top-flat-timing: top-eco
+top-flat-timing: top-fill
 	@current=$$(sha256sum build/tarpon_tile/final.def | cut -d' ' -f1); \
 	if [[ $(FLAT_TILE_NETLIST) == build/signoff/* ]] && \
 	  [[ $$($(call signoff_layout_of,build/signoff/tarpon_tile/report.json,build/tarpon_tile/final.def)) != $$current ]]; then \
@@ -155,9 +168,9 @@ top-picture: top-place
 
 top-route-picture: top-eco
 	@$(STAGE) route_picture $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/final.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/routed.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
 	  -o build/$(TOP)_route.png -- \
-	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=build/$(TOP)_route.png \
+	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/routed.def PICTURE_PNG=build/$(TOP)_route.png \
 	  PICTURE_RESOLUTION=4 $(TOP_PICTURE) flow/top/picture.tcl
 
 top-early: top-$(TOP_EARLY_FROM)

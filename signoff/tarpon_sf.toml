@@ -11,6 +11,10 @@ synth = "build/tarpon_sf/synth/synth.v"
 def = "build/tarpon_sf/final.def"
 gds = "build/tarpon_sf/final.gds"
 
+# Density rules of the kit, with the metal fill that the flow adds
+[decks]
+density = true
+
 # Modes
 [[mode]]
 name = "func"

@@ -2,6 +2,10 @@
 include = "signoff/tarpon_tile.limits.toml"
 design = "designs/tarpon_tile.json"
 
+# Density rules of the kit, with the metal fill that the flow adds
+[decks]
+density = true
+
 [files]
 synth = "build/tarpon_tile/synth/synth.v"
 def = "build/tarpon_tile/final.def"

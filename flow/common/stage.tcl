@@ -122,19 +122,19 @@ proc count_violations {file} {
 # Extract the routed wires and time each corner with its own spread of capacitance
 # The extraction rules of the kit are nominal. The slow corner takes 12% more capacitance and the fast one
 # 12% less, as the sign-off timing does.
-proc read_extracted_parasitics {corners} {
+proc read_extracted_parasitics {corners {folder parasitics}} {
   global kit build
   set spread {slow 1.12 typ 1.0 fast 0.88}
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-  file mkdir $build/parasitics
-  write_spef $build/parasitics/nominal.spef
-  set handle [open $build/parasitics/nominal.spef]
+  file mkdir $build/$folder
+  write_spef $build/$folder/nominal.spef
+  set handle [open $build/$folder/nominal.spef]
   set text [read $handle]
   close $handle
   foreach corner $corners {
     set scale [dict get $spread [lindex [split $corner _] 0]]
-    set file $build/parasitics/$corner.spef
+    set file $build/$folder/$corner.spef
     set handle [open $file w]
     puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $handle

@@ -61,9 +61,9 @@ set antennas [check_antennas -report_file $reports/route.antenna.rpt]
 progress "route: $antennas nets over the antenna rules"
 
 # Save before extraction, which drops the router's patches
-save_stage final
+save_stage routed
 
 # Time the routed tile on extracted parasitics
-read_extracted_parasitics $tile(corners)
+read_extracted_parasitics $tile(corners) routed_parasitics
 report_stage route
 report_tree route $tile(corners)

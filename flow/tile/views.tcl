@@ -2,6 +2,7 @@
 
 source flow/common/kit.tcl
 source flow/common/stage.tcl
+source flow/common/straps.tcl
 source flow/tile/settings.tcl
 
 # Read the routed tile at one corner
@@ -29,8 +30,10 @@ progress "views: wrote $views/tarpon_tile_$corner.lib"
 
 # Write the abstract once, with the slow corner
 # Each layer that the tile uses is blocked over the whole die, so that the top routes over the tile only
-# above Metal5. The pins are the signal ports on Metal2 and Metal3 and the supply straps on Metal5.
+# above Metal5. The pins are the signal ports on Metal2 and Metal3 and the supply straps on Metal5. On
+# TopMetal1 and TopMetal2 the fill is blocked and the lanes of the top's straps are left open.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/tarpon_tile.lef
+  block_fill_lanes $views/tarpon_tile.lef [ord::get_db_block]
   progress "views: wrote $views/tarpon_tile.lef"
 }

@@ -49,10 +49,6 @@ set top(max_layer) Metal5
 
 # Power grid
 set top(rail_width) 0.44
-set top(top_metal1_width) 3.00
-set top(top_metal1_pitch) 50.00
-set top(top_metal2_width) 3.00
-set top(top_metal2_pitch) 50.00
 set top(memory_metal5_width) 2.20
 set top(memory_metal5_pitch) 14.00
 set top(memory_metal5_offset) 2.00
@@ -112,6 +108,8 @@ set top(hold_margin) 0.10
 set top(eco_hold_margin) 0.03
 
 set top(reset_port) rst_n
+set top(fabric_reset_port) hresetn
+set top(fabric_reset_root) hresetn
 
 # Routing
 # Global routing keeps back part of each layer, most on the crowded lower layers, so that detailed routing
@@ -120,6 +118,15 @@ set top(layer_adjustments) {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set top(antenna_cell) sg13g2_antennanp
 set top(antenna_margin) 10
 set top(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill
+# Fill keeps the kit's space to metal (0.45 um on Metal1 to Metal5, 3.1 um on TopMetal) from the tiles'
+# outlines and from the memories' outlines on the layers that their layout uses.
+set top(fill_keep_out) {
+  --keep-out tarpon_tile:Metal1,Metal2,Metal3,Metal4,Metal5:0.45
+  --keep-out tarpon_tile:TopMetal1,TopMetal2:3.1
+  --keep-out RM_IHPSG13_2P_*:Metal1,Metal2,Metal3,Metal4:0.45
+}
 
 # Reports
 set top(loop_registers) {u_tracker.timing_q*}

@@ -1,5 +1,7 @@
 # Macro views of the top
 
+source flow/common/straps.tcl
+
 set top(sram_views) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set top(tile_views) $::env(TILE_VIEWS)
 
@@ -19,7 +21,12 @@ proc read_top_lefs {} {
   read_lef $kit(platform)/lef/sg13g2_stdcell.lef
   read_lef $top(sram_views)/lef/$top(fifo_memory).lef
   read_lef $top(sram_views)/lef/$top(histogram_memory).lef
-  read_lef $top(tile_views)/$top(tile).lef
+
+  # Leave out the tile's TopMetal obstructions, which cover all but the lanes of the top's straps
+  # pdngen cuts every strap across a whole block that has an obstruction on the strap's layer. Sign-off
+  # reads the whole abstract and finds any strap or fill outside the lanes.
+  global build
+  read_lef [open_lanes_lef $top(tile_views)/$top(tile).lef $build/$top(tile).grid.lef]
 }
 
 # Read the timing views of one corner
