@@ -79,11 +79,7 @@ view_timing = $(foreach pair,$(HANDOFF_CORNERS),$(call corner_timing,$(word 1,$(
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK)
 	@echo "== handoff: views against the routed layout and flat timing"
-	@current=$$(sha256sum build/tarpon_tile/final.def | cut -d' ' -f1); \
-	if [[ $(FLAT_TILE_NETLIST) == build/signoff/* ]] && \
-	  [[ $$($(call signoff_layout_of,build/signoff/tarpon_tile/report.json,build/tarpon_tile/final.def) 2>/dev/null) != $$current ]]; then \
-	  echo "== handoff: the tile's sign-off files come from another layout than build/tarpon_tile/final.def"; \
-	fi
+	@$(call flat_inputs_check,handoff)
 	@for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; scene=$${pair#*:}; \
 	  $(STAGE) ports_flat_$$corner $(HANDOFF_CHECK) \
@@ -106,7 +102,7 @@ HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_SAYS := "FAIL size" "pins with other shapes than in the DEF: .*seg_valid" "VSS straps on TopMetal2 are not pins" \
   "on Metal3 is neither obstruction nor pin" "slow: cand_valid\[0\] setup slack"
 
-handoff-check-bad: handoff-check
+handoff-check-bad: handoff-check tile-inputs-bad
 	@echo "== handoff: corrupted views must be rejected"
 	@python3 tests/cases/bad_views/corrupt_views.py --lef $(HANDOFF)/$(TOP).lef \
 	  --liberty $(HANDOFF)/$(TOP)_$(word 1,$(HANDOFF_SCENES)).lib --out $(HANDOFF_BAD)

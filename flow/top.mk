@@ -25,7 +25,7 @@ TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-detail-route
-.PHONY: top-eco top-route top-gds top-flat-timing
+.PHONY: top-eco top-route top-gds top-flat-timing tile-inputs-bad
 .PHONY: top-picture top-route-picture top-early
 
 top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
@@ -109,14 +109,21 @@ FLAT_TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),\
   $(FLAT_TILE_PARASITICS)/$(corner).spef $(FLAT_TOP_PARASITICS)/$(corner).spef)
-signoff_layout_of = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' $(1) $(2)
+
+# The tile's sign-off files must come from the tile's current layout
+# A run on another layout stops every check that reads its netlist and parasitics.
+TILE_SIGNOFF_REPORT ?= build/signoff/tarpon_tile/report.json
+tile_inputs_check = python3 scripts/check_signoff_inputs.py --report $(1) build/tarpon_tile/final.def
+define flat_inputs_check
+	if [[ $(FLAT_TILE_NETLIST) == build/signoff/* ]]; then \
+	  $(call tile_inputs_check,$(TILE_SIGNOFF_REPORT)) || { \
+	    echo "== $(1): FAILED, the tile's sign-off files come from another layout than build/tarpon_tile/final.def"; \
+	    exit 1; }; \
+	fi
+endef
 
 top-flat-timing: top-eco
-	@current=$$(sha256sum build/tarpon_tile/final.def | cut -d' ' -f1); \
-	if [[ $(FLAT_TILE_NETLIST) == build/signoff/* ]] && \
-	  [[ $$($(call signoff_layout_of,build/signoff/tarpon_tile/report.json,build/tarpon_tile/final.def)) != $$current ]]; then \
-	  echo "== flat timing: the tile's sign-off files come from another layout than build/tarpon_tile/final.def"; \
-	fi
+	@$(call flat_inputs_check,flat timing)
 	@for mode in func shift; do \
 	  $(STAGE) flat_$$mode $(TOP_BUILD) \
 	    $(addprefix -i ,$(FLAT_INPUTS) $(TOP_COMMON) flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) -- \
@@ -124,6 +131,22 @@ top-flat-timing: top-eco
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
 	    $(TOP_LAYOUT_RUN) flow/top/flat_timing.tcl || exit 1; \
 	done
+
+# Show that a tile run recorded on another layout is rejected
+TILE_INPUTS_BAD := build/checks/tile_inputs_bad
+
+tile-inputs-bad:
+	@mkdir -p $(TILE_INPUTS_BAD)
+	@echo "== inputs: a tile run recorded on another layout must be rejected"
+	@python3 tests/cases/stale_signoff/stale_report.py $(TILE_SIGNOFF_REPORT) build/tarpon_tile/final.def \
+	  $(TILE_INPUTS_BAD)/report.json
+	@$(call tile_inputs_check,$(TILE_INPUTS_BAD)/report.json) > $(TILE_INPUTS_BAD)/check.log; status=$$?; \
+	cat $(TILE_INPUTS_BAD)/check.log; \
+	if [[ $$status -eq 1 ]] && grep -q -- '-- inputs: FAIL build/tarpon_tile/final.def is not the file' $(TILE_INPUTS_BAD)/check.log; then \
+	  echo "== inputs: the stale run was rejected, as it must be"; \
+	else \
+	  echo "== inputs: FAILED, the stale run ended with status $$status"; exit 1; \
+	fi
 
 # Clock report of the latest top database: insertion, skew with the tiles, each memory against its read flops
 # and the registers at ports. A second run with tightened limits must fail.
