@@ -6,8 +6,10 @@ HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 HANDOFF_SCENES := $(foreach pair,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(pair))))
 HANDOFF_LIBS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF)/$(TOP)_$(scene).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBS)
+HANDOFF_SDCS := $(foreach mode,func shift,$(HANDOFF)/$(TOP).$(mode).sdc)
+HANDOFF_MODEL_SDCS := $(foreach mode,func shift,$(HANDOFF_LOGS)/$(TOP).model_$(mode).sdc)
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(notdir $(HANDOFF_LIBS)) $(TOP).v \
-  $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).spef) $(notdir $(TOP_SDC) $(TOP_SHIFT_SDC))
+  $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).spef) $(notdir $(HANDOFF_SDCS))
 
 # The abstract and the timing models are committed here, and sign-off compares them with the built ones
 HANDOFF_COMMITTED := views
@@ -26,6 +28,13 @@ handoff: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== handoff: views of $(TOP) in $(HANDOFF)"
 
+# Write the plain constraints of each mode and the models' constraints, with the slow and fast corner loaded
+	@$(STAGE) handoff_sdc $(HANDOFF_LOGS) \
+	  $(addprefix -i ,$(TOP_BUILD)/final.odb $(foreach scene,$(HANDOFF_SCENES),$(TOP_BUILD)/parasitics/$(scene).spef) \
+	    $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) flow/top/handoff_sdc.tcl) \
+	  $(addprefix -o ,$(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS)) -- \
+	  env HANDOFF_DIR=$(HANDOFF) $(TOP_LAYOUT_RUN) flow/top/handoff_sdc.tcl
+
 # Write the Liberty model of each corner in a session of its own, and the abstract with the slow one
 	@for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; scene=$${pair#*:}; \
@@ -40,12 +49,11 @@ handoff: $(HANDOFF_LAYOUT)
 # Compare the corners' clock-to-output
 	@python3 flow/top/clock_to_output.py $(HANDOFF_LIBS)
 
-# Copy the layout, the netlist, the parasitics and the constraints
+# Copy the layout, the netlist and the parasitics
 	@cp $(TOP_BUILD)/final.gds $(HANDOFF)/$(TOP).gds
 	@cp $(TOP_BUILD)/final.v $(HANDOFF)/$(TOP).v
 	@for scene in $(HANDOFF_SCENES); do cp $(TOP_BUILD)/parasitics/$$scene.spef $(HANDOFF)/$(TOP)_$$scene.spef; done
-	@cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/
-	@echo "== handoff: copied the GDS, netlist, parasitics and constraints"
+	@echo "== handoff: copied the GDS, netlist and parasitics"
 
 # List the files with their checksums and the commit
 	@commit=$$(git rev-parse --short HEAD); \
