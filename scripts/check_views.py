@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Check of the top's hand-off views against its routed layout and flat timing.
+"""Check of the top's hand-off views and constraints against its routed layout and flat timing.
 
 Usage: check_views.py --lef TOP.lef --def FINAL.def
-                      [--timing CORNER:LIBERTY:FLAT_TABLE:MODEL_TABLE]...
+                      [--timing MODE:CORNER:LIBERTY:FLAT_TABLE:MODEL_TABLE]...
+                      [--constraints MODE:CORNER:PLAIN_TABLE:PROJECT_TABLE]...
+                      [--plain-sdc SDC]...
 
 Exits with 1 if any check fails and with 2 if the inputs cannot be read.
 """
@@ -24,6 +26,41 @@ SUPPLIES = ["VDD", "VSS"]
 TOLERANCE_TOP = 0.020
 TOLERANCE_TILE = 0.075
 TILE_PORTS = re.compile(r"^scan_(in|out)\[(\d|1[0-5])\]$")
+
+# The project's file resolves its reference pins in the session that times it, where the mean clock arrival
+# counts the tiles' registers as well, and the hand-off SDC names the pin found on the routed top with the
+# tiles as models. Both are timed without the credit of common clock paths, so each port's slack moves by the
+# difference of the two pins' latencies alone (12 ps or less on clk and 1 ps on hclk so far).
+TOLERANCE_CONSTRAINTS = 0.015
+
+# Arcs of the resets and test controls in each mode, by clock and type
+# rst_n is released through the synchronizer in functional mode and reaches every compute flop with test_mode
+# high. hresetn is released synchronously to hclk. test_mode, and scan_en outside shift, are static.
+CONTROL_ARCS = {
+    "func": {
+        "rst_n": set(),
+        "hresetn": {("hclk", "recovery_rising"), ("hclk", "removal_rising")},
+        "scan_en": set(),
+        "test_mode": set(),
+    },
+    "shift": {
+        "rst_n": {("clk", "recovery_rising"), ("clk", "removal_rising")},
+        "hresetn": {("hclk", "recovery_rising"), ("hclk", "removal_rising")},
+        "scan_en": {("clk", "setup_rising"), ("clk", "hold_rising"), ("hclk", "setup_rising"), ("hclk", "hold_rising")},
+        "test_mode": set(),
+    },
+}
+
+# Commands of a plain SDC, and the queries that may stand in brackets
+SDC_COMMANDS = {
+    "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
+    "set_propagated_clock", "set_clock_groups", "set_timing_derate", "set_case_analysis", "set_driving_cell",
+    "set_drive", "set_load", "set_input_transition", "set_input_delay", "set_output_delay", "set_max_delay",
+    "set_min_delay", "set_false_path", "set_multicycle_path", "set_disable_timing", "set_max_transition",
+    "set_max_capacitance", "set_max_fanout", "set_units",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "all_clocks", "all_inputs",
+               "all_outputs", "all_registers"}
 
 # Geometry in database units of 1 nm
 UNITS = 1000
@@ -323,8 +360,34 @@ def read_table(path):
                 continue
             ports[words[0]] = {"direction": words[1], "clock": words[2],
                                "setup": None if words[3] == "-" else float(words[3]),
-                               "hold": None if words[4] == "-" else float(words[4])}
+                               "hold": None if words[4] == "-" else float(words[4]),
+                               "setup check": words[5], "hold check": words[6]}
     return ports, latency
+
+
+# Read the timing groups of every pin: related pin and type
+def read_arcs(path):
+    arcs = defaultdict(set)
+    pin = None
+    related = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text)
+            if match:
+                pin = match.group(1)
+                continue
+            if re.match(r"timing\s*\(", text):
+                related = None
+                continue
+            match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', text)
+            if match:
+                related = match.group(1)
+                continue
+            match = re.match(r"timing_type\s*:\s*(\w+)", text)
+            if match and pin is not None:
+                arcs[pin].add((related, match.group(1)))
+    return arcs
 
 
 # Read the clock tree path arcs of the clock pins, at the table's first input slew
@@ -350,16 +413,29 @@ def read_clock_paths(path):
     return paths
 
 
-# Compare one corner's model with flat timing
-def check_timing(corner, liberty, flat_path, model_path, pins, failures):
+# Compare one mode's model at one corner with flat timing
+def check_timing(mode, corner, liberty, flat_path, model_path, pins, failures):
     flat, flat_latency = read_table(flat_path)
     model, _ = read_table(model_path)
-    report(f"{corner} corner: model {model_path} against flat {flat_path}")
+    label = f"{mode} {corner}"
+    report(f"{label}: model {model_path} against flat {flat_path}")
     signals = {name for name in pins if name not in SUPPLIES}
     for name, table in (("flat timing", flat), ("model", model)):
         if set(table) != signals:
             lost = sorted(signals - set(table)) + sorted(set(table) - signals)
-            failures.add(f"{corner}: the ports of the {name} differ from the DEF's pins: {', '.join(lost[:8])}")
+            failures.add(f"{label}: the ports of the {name} differ from the DEF's pins: {', '.join(lost[:8])}")
+
+    # Arcs of the resets and test controls
+    arcs = read_arcs(liberty)
+    for name, expected in CONTROL_ARCS[mode].items():
+        found = {arc for arc in arcs.get(name, set()) if arc[1] not in ("min_pulse_width", "minimum_period")}
+        if found != expected:
+            text = ", ".join(f"{kind} on {clock}" for clock, kind in sorted(found, key=str)) or "none"
+            want = ", ".join(f"{kind} on {clock}" for clock, kind in sorted(expected)) or "none"
+            failures.add(f"{label}: {name} has the arcs {text} in {liberty}, expected {want}")
+        else:
+            report(f"{label}: {name} arcs as expected: "
+                   f"{', '.join(f'{kind} on {clock}' for clock, kind in sorted(expected)) or 'none'}")
 
     # Setup and hold slack of each port, under the same constraints
     compared = 0
@@ -372,7 +448,7 @@ def check_timing(corner, liberty, flat_path, model_path, pins, failures):
             if ours[side] is None and theirs[side] is None:
                 continue
             if ours[side] is None or theirs[side] is None:
-                failures.add(f"{corner}: {name} {side} is timed only in the "
+                failures.add(f"{label}: {name} {side} is timed only in the "
                              f"{'flat timing' if ours[side] is None else 'model'}")
                 continue
             compared += 1
@@ -380,11 +456,14 @@ def check_timing(corner, liberty, flat_path, model_path, pins, failures):
             if abs(difference) > worst[group][0]:
                 worst[group] = (abs(difference), f"{name} {side}")
             if abs(difference) > tolerance:
-                failures.add(f"{corner}: {name} {side} slack {ours[side]:.3f} ns in the model, "
+                failures.add(f"{label}: {name} {side} slack {ours[side]:.3f} ns in the model, "
                              f"{theirs[side]:.3f} ns flat ({difference:+.3f}, tolerance {tolerance:.3f})")
+            if ours[side + " check"] != theirs[side + " check"]:
+                failures.add(f"{label}: {name} {side} ends at a {ours[side + ' check']} check in the model, "
+                             f"a {theirs[side + ' check']} check flat")
         if ours["clock"] != theirs["clock"]:
-            failures.add(f"{corner}: {name} is timed against {ours['clock']} in the model, {theirs['clock']} flat")
-    report(f"{corner}: {compared} port checks compared; largest difference {worst['top'][0] * 1000:.1f} ps "
+            failures.add(f"{label}: {name} is timed against {ours['clock']} in the model, {theirs['clock']} flat")
+    report(f"{label}: {compared} port checks compared; largest difference {worst['top'][0] * 1000:.1f} ps "
            f"({worst['top'][1]}) at the top's ports, {worst['tile'][0] * 1000:.1f} ps ({worst['tile'][1]}) "
            f"at the tiles' chain ports")
 
@@ -393,9 +472,9 @@ def check_timing(corner, liberty, flat_path, model_path, pins, failures):
     for clock, (early, late) in sorted(flat_latency.items()):
         arcs = paths.get(clock, {})
         if "min" not in arcs or "max" not in arcs:
-            failures.add(f"{corner}: {clock} has no clock tree path arcs in {liberty}")
+            failures.add(f"{label}: {clock} has no clock tree path arcs in {liberty}")
             continue
-        text = (f"{corner}: {clock} latency {arcs['min']:.3f} to {arcs['max']:.3f} ns in the model, "
+        text = (f"{label}: {clock} latency {arcs['min']:.3f} to {arcs['max']:.3f} ns in the model, "
                 f"{early:.3f} to {late:.3f} ns flat")
         if abs(arcs["min"] - early) > TOLERANCE_TILE or abs(arcs["max"] - late) > TOLERANCE_TILE:
             failures.add(text)
@@ -403,18 +482,95 @@ def check_timing(corner, liberty, flat_path, model_path, pins, failures):
             report(text)
 
 
+# Compare the hand-off SDC with the project's own file, both on the flat block
+def check_constraints(mode, corner, plain_path, project_path, pins, failures):
+    plain, _ = read_table(plain_path)
+    project, _ = read_table(project_path)
+    label = f"{mode} {corner}"
+    report(f"{label}: hand-off SDC {plain_path} against the project's file {project_path}")
+    signals = {name for name in pins if name not in SUPPLIES}
+    for name, table in (("hand-off SDC", plain), ("project's file", project)):
+        if set(table) != signals:
+            lost = sorted(signals - set(table)) + sorted(set(table) - signals)
+            failures.add(f"{label}: the ports timed under the {name} differ from the DEF's pins: {', '.join(lost[:8])}")
+    compared = 0
+    worst = (0.0, "")
+    for name in sorted(set(plain) & set(project)):
+        ours, theirs = plain[name], project[name]
+        for side in ("setup", "hold"):
+            if ours[side] is None and theirs[side] is None:
+                continue
+            if ours[side] is None or theirs[side] is None:
+                failures.add(f"{label}: {name} {side} is timed only under the "
+                             f"{'project' if ours[side] is None else 'hand-off SDC'}'s constraints")
+                continue
+            compared += 1
+            difference = ours[side] - theirs[side]
+            if abs(difference) > worst[0]:
+                worst = (abs(difference), f"{name} {side}")
+            if abs(difference) > TOLERANCE_CONSTRAINTS:
+                failures.add(f"{label}: {name} {side} slack {ours[side]:.3f} ns under the hand-off SDC, "
+                             f"{theirs[side]:.3f} ns under the project's ({difference:+.3f}, tolerance "
+                             f"{TOLERANCE_CONSTRAINTS:.3f})")
+            if ours[side + " check"] != theirs[side + " check"]:
+                failures.add(f"{label}: {name} {side} ends at a {ours[side + ' check']} check under the hand-off "
+                             f"SDC, a {theirs[side + ' check']} check under the project's")
+        if ours["clock"] != theirs["clock"]:
+            failures.add(f"{label}: {name} is timed against {ours['clock']} under the hand-off SDC, "
+                         f"{theirs['clock']} under the project's")
+    report(f"{label}: {compared} port checks compared with the project's file; largest difference "
+           f"{worst[0] * 1000:.1f} ps ({worst[1]})")
+
+
+# Hold a hand-off SDC to plain SDC: constraint commands and object queries, with no Tcl around them
+def check_plain_sdc(path, failures):
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    found = []
+    for number, line in enumerate(text.split("\n"), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        bare = re.sub(r"\{[^{}]*\}", "{}", line)
+        if words[0] == "source":
+            found.append(f"line {number} sources {words[1] if len(words) > 1 else 'a file'}")
+        elif words[0] not in SDC_COMMANDS:
+            found.append(f"line {number} runs {words[0]}, which is no constraint command")
+        if "$" in bare or "{*}" in line:
+            found.append(f"line {number} reads a Tcl variable")
+        for command in re.findall(r"\[\s*([^\s\]]+)", bare):
+            if command not in SDC_QUERIES:
+                found.append(f"line {number} calls {command} in brackets")
+        if ";" in bare:
+            found.append(f"line {number} holds several commands")
+    if found:
+        for item in found[:6]:
+            failures.add(f"{path}: {item}")
+        if len(found) > 6:
+            failures.add(f"{path}: {len(found) - 6} more lines are not plain SDC")
+    else:
+        report(f"{path} is plain SDC")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--timing", action="append", default=[], metavar="CORNER:LIBERTY:FLAT:MODEL")
+    parser.add_argument("--timing", action="append", default=[], metavar="MODE:CORNER:LIBERTY:FLAT:MODEL")
+    parser.add_argument("--constraints", action="append", default=[], metavar="MODE:CORNER:PLAIN:PROJECT")
+    parser.add_argument("--plain-sdc", action="append", default=[], metavar="SDC")
     arguments = parser.parse_args()
     failures = Failures()
     try:
         pins = check_abstract(arguments.lef, arguments.def_path, failures)
         for item in arguments.timing:
-            corner, liberty, flat_path, model_path = item.split(":")
-            check_timing(corner, liberty, flat_path, model_path, pins, failures)
+            mode, corner, liberty, flat_path, model_path = item.split(":")
+            check_timing(mode, corner, liberty, flat_path, model_path, pins, failures)
+        for item in arguments.constraints:
+            mode, corner, plain_path, project_path = item.split(":")
+            check_constraints(mode, corner, plain_path, project_path, pins, failures)
+        for path in arguments.plain_sdc:
+            check_plain_sdc(path, failures)
     except (OSError, ValueError, IndexError, KeyError) as error:
         report(f"FAIL, cannot read the inputs: {error}")
         return 2

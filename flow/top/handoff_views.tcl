@@ -9,10 +9,11 @@ set_thread_count 4
 # Read the routed top at one corner
 # Each corner has a session of its own: with several corners loaded, every view would get the slow
 # corner's clock-to-output times.
+set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set scene [lindex [read_top_corners [list $corner]] 0]
-progress "handoff: $corner corner ($scene)"
+progress "handoff: $mode mode, $corner corner ($scene)"
 read_db $build/final.odb
 set ::clock_tree_built 1
 
@@ -20,22 +21,15 @@ set ::clock_tree_built 1
 read_spef -corner $scene $build/parasitics/$scene.spef
 progress "handoff: read $build/parasitics/$scene.spef"
 
-# Write the model's constraints without derates and driving cells
-# The design that places the block applies its own derates to the model's arcs, and a driving cell on a
-# clock port would count into every arc, so the functional constraints are read without those lines.
-set handle [open constraints/tarpon_sf.func.sdc]
-set lines [split [read $handle] "\n"]
-close $handle
-set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)\s}]
-set model_sdc $handoff/logs/tarpon_sf.model_$corner.sdc
-set handle [open $model_sdc w]
-puts -nonewline $handle [join $kept "\n"]
-close $handle
-progress "handoff: $model_sdc leaves out [expr {[llength $lines] - [llength $kept]}] lines"
+# Read the model's constraints of the mode
+# make handoff writes them from the project's file without derates and driving cells. The design that places
+# the block applies its own derates to the model's arcs, and a driving cell on a clock port would count into
+# every arc.
+set model_sdc $handoff/logs/tarpon_sf.model_$mode.sdc
 read_sdc $model_sdc
 set_kit_wire_values
-progress [format "handoff: WNS %.3f ns, worst hold %.3f ns without derates" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+progress [format "handoff: read %s, WNS %.3f ns, worst hold %.3f ns without derates" \
+  $model_sdc [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Replace the writer's own first comment lines by the project's
 # The views are committed, so they name their generator, and nothing in them may change from one build of
@@ -53,15 +47,44 @@ proc stamp_view {file open close} {
   close $handle
 }
 
-# Write the timing model
-set library $handoff/tarpon_sf_$scene.lib
-write_timing_model -corner $scene -library_name tarpon_sf_$scene -cell_name tarpon_sf $library
-stamp_view $library "/*" " */"
-progress "handoff: wrote $library"
+# Turn the setup and hold arcs of the reset inputs into recovery and removal
+# write_timing_model gives a recovery or removal check at a flop's reset pin as a setup or hold arc of the
+# port, so the arcs of the resets are renamed after it. Their values stay as written.
+proc reset_arcs {file pins} {
+  set handle [open $file]
+  set lines [split [read -nonewline $handle] "\n"]
+  close $handle
+  set pin ""
+  set renamed 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    }
+    if {$pin in $pins && [regexp {^(\s*timing_type\s*:\s*)(setup|hold)_(rising|falling)(\s*;.*)$} $line \
+        -> head type edge tail]} {
+      set line "$head[dict get {setup recovery hold removal} $type]_$edge$tail"
+      incr renamed
+    }
+    lappend kept $line
+  }
+  set handle [open $file w]
+  puts $handle [join $kept "\n"]
+  close $handle
+  return $renamed
+}
 
-# Write the abstract once, with the slow corner
+# Write the timing model
+set name [expr {$mode eq "func" ? "tarpon_sf_$scene" : "tarpon_sf_${mode}_$scene"}]
+set library $handoff/$name.lib
+write_timing_model -corner $scene -library_name $name -cell_name tarpon_sf $library
+stamp_view $library "/*" " */"
+set resets $::env(HANDOFF_RESETS)
+progress "handoff: wrote $library, [reset_arcs $library $resets] arcs of [join $resets {, }] turned into recovery and removal"
+
+# Write the abstract once, with the functional mode at the slow corner
 # As in the tile's abstract, each layer that the top uses is blocked over the whole die.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/tarpon_sf.lef
   stamp_view $handoff/tarpon_sf.lef "#" ""
   progress "handoff: wrote $handoff/tarpon_sf.lef"

@@ -9,7 +9,6 @@ set_thread_count 4
 set corner $::env(PORT_CORNER)
 set source $::env(PORT_SOURCE)
 set table $::env(PORT_TABLE)
-set scratch [file dirname $table]
 lassign [dict get $top(corners) $corner] scene memories
 define_corners $scene
 progress "port timing: $source, $corner corner ($scene)"
@@ -51,7 +50,7 @@ if {$source eq "model"} {
     lappend declarations "  $direction $name;"
     lappend connections "    .$name\($name\)"
   }
-  set wrapper $scratch/tarpon_sf_model_$corner.v
+  set wrapper [file rootname $table].v
   set handle [open $wrapper w]
   puts $handle "module tarpon_sf_model ([join [concat [dict keys $buses] [dict keys $scalars]] {, }]);"
   puts $handle [join $declarations "\n"]
@@ -62,43 +61,51 @@ if {$source eq "model"} {
   link_design tarpon_sf_model
 }
 
-# Write the constraints that both sides share
-# These are the model's constraints, with each port's budget counted from the clock at the port rather than
-# from the mean arrival at the registers, since a model has no registers to take a mean over. rst_n gets an
-# input delay on clk in place of its delay bound, so that its recovery arc is compared as a check against the
-# clock, the only form that the model has of it.
-set handle [open $::env(PORT_SDC)]
-set text [read $handle]
-close $handle
-set kept {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
-    continue
-  }
-  if {[regexp {^\s*set_max_delay\s.*-from \[get_ports rst_n\]} $line]} {
-    lappend kept "set_input_delay -clock clk 0.0 \[get_ports rst_n\]"
-    continue
-  }
-  lappend kept [regsub -all {\[at_mean_arrival (\w+)\]} $line {[list -clock \1]}]
-}
-set port_sdc $scratch/port_timing_$source\_$corner.sdc
-set handle [open $port_sdc w]
-puts $handle [join $kept "\n"]
-close $handle
-set ::clock_tree_built 1
-read_sdc $port_sdc
-progress "port timing: read $port_sdc"
-
-# Read the parasitics of the flat block, the tile's once for each instance
-if {$source eq "flat"} {
+# Read the constraints and, for the flat block, the parasitics of the top and of each tile
+# The parasitics come first, so that the helper of the project's file measures the clock arrival on the routed
+# wires, and again after the constraints, since a load set later is timed wrongly until they are read anew.
+proc read_flat_parasitics {} {
+  global scene
   read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
   foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
     read_spef -corner $scene -path $tile $::env(FLAT_TILE_PARASITICS)/$scene.spef
   }
+}
+
+# Compare the hand-off SDC and the project's file without the credit of common clock paths
+# The credit between a port's reference pin and a register depends on where in the tree the pin stands, and
+# the helper of the project's file picks its pin anew in every session. On the release-1.0 layout two pins
+# within 1 ps of the mean moved an output's slack by up to 0.16 ns through it.
+set constraints $::env(PORT_CONSTRAINTS)
+if {$constraints in {plain project}} {
+  set ::sta_crpr_enabled 0
+  progress "port timing: $constraints constraints, without the credit of common clock paths"
+}
+
+# A plain SDC must leave the sign-off helper undefined, as in a chip's timer without it
+set helper {at_mean_arrival mean_clock_arrival}
+if {$constraints eq "plain" && [llength [info commands [lindex $helper 0]]]} {
+  progress "port timing: FAIL, the session defines the sign-off helper before reading $::env(PORT_SDC)"
+  exit 1
+}
+if {$source eq "flat"} {
+  read_flat_parasitics
+}
+set ::clock_tree_built 1
+read_sdc $::env(PORT_SDC)
+progress "port timing: read $::env(PORT_SDC)"
+foreach command $helper {
+  if {$constraints eq "plain" && [llength [info commands $command]]} {
+    progress "port timing: FAIL, reading $::env(PORT_SDC) defines the sign-off helper's $command"
+    exit 1
+  }
+}
+if {$source eq "flat"} {
+  read_flat_parasitics
   progress "port timing: parasitics of the top and of each tile"
 }
 
-# Find the worst path of one side through a port, as {slack clock}
+# Find the worst path of one side through a port, as {slack clock check}
 proc port_path {port side} {
   set direction [get_property $port direction]
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -114,7 +121,7 @@ proc port_path {port side} {
     }
     set clock [get_name $clock]
     if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack $clock]
+      set worst [list $slack $clock [$path check_role]]
     }
   }
   return $worst
@@ -122,7 +129,7 @@ proc port_path {port side} {
 
 # Write the worst setup and hold slack of every port
 set handle [open $table w]
-puts $handle "port\tdirection\tclock\tsetup\thold"
+puts $handle "port\tdirection\tclock\tsetup\thold\tsetup check\thold check"
 set timed 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -132,10 +139,13 @@ foreach port [get_ports *] {
   set clock [lindex [concat $setup $hold] 1]
   set setup_slack [expr {[llength $setup] ? [format %.4f [lindex $setup 0]] : "-"}]
   set hold_slack [expr {[llength $hold] ? [format %.4f [lindex $hold 0]] : "-"}]
+  set setup_check [expr {[llength $setup] ? [lindex $setup 2] : "-"}]
+  set hold_check [expr {[llength $hold] ? [lindex $hold 2] : "-"}]
   if {[llength $setup] || [llength $hold]} {
     incr timed
   }
-  puts $handle "$name\t$direction\t[expr {$clock eq "" ? "-" : $clock}]\t$setup_slack\t$hold_slack"
+  puts $handle [join [list $name $direction [expr {$clock eq "" ? "-" : $clock}] $setup_slack $hold_slack \
+    $setup_check $hold_check] "\t"]
 }
 
 # Write the clock arrival at the registers of the flat block, early and late

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Corrupted copies of the top's abstract and one timing model, for the view check's bad case.
+"""Corrupted copies of the top's abstract, timing models and shift SDC, for the view check's bad case.
 
-Usage: corrupt_views.py --lef TOP.lef --liberty TOP_CORNER.lib --out FOLDER
+Usage: corrupt_views.py --lef TOP.lef --setup-liberty FUNC_SLOW.lib --reset-liberty FUNC_FAST.lib
+                        --output-liberty SHIFT_SLOW.lib --sdc SHIFT.sdc --out FOLDER
 
 The abstract loses 1.26 um of height, seg_valid[0] moves 4.8 um along the east edge, VSS loses its pins on
-TopMetal2 and Metal3 loses its obstruction. The model's setup of cand_valid[0] grows by 0.05 ns. Each of
-these must fail the check.
+TopMetal2 and Metal3 loses its obstruction. The setup of cand_valid[0] grows by 0.05 ns in the first model,
+rst_n gets a setup arc on clk in the second, and scan_out[16] comes 0.1 ns later in the third. The SDC gives
+scan_in[16] 0.5 ns more input budget. Each of these must fail the check.
 """
 import argparse
 import os
@@ -14,6 +16,11 @@ import re
 MOVED_PIN = "seg_valid[0]"
 SLOWER_PIN = "cand_valid[0]"
 SETUP_ADDED = 0.05
+RESET_PIN = "rst_n"
+LATER_PIN = "scan_out[16]"
+DELAY_ADDED = 0.1
+BUDGET_PIN = "scan_in[16]"
+BUDGET_ADDED = 0.5
 
 
 def corrupt_lef(source, target):
@@ -74,16 +81,81 @@ def corrupt_liberty(source, target):
             out.write(line)
 
 
+# Give the reset a setup arc on clk, which the functional model must not have
+def add_reset_arc(source, target):
+    with open(source) as handle:
+        lines = handle.readlines()
+    start = next(number for number, line in enumerate(lines) if re.match(rf'\s*pin\s*\(\s*"?{RESET_PIN}"?\s*\)', line))
+    depth = 0
+    for number in range(start, len(lines)):
+        depth += lines[number].count("{") - lines[number].count("}")
+        if depth == 0:
+            break
+    arc = ["      timing() {\n", '        related_pin : "clk";\n', "        timing_type : setup_rising;\n",
+           "        rise_constraint(scalar) {\n", '          values("-1.2");\n', "        }\n", "      }\n"]
+    with open(target, "w") as out:
+        out.writelines(lines[:number] + arc + lines[number:])
+
+
+# Delay every clock-to-output table of one output
+def delay_output(source, target):
+    pin = None
+    in_delay = False
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            text = line.strip()
+            match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text)
+            if match:
+                pin = match.group(1)
+            if pin == LATER_PIN and re.match(r"cell_(rise|fall)\s*\(", text):
+                in_delay = True
+            if in_delay:
+                line = re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?",
+                              lambda number: f"{float(number.group(0)) + DELAY_ADDED:.5f}", line)
+                if ");" in text:
+                    in_delay = False
+            out.write(line)
+
+
+# Give one input its own, larger budget, taken out of the line that it shares with others
+def widen_budget(source, target):
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+    pattern = re.compile(r"^(set_input_delay .*-max )([\d.]+) \[get_ports \{(.*)\}\]$")
+    for number, line in enumerate(lines):
+        match = pattern.match(line)
+        if match and BUDGET_PIN in match.group(3).split():
+            others = [name for name in match.group(3).split() if name != BUDGET_PIN]
+            lines[number] = f"{match.group(1)}{match.group(2)} [get_ports {{{' '.join(others)}}}]"
+            budget = float(match.group(2)) + BUDGET_ADDED
+            lines.insert(number + 1, f"{match.group(1)}{budget:.1f} [get_ports {{{BUDGET_PIN}}}]")
+            break
+    else:
+        raise ValueError(f"no input delay of {BUDGET_PIN} in {source}")
+    with open(target, "w") as out:
+        out.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--setup-liberty", required=True)
+    parser.add_argument("--reset-liberty", required=True)
+    parser.add_argument("--output-liberty", required=True)
+    parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    corrupt_lef(arguments.lef, os.path.join(arguments.out, os.path.basename(arguments.lef)))
-    corrupt_liberty(arguments.liberty, os.path.join(arguments.out, os.path.basename(arguments.liberty)))
-    print(f"-- views: corrupted copies of {arguments.lef} and {arguments.liberty} in {arguments.out}")
+
+    def target(path):
+        return os.path.join(arguments.out, os.path.basename(path))
+
+    corrupt_lef(arguments.lef, target(arguments.lef))
+    corrupt_liberty(arguments.setup_liberty, target(arguments.setup_liberty))
+    add_reset_arc(arguments.reset_liberty, target(arguments.reset_liberty))
+    delay_output(arguments.output_liberty, target(arguments.output_liberty))
+    widen_budget(arguments.sdc, target(arguments.sdc))
+    print(f"-- views: corrupted copies of {arguments.lef}, three models and {arguments.sdc} in {arguments.out}")
 
 
 if __name__ == "__main__":
