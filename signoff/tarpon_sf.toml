@@ -66,6 +66,14 @@ built = "$handoff/tarpon_sf_slow_1p08V_125C.lib"
 committed = "views/tarpon_sf_fast_1p32V_m40C.lib"
 built = "$handoff/tarpon_sf_fast_1p32V_m40C.lib"
 
+[[rebuilt]]
+committed = "views/tarpon_sf_shift_slow_1p08V_125C.lib"
+built = "$handoff/tarpon_sf_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/tarpon_sf_shift_fast_1p32V_m40C.lib"
+built = "$handoff/tarpon_sf_shift_fast_1p32V_m40C.lib"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
