@@ -15,7 +15,7 @@ are derived in the Tarpon-SF specification. Figures name the run that made them.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the signed-off layout into ``build/handoff``. The abstract and the two
+``make handoff`` writes the views from the signed-off layout into ``build/handoff``. The abstract and the four
 timing models are also committed in ``views/``, and the block's sign-off compares the committed copies with
 the ones just built (the ``rebuilt`` check, which allows Liberty figures to differ by 1% or 0.5 ps).
 
@@ -33,10 +33,16 @@ the ones just built (the ``rebuilt`` check, which allows Liberty figures to diff
        obstructions over Metal1 to TopMetal2 on the whole die
      - ``views/``
    * - ``tarpon_sf_slow_1p08V_125C.lib``
-     - timing model at the slow corner
+     - timing model of the functional mode at the slow corner
      - ``views/``
    * - ``tarpon_sf_fast_1p32V_m40C.lib``
-     - timing model at the fast corner
+     - timing model of the functional mode at the fast corner
+     - ``views/``
+   * - ``tarpon_sf_shift_slow_1p08V_125C.lib``
+     - timing model of the scan shift mode at the slow corner
+     - ``views/``
+   * - ``tarpon_sf_shift_fast_1p32V_m40C.lib``
+     - timing model of the scan shift mode at the fast corner
      - ``views/``
    * - ``tarpon_sf.v``
      - routed netlist, tiles and SRAMs as instances
@@ -45,23 +51,85 @@ the ones just built (the ``rebuilt`` check, which allows Liberty figures to diff
      - parasitics of the top's own wiring at each corner
      - no
    * - ``tarpon_sf.func.sdc``, ``tarpon_sf.shift.sdc``
-     - constraints of the functional and the scan shift mode
-     - in ``constraints/``
+     - plain constraints of the functional and the scan shift mode, resolved for the routed block
+     - no, written from ``constraints/``
    * - ``MANIFEST.txt``
      - the commit the views were built from and the SHA-256 of every file
      - no
 
-Each timing model describes the functional mode. It holds the setup and hold constraints of every input
-against ``clk`` or ``hclk``, the clock-to-output delays of every output with early and late values, and the
-latency from each clock pin to the block's registers as clock tree path arcs. Each corner is written in a
-session of its own, because with several corners loaded every model gets the slow corner's clock-to-output.
-The model is written from the routed block with its extracted parasitics and the tiles' own models, under the
-functional constraints without derates and without driving cells, so that your own derates apply once and no
-driver is counted into the arcs.
-
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole die. You route nothing over the block,
 and the only connections on TopMetal1 and TopMetal2 are the supply pins at the die's edge. Signal pins carry
 antenna figures.
+
+Each timing model describes one mode at one corner. It holds the setup and hold constraints of every data
+input against ``clk`` or ``hclk``, the recovery and removal constraints of the resets, the clock-to-output
+delays of every output with early and late values, and the latency from each clock pin to the block's
+registers as clock tree path arcs. Each mode and corner is written in a session of its own, because with
+several corners loaded every model gets the slow corner's clock-to-output. The model is written from the
+routed block with its extracted parasitics and the tiles' own models, under the mode's constraints without
+derates and without driving cells, so that your own derates apply once and no driver is counted into the
+arcs. Under those constraints every port budget counts from the clock at the port, since a model has no
+registers.
+
+The control inputs have these arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional models
+     - Shift models
+   * - ``rst_n``
+     - none
+     - recovery and removal on ``clk``
+   * - ``hresetn``
+     - recovery and removal on ``hclk``
+     - recovery and removal on ``hclk``
+   * - ``scan_en``
+     - none (held at 0)
+     - setup and hold on ``clk`` and on ``hclk``
+   * - ``test_mode``
+     - none (held at 0)
+     - none (held at 1)
+
+``rst_n`` has no arc in the functional models because it reaches only the flops of the reset synchronizer,
+which take its release onto ``clk``. Its assertion and its release may therefore come at any time, and you
+time it in the chip as an asynchronous input. With ``test_mode`` high the synchronizer is bypassed and
+``rst_n`` reaches every compute flop, so the shift models carry its recovery and removal on ``clk``, which the
+tester must meet. ``hresetn`` is released synchronously to ``hclk`` and reaches
+the AHB logic's reset pins directly, so both kinds of model carry its recovery and removal. The model writer
+gives these checks as setup and hold arcs, and ``make handoff`` renames them to recovery and removal without
+changing their values. ``scan_en`` and ``test_mode`` are static in the functional mode, and ``test_mode`` is
+static in the shift mode as well.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraint files in ``constraints/`` take ``at_mean_arrival`` from the sign-off command's SDC
+helper, which counts each port budget from the register clock pin nearest the mean clock arrival. The hand-off
+SDC files are plain SDC instead: constraint commands and object queries only, with no sourced file, procedure,
+condition or variable. ``make handoff`` writes them with ``flow/top/handoff_sdc.tcl``, which reads the routed
+database with the parasitics of the slow and the fast corner, lets the helper pick one pin for each clock that
+is nearest the mean at both corners, and names that pin in every input and output delay of the clock. A
+comment above the first of them gives the pin and the database and parasitics it was found on. Each file
+names its generator in its first lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin (routed ``release-1.0`` layout)
+     - Its latency against the mean at the top's registers, slow and fast
+   * - ``clk``
+     - ``u_hist2.g_flag_group[6].valid_q[1]$_DFFE_PP0P_/CLK``
+     - +0.7 ps, -0.7 ps
+   * - ``hclk``
+     - ``u_control.g_lane[0].u_hist_link.command_clear_q$_DFFE_PN0P_/CLK``
+     - +0.5 ps, -0.9 ps
+
+The pin names hold ``$`` and brackets as the netlist writes them, so the files quote each name in braces. A
+timer that reads SDC without Tcl must take a braced name literally. The pin moves whenever the layout
+changes, so use the SDC of the same build as the netlist and parasitics.
 
 Rebuilding and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,10 +138,10 @@ You rebuild and check the views with:
 
 .. code-block:: text
 
-   make handoff              # layout stages as needed, then the views, the copies and the manifest
-   make handoff-check        # the views against the routed DEF and against flat timing
-   make handoff-check-bad    # corrupted copies of the views, which the check must reject
-   make handoff-copy         # copy the abstract and both models into views/ for a commit
+   make handoff              # layout stages as needed, then the views, the constraints, the copies and the manifest
+   make handoff-check        # the views against the routed DEF and flat timing, the constraints against the project's
+   make handoff-check-bad    # corrupted copies of the views and constraints, which the check must reject
+   make handoff-copy         # copy the abstract and the four models into views/ for a commit
 
 ``HANDOFF=folder`` writes to another folder, and ``HANDOFF_LAYOUT=`` writes the views of the layout as it
 stands without running any layout stage. The committed copies must be refreshed with ``make handoff-copy``
@@ -84,37 +152,65 @@ shapes, direction and use, every signal pin must reach the die's edge, the suppl
 TopMetal1 and TopMetal2 strap of their net, and obstructions and pins together must cover the extent of the
 metal on every layer.
 
-It then times every port twice at each corner under the same constraints, once on the flat block with each tile
-as its own netlist and parasitics, and once on the model alone. The constraints are the functional ones without
-derates and driving cells, with each port's budget counted from the clock at the port, and with ``rst_n`` timed
-as an input on ``clk``, because the model gives its recovery only as a setup arc against the clock. The worst
-setup and hold slack of each port must agree within 20 ps, and within 75 ps for scan chains 0 to 15, whose
-paths run into the tiles, so that the tile's model is compared with the tile's netlist as well. The clock tree
-path arcs must equal the earliest and latest flat clock arrival at the registers within 75 ps, since the
-tiles' registers are among them.
+It then times every port twice in each mode at each corner, once on the flat block with each tile as its own
+netlist and parasitics and once on the model alone, both under the model's constraints. The worst setup and
+hold slack of each port must agree within 20 ps, and within 75 ps for scan chains 0 to 15, whose paths run
+into the tiles, so that the tile's model is compared with the tile's netlist as well. The kind of check that
+ends each port's worst path (setup, recovery, output setup and so on) must be the same on both sides, and the
+control inputs must have exactly the arcs of the table above. The clock tree path arcs must equal the
+earliest and latest flat clock arrival at the registers within 75 ps, since the tiles' registers are among
+them.
+
+Each hand-off SDC must be plain SDC, and it is read on the flat block in a session in which the helper is not
+defined, which stops if reading the file defines it. The same ports are timed in another session under the
+project's own file, and every port's setup and hold slack must agree within 15 ps. Both sessions leave out the
+credit of common clock paths. That credit depends on where in the tree a reference pin stands, and the helper
+picks its pin anew in every session: with the credit, two pins within 1 ps of the mean moved an output's slack
+by up to 0.16 ns. Without it, each port's slack moves only by the difference of the two pins' latencies. The
+project's file then counts the tiles' registers into the mean, which shifts every ``clk`` port by 10 to 12 ps
+and every ``hclk`` port by 1 ps at most, and the tolerance covers that shift.
+
+The check fails as well when the tile's sign-off run, whose netlist and parasitics the flat timing reads,
+recorded another ``build/tarpon_tile/final.def`` than the current one, or when its report cannot be read.
+``make top-flat-timing`` stops in the same way.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (``make handoff-check`` on the routed ``release-1.0`` layout)
      - Slow
      - Fast
-   * - largest difference, top's ports
+   * - largest difference, models, top's ports, functional
      - 5.3 ps
      - 3.2 ps
-   * - largest difference, chain ports 0 to 15
+   * - largest difference, models, top's ports, shift
+     - 10.3 ps (``rst_n`` recovery)
+     - 4.9 ps
+   * - largest difference, models, chain ports 0 to 15, both modes
      - 35.0 ps
      - 36.0 ps
-   * - ``clk`` latency in the model, earliest to latest
+   * - largest difference, hand-off SDC against the project's file, both modes
+     - 10.2 ps
+     - 11.6 ps
+   * - ``clk`` latency in the models, earliest to latest
      - 1.749 to 2.091 ns
      - 0.744 to 0.887 ns (0.902 ns flat)
-   * - ``hclk`` latency in the model, earliest to latest
+   * - ``hclk`` latency in the models, earliest to latest
      - 0.988 to 1.027 ns
      - 0.420 to 0.434 ns
 
-The bad case takes copies with 1.26 um less height, ``seg_valid[0]`` moved by 4.8 um, the VSS pins on
-TopMetal2 and the Metal3 obstruction removed, and 0.05 ns more setup on ``cand_valid[0]`` in the slow model.
-It passes only if the check fails and reports each of the five.
+The bad case takes corrupted copies, and it passes only if the check fails and reports each fault:
+
+- the abstract with 1.26 um less height, ``seg_valid[0]`` moved by 4.8 um, and the VSS pins on TopMetal2 and
+  the Metal3 obstruction removed
+- 0.05 ns more setup on ``cand_valid[0]`` in the functional slow model
+- a setup arc of ``rst_n`` on ``clk`` in the functional fast model
+- 0.1 ns more clock-to-output on ``scan_out[16]`` in the shift slow model
+- 0.5 ns more input budget on ``scan_in[16]`` in the shift hand-off SDC
+- the project's functional file in place of the plain one, whose session must stop and which the plain SDC
+  check must reject
+- a copy of the tile's sign-off report that records another hash of ``build/tarpon_tile/final.def``
+  (``make tile-inputs-bad``)
 
 Pins and budgets
 ----------------
@@ -266,7 +362,9 @@ asynchronous release of ``hresetn`` is not allowed. The Tarpon-SF interface spec
 the outcome of every access during and after each reset and with both together.
 
 In scan shift ``test_mode`` bypasses the ``rst_n`` synchronizer, and ``rst_n`` then reaches every ``clk`` flop
-directly within a bound of 8.3 ns. The tester must hold ``rst_n`` steady while the chains shift.
+directly within a bound of 8.3 ns. The tester must hold ``rst_n`` steady while the chains shift, and release it
+within the recovery and removal of the shift models. The timing models give each reset's arcs as in Hand-off
+views.
 
 Modes and scan
 --------------
@@ -291,8 +389,9 @@ Modes and scan
      - ``tarpon_sf.shift.sdc``
 
 Every flop is a scan flop, and each chain holds flops of one clock. The SRAMs are disabled while ``scan_en`` is
-high, and every clock gate passes the clock. Keep both controls low in normal operation. They carry no arcs in the
-timing models, which describe the functional mode only.
+high, and every clock gate passes the clock. Keep both controls low in normal operation. The functional models
+give neither of them an arc. The shift models give ``scan_in`` setup and hold and ``scan_out`` clock-to-output
+on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
 
 .. list-table::
    :header-rows: 1
@@ -392,12 +491,12 @@ Open items and weaknesses
 - The ``clk`` branch to the FIFO bands climbs one channel between ``u_tile1`` and ``u_tile2`` rather than each
   column's side channel (``top-02-cts``).
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
-  than the block. ``rst_n`` appears as a setup arc against ``clk`` that counts the block's clock latency in its
-  favour, whereas the block's own bound leaves latency out, so time ``rst_n`` as an asynchronous input in the
-  chip.
-- Both constraint files take ``at_mean_arrival`` from the sign-off command's SDC helper, so they read only
-  where that helper is installed. Outside the block, use the timing models and the budgets above.
+  than the block. The shift models' constraints also leave out the bounds between registers of the two
+  clocks, which touch no port but made the model writer drop the ``hclk`` outputs' clock-to-output.
+- The hand-off SDC names one reference pin for each clock, found with both corners loaded, whereas the block's
+  sign-off lets the helper pick a pin at each corner alone. The pins lie within 1 ps of the mean, but an
+  output's slack with the credit of common clock paths depends on the pin by up to 0.16 ns, so the hand-off
+  SDC and the sign-off can differ by that much at an output.
 - The view check's tolerance for chains 0 to 15 is wider than for the rest, because it includes the tile's own
-  model error. Its flat timing uses the tile's netlist and parasitics from the tile's sign-off run, and
-  ``make handoff-check`` only warns when that run was made on another tile layout than the current one.
-- The timing models describe the functional mode only. ``scan_en`` and ``test_mode`` carry no arcs.
+  model error. The tile's own model gives its ``rst_n`` as setup and hold arcs, which the top's flat timing
+  does not use.
