@@ -33,7 +33,7 @@ TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
 FILL_FILES := flow/common/fill.py flow/common/fill.tcl flow/common/straps.tcl
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
-.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff
+.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff fill-check-bad
 
 tile: tile-gds tile-views tile-picture tile-route-picture tile-check
 
@@ -103,6 +103,21 @@ tile-views: tile-route
 	    env VIEW_CORNER=$$corner $(TILE_LAYOUT) flow/tile/views.tcl || exit 1; \
 	done
 
+# Show that fill which breaks the kit's space to metal is refused before it reaches the database
+FILL_BAD := build/checks/fill_bad
+
+fill-check-bad: tile-fill
+	@mkdir -p $(FILL_BAD)
+	@echo "== fill: a fill 0.30 um from metal must be refused"
+	@$(or $(PYTHON_EXE),python3) flow/common/fill.py --gds $(TILE_BUILD)/routed.gds --top $(TILE) \
+	  --out $(FILL_BAD)/fill.txt --metal-space 0.30 > $(FILL_BAD)/fill.log 2>&1; status=$$?; \
+	grep -- "-- fill: FAIL" $(FILL_BAD)/fill.log; \
+	if [[ $$status -eq 1 ]] && grep -q "break the kit's fill rules" $(FILL_BAD)/fill.log; then \
+	  echo "== fill: the bad fill was refused, as it must be"; \
+	else \
+	  echo "== fill: FAILED, the bad fill ended with status $$status"; exit 1; \
+	fi
+
 tile-picture: tile-place
 	@$(STAGE) picture $(TILE_BUILD) \
 	  $(addprefix -i ,$(TILE_BUILD)/place.def flow/common/picture.tcl) -o build/$(TILE)_place.png -- \
@@ -139,4 +154,4 @@ tile-early: tile-place
 SIGNOFF_LOCK ?= /tmp/tarpon_signoff.lock
 tile-signoff: tile-gds tile-views
 	@echo "== signoff: whole run of $(TILE), waiting for $(SIGNOFF_LOCK)"
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(TILE).toml -j $(THREADS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS)

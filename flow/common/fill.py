@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.6, help="space from the outline, um")
     parser.add_argument("--target", type=float, default=42.0, help="density to reach on Metal1 to Metal5, %%")
     parser.add_argument("--top-target", type=float, default=32.0, help="density to reach on TopMetal1 and TopMetal2, %%")
+    parser.add_argument("--layer-target", action="append", default=[],
+                        help="LAYER:PERCENT, a target of its own for one layer")
     parser.add_argument("--keep-out", action="append", default=[],
                         help="CELL_PATTERN:LAYER,LAYER:HALO keeps fill off the cells' instances on those layers")
     parser.add_argument("--lanes", action="append", default=[],
@@ -187,6 +189,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(f"# Fill of {args.top}, written by flow/common/fill.py from {args.gds}\n")
         for name, (number, direction, rule) in LAYERS.items():
+            # Regions are built from the shape iterators directly, since inserting an iterator into a region
+            # counted some cells' metal twice (40% against the density deck's 29% of Metal1 on the tile)
             metal = db.Region()
             inside = 0
             for datatype in (0, 22):
@@ -195,16 +199,20 @@ def main():
                     shapes.unselect_cells(cell_name)
                     cell = layout.cell(cell_name)
                     inside += instances * db.Region(cell.begin_shapes_rec(layout.layer(number, datatype))).area()
-                metal.insert(shapes)
+                metal = metal + db.Region(shapes)
             metal.merge()
             drawn = (metal.area() + inside) / total * 100
             shapes = top.begin_shapes_rec(layout.layer(number, 2))
             for cell_name in skipped[name]:
                 shapes.unselect_cells(cell_name)
-            metal.insert(shapes)
+            metal = metal + db.Region(shapes)
             spacing = int(round((rule[3] if name.startswith("TopMetal") else args.metal_space) / dbu))
             top_metal = name.startswith("TopMetal")
             target = args.top_target if top_metal else args.target
+            for entry in args.layer_target:
+                layer_name, percent = entry.split(":")
+                if layer_name == name:
+                    target = float(percent)
             choice = None
             for pattern in PATTERNS["top_metal" if top_metal else "metal"]:
                 # The shapes' footprints carry half the pattern's space, so the metal keeps the rest

@@ -44,6 +44,14 @@ def main():
         print(f"-- gds: no top cell {args.top}")
         return 1
 
+    # Move the fill, which the DEF reader puts in a cell of its own, into the top cell
+    fill = layout.cell(f"{args.top}_DEF_FILL")
+    if fill is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill.cell_index():
+                instance.flatten()
+        print(f"-- gds: fill moved into {args.top}")
+
     # Refuse a cell without layout
     empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
     if empty:

@@ -44,6 +44,14 @@ def main():
     if top is None:
         print(f"-- gds: no top cell {args.top}")
         return 1
+    # Move the fill, which the DEF reader puts in a cell of its own, into the top cell
+    fill = layout.cell(f"{args.top}_DEF_FILL")
+    if fill is not None:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill.cell_index():
+                instance.flatten()
+        print(f"-- gds: fill moved into {args.top}")
+
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
