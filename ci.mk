@@ -58,12 +58,13 @@ ci:
 	[[ $$failed -eq 0 ]]
 
 # Sign-off of every level from a clean checkout, then the project's own checks
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv, as a release does.
 .PHONY: signoff top-signoff
 SIGNOFF_LOCK ?= /tmp/tarpon_signoff.lock
 
 top-signoff: top-gds
 	@echo "== signoff: whole run of tarpon_sf, waiting for $(SIGNOFF_LOCK)"
-	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off compares the committed views with those that make handoff writes, so the hand-off
 # comes first.
@@ -73,6 +74,7 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
+	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift-bad

@@ -26,7 +26,7 @@ TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-detail-route
 .PHONY: top-eco top-fill top-route top-gds top-flat-timing tile-inputs-bad
-.PHONY: top-picture top-route-picture top-early
+.PHONY: top-picture top-route-picture top-early top-fill-coupling lanes-check-bad
 
 top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
 
@@ -70,7 +70,7 @@ top-global-route: top-cts
 
 top-detail-route: top-global-route
 	@$(STAGE) route $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/global_route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/route.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/global_route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/decap.tcl flow/top/route.tcl) \
 	  -o $(TOP_BUILD)/route.odb -o $(TOP_BUILD)/route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/route.tcl
 
@@ -98,6 +98,10 @@ top-fill: top-eco
 top-route: top-fill
 
 # GDS: the routed top with the kit's cells, the kit's memories and the tile's own layout
+# Activ and GatPoly fill, which the database cannot hold, is added to the merged GDS by the kit's fill
+# script, off the tiles and memories. The halo keeps it 2 um from their outlines, more than the kit's
+# largest space from Activ or GatPoly fill to either layer.
+TOP_ACTIV_KEEP_OUT := tarpon_tile:2.0 RM_IHPSG13_2P_*:2.0
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACRO_LEFS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/lef/$(memory).lef) $(TILE_VIEWS)/tarpon_tile.lef
@@ -109,8 +113,36 @@ TOP_MERGE = $(or $(PYTHON_EXE),python3) flow/top/merge_gds.py --tech $(KIT_PLATF
 top-gds: top-fill
 	@$(STAGE) gds $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/final.def flow/top/merge_gds.py $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS)) \
-	  -o $(TOP_BUILD)/final.gds -- \
-	  $(TOP_MERGE) --def $(TOP_BUILD)/final.def --top $(TOP) --out $(TOP_BUILD)/final.gds
+	  -o $(TOP_BUILD)/merged.gds -- \
+	  $(TOP_MERGE) --def $(TOP_BUILD)/final.def --top $(TOP) --out $(TOP_BUILD)/merged.gds
+	@$(STAGE) activ_fill $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/merged.gds flow/top/activ_fill.py) -o $(TOP_BUILD)/final.gds -- \
+	  $(or $(PYTHON_EXE),python3) flow/top/activ_fill.py --gds $(TOP_BUILD)/merged.gds --top $(TOP) \
+	  --out $(TOP_BUILD)/final.gds --work $(TOP_BUILD)/activ_fill $(addprefix --keep-out ,$(TOP_ACTIV_KEEP_OUT))
+
+# Bound of what the GDS-only GatPoly fill adds to the top's wires
+top-fill-coupling: top-gds
+	@echo "== fill: capacitance that the GatPoly fill can add to the top's wires"
+	@set -o pipefail; $(or $(PYTHON_EXE),python3) scripts/fill_coupling.py --def $(TOP_BUILD)/final.def \
+	  --gds $(TOP_BUILD)/final.gds --tech $(KIT_PLATFORM)/sg13g2.lyt --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(TOP_MACRO_LEFS)) --top $(TOP) \
+	  | tee $(TOP_BUILD)/fill_coupling.log
+
+# Show that the floorplan stops on a grid whose straps miss the tiles' lanes
+LANES_BAD := build/checks/lanes_bad
+
+lanes-check-bad: top-synth top-views
+	@mkdir -p $(LANES_BAD)/synth
+	@cp $(TOP_BUILD)/synth/synth.v $(LANES_BAD)/synth/
+	@echo "== lanes: a grid moved 1 um off the tiles' lanes must stop the floorplan"
+	@env STRAP_SHIFT=1.0 FLOW_BUILD=$(LANES_BAD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT) flow/top/floorplan.tcl \
+	  > $(LANES_BAD)/floorplan.log 2>&1; status=$$?; \
+	grep -o "power grid: .* is off the tile's lanes" $(LANES_BAD)/floorplan.log | head -1; \
+	if [[ $$status -ne 0 ]] && grep -q "is off the tile's lanes" $(LANES_BAD)/floorplan.log; then \
+	  echo "== lanes: the moved grid was rejected, as it must be"; \
+	else \
+	  echo "== lanes: FAILED, the moved grid ended with status $$status"; exit 1; \
+	fi
 
 # Flat timing of the top with the tiles' logic and parasitics, in each mode
 # The tile's netlist and parasitics are the ones that its sign-off run wrote, and the top's are its own. A tile

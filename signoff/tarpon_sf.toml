@@ -125,90 +125,95 @@ reason = "histogram count held in each lane's answer register from its capture u
 # Supply feed points
 # In the chip the block's TopMetal1 and TopMetal2 straps run on into the chip's grid, which joins them where
 # they meet the die's edge. The points stand at both ends of every strap, on all four edges.
+# Feed points: both ends of every TopMetal1 and TopMetal2 strap, 1.5 um in from the die's edge
+# Written by scripts/power_sources.py from build/tarpon_sf/final.def
 [power]
 sources.VDD = [
-  ["TopMetal1", 42.3, 1.5], ["TopMetal1", 42.3, 1627.68], ["TopMetal1", 92.3, 1.5], ["TopMetal1", 92.3, 1627.68], ["TopMetal1", 142.3, 1.5],
-  ["TopMetal1", 142.3, 1627.68], ["TopMetal1", 192.3, 1.5], ["TopMetal1", 192.3, 1627.68], ["TopMetal1", 242.3, 1.5], ["TopMetal1", 242.3, 1627.68],
-  ["TopMetal1", 292.3, 1.5], ["TopMetal1", 292.3, 1627.68], ["TopMetal1", 342.3, 1.5], ["TopMetal1", 342.3, 1627.68], ["TopMetal1", 392.3, 1.5],
-  ["TopMetal1", 392.3, 1627.68], ["TopMetal1", 442.3, 1.5], ["TopMetal1", 442.3, 1627.68], ["TopMetal1", 492.3, 1.5], ["TopMetal1", 492.3, 1627.68],
-  ["TopMetal1", 542.3, 1.5], ["TopMetal1", 542.3, 1627.68], ["TopMetal1", 592.3, 1.5], ["TopMetal1", 592.3, 1627.68], ["TopMetal1", 642.3, 1.5],
-  ["TopMetal1", 642.3, 1627.68], ["TopMetal1", 692.3, 1.5], ["TopMetal1", 692.3, 1627.68], ["TopMetal1", 742.3, 1.5], ["TopMetal1", 742.3, 1627.68],
-  ["TopMetal1", 792.3, 1.5], ["TopMetal1", 792.3, 1627.68], ["TopMetal1", 842.3, 1.5], ["TopMetal1", 842.3, 1627.68], ["TopMetal1", 892.3, 1.5],
-  ["TopMetal1", 892.3, 1627.68], ["TopMetal1", 942.3, 1.5], ["TopMetal1", 942.3, 1627.68], ["TopMetal1", 992.3, 1.5], ["TopMetal1", 992.3, 1627.68],
-  ["TopMetal1", 1042.3, 1.5], ["TopMetal1", 1042.3, 1627.68], ["TopMetal1", 1092.3, 1.5], ["TopMetal1", 1092.3, 1627.68], ["TopMetal1", 1142.3, 1.5],
-  ["TopMetal1", 1142.3, 1627.68], ["TopMetal1", 1192.3, 1.5], ["TopMetal1", 1192.3, 1627.68], ["TopMetal1", 1242.3, 1.5], ["TopMetal1", 1242.3, 1627.68],
-  ["TopMetal1", 1292.3, 1.5], ["TopMetal1", 1292.3, 1627.68], ["TopMetal1", 1342.3, 1.5], ["TopMetal1", 1342.3, 1627.68], ["TopMetal1", 1392.3, 1.5],
-  ["TopMetal1", 1392.3, 1627.68], ["TopMetal1", 1442.3, 1.5], ["TopMetal1", 1442.3, 1627.68], ["TopMetal1", 1492.3, 1.5], ["TopMetal1", 1492.3, 1627.68],
-  ["TopMetal1", 1542.3, 1.5], ["TopMetal1", 1542.3, 1627.68], ["TopMetal1", 1592.3, 1.5], ["TopMetal1", 1592.3, 1627.68], ["TopMetal1", 1642.3, 1.5],
-  ["TopMetal1", 1642.3, 1627.68], ["TopMetal1", 1692.3, 1.5], ["TopMetal1", 1692.3, 1627.68], ["TopMetal1", 1742.3, 1.5], ["TopMetal1", 1742.3, 1627.68],
-  ["TopMetal1", 1792.3, 1.5], ["TopMetal1", 1792.3, 1627.68], ["TopMetal1", 1842.3, 1.5], ["TopMetal1", 1842.3, 1627.68], ["TopMetal1", 1892.3, 1.5],
-  ["TopMetal1", 1892.3, 1627.68], ["TopMetal1", 1942.3, 1.5], ["TopMetal1", 1942.3, 1627.68], ["TopMetal1", 1992.3, 1.5], ["TopMetal1", 1992.3, 1627.68],
-  ["TopMetal1", 2042.3, 1.5], ["TopMetal1", 2042.3, 1627.68], ["TopMetal1", 2092.3, 1.5], ["TopMetal1", 2092.3, 1627.68], ["TopMetal1", 2142.3, 1.5],
-  ["TopMetal1", 2142.3, 1627.68], ["TopMetal1", 2192.3, 1.5], ["TopMetal1", 2192.3, 1627.68], ["TopMetal1", 2242.3, 1.5], ["TopMetal1", 2242.3, 1627.68],
-  ["TopMetal1", 2292.3, 1.5], ["TopMetal1", 2292.3, 1627.68], ["TopMetal1", 2342.3, 1.5], ["TopMetal1", 2342.3, 1627.68], ["TopMetal1", 2392.3, 1.5],
-  ["TopMetal1", 2392.3, 1627.68], ["TopMetal1", 2442.3, 1.5], ["TopMetal1", 2442.3, 1627.68], ["TopMetal1", 2492.3, 1.5], ["TopMetal1", 2492.3, 1627.68],
-  ["TopMetal1", 2542.3, 1.5], ["TopMetal1", 2542.3, 1627.68], ["TopMetal1", 2592.3, 1.5], ["TopMetal1", 2592.3, 1627.68], ["TopMetal1", 2642.3, 1.5],
-  ["TopMetal1", 2642.3, 1627.68], ["TopMetal1", 2692.3, 1.5], ["TopMetal1", 2692.3, 1627.68], ["TopMetal1", 2742.3, 1.5], ["TopMetal1", 2742.3, 1627.68],
-  ["TopMetal1", 2792.3, 1.5], ["TopMetal1", 2792.3, 1627.68], ["TopMetal1", 2842.3, 1.5], ["TopMetal1", 2842.3, 1627.68], ["TopMetal1", 2892.3, 1.5],
-  ["TopMetal1", 2892.3, 1627.68], ["TopMetal1", 2942.3, 1.5], ["TopMetal1", 2942.3, 1627.68], ["TopMetal1", 2992.3, 1.5], ["TopMetal1", 2992.3, 1627.68],
-  ["TopMetal1", 3042.3, 1.5], ["TopMetal1", 3042.3, 1627.68], ["TopMetal1", 3092.3, 1.5], ["TopMetal1", 3092.3, 1627.68], ["TopMetal1", 3142.3, 1.5],
-  ["TopMetal1", 3142.3, 1627.68], ["TopMetal1", 3192.3, 1.5], ["TopMetal1", 3192.3, 1627.68], ["TopMetal1", 3242.3, 1.5], ["TopMetal1", 3242.3, 1627.68],
-  ["TopMetal2", 1.5, 41.28], ["TopMetal2", 1.5, 91.28], ["TopMetal2", 1.5, 141.28], ["TopMetal2", 1.5, 191.28], ["TopMetal2", 1.5, 241.28],
-  ["TopMetal2", 1.5, 291.28], ["TopMetal2", 1.5, 341.28], ["TopMetal2", 1.5, 391.28], ["TopMetal2", 1.5, 441.28], ["TopMetal2", 1.5, 491.28],
-  ["TopMetal2", 1.5, 541.28], ["TopMetal2", 1.5, 591.28], ["TopMetal2", 1.5, 641.28], ["TopMetal2", 1.5, 691.28], ["TopMetal2", 1.5, 741.28],
-  ["TopMetal2", 1.5, 791.28], ["TopMetal2", 1.5, 841.28], ["TopMetal2", 1.5, 891.28], ["TopMetal2", 1.5, 941.28], ["TopMetal2", 1.5, 991.28],
-  ["TopMetal2", 1.5, 1041.28], ["TopMetal2", 1.5, 1091.28], ["TopMetal2", 1.5, 1141.28], ["TopMetal2", 1.5, 1191.28], ["TopMetal2", 1.5, 1241.28],
-  ["TopMetal2", 1.5, 1291.28], ["TopMetal2", 1.5, 1341.28], ["TopMetal2", 1.5, 1391.28], ["TopMetal2", 1.5, 1441.28], ["TopMetal2", 1.5, 1491.28],
-  ["TopMetal2", 1.5, 1541.28], ["TopMetal2", 1.5, 1591.28], ["TopMetal2", 3251.46, 41.28], ["TopMetal2", 3251.46, 91.28], ["TopMetal2", 3251.46, 141.28],
-  ["TopMetal2", 3251.46, 191.28], ["TopMetal2", 3251.46, 241.28], ["TopMetal2", 3251.46, 291.28], ["TopMetal2", 3251.46, 341.28], ["TopMetal2", 3251.46, 391.28],
-  ["TopMetal2", 3251.46, 441.28], ["TopMetal2", 3251.46, 491.28], ["TopMetal2", 3251.46, 541.28], ["TopMetal2", 3251.46, 591.28], ["TopMetal2", 3251.46, 641.28],
-  ["TopMetal2", 3251.46, 691.28], ["TopMetal2", 3251.46, 741.28], ["TopMetal2", 3251.46, 791.28], ["TopMetal2", 3251.46, 841.28], ["TopMetal2", 3251.46, 891.28],
-  ["TopMetal2", 3251.46, 941.28], ["TopMetal2", 3251.46, 991.28], ["TopMetal2", 3251.46, 1041.28], ["TopMetal2", 3251.46, 1091.28], ["TopMetal2", 3251.46, 1141.28],
-  ["TopMetal2", 3251.46, 1191.28], ["TopMetal2", 3251.46, 1241.28], ["TopMetal2", 3251.46, 1291.28], ["TopMetal2", 3251.46, 1341.28], ["TopMetal2", 3251.46, 1391.28],
-  ["TopMetal2", 3251.46, 1441.28], ["TopMetal2", 3251.46, 1491.28], ["TopMetal2", 3251.46, 1541.28], ["TopMetal2", 3251.46, 1591.28],
+  ["TopMetal1", 29.805, 1.5], ["TopMetal1", 29.805, 1627.68], ["TopMetal1", 77.265, 1.5], ["TopMetal1", 77.265, 1627.68], ["TopMetal1", 124.725, 1.5],
+  ["TopMetal1", 124.725, 1627.68], ["TopMetal1", 172.185, 1.5], ["TopMetal1", 172.185, 1627.68], ["TopMetal1", 219.645, 1.5], ["TopMetal1", 219.645, 1627.68],
+  ["TopMetal1", 267.105, 1.5], ["TopMetal1", 267.105, 1627.68], ["TopMetal1", 314.565, 1.5], ["TopMetal1", 314.565, 1627.68], ["TopMetal1", 362.025, 1.5],
+  ["TopMetal1", 362.025, 1627.68], ["TopMetal1", 409.485, 1.5], ["TopMetal1", 409.485, 1627.68], ["TopMetal1", 456.945, 1.5], ["TopMetal1", 456.945, 1627.68],
+  ["TopMetal1", 504.405, 1.5], ["TopMetal1", 504.405, 1627.68], ["TopMetal1", 551.865, 1.5], ["TopMetal1", 551.865, 1627.68], ["TopMetal1", 599.325, 1.5],
+  ["TopMetal1", 599.325, 1627.68], ["TopMetal1", 646.785, 1.5], ["TopMetal1", 646.785, 1627.68], ["TopMetal1", 694.245, 1.5], ["TopMetal1", 694.245, 1627.68],
+  ["TopMetal1", 741.705, 1.5], ["TopMetal1", 741.705, 1627.68], ["TopMetal1", 789.165, 1.5], ["TopMetal1", 789.165, 1627.68], ["TopMetal1", 836.625, 1.5],
+  ["TopMetal1", 836.625, 1627.68], ["TopMetal1", 884.085, 1.5], ["TopMetal1", 884.085, 1627.68], ["TopMetal1", 931.545, 1.5], ["TopMetal1", 931.545, 1627.68],
+  ["TopMetal1", 979.005, 1.5], ["TopMetal1", 979.005, 1627.68], ["TopMetal1", 1026.46, 1.5], ["TopMetal1", 1026.46, 1627.68], ["TopMetal1", 1073.92, 1.5],
+  ["TopMetal1", 1073.92, 1627.68], ["TopMetal1", 1121.38, 1.5], ["TopMetal1", 1121.38, 1627.68], ["TopMetal1", 1168.85, 1.5], ["TopMetal1", 1168.85, 1627.68],
+  ["TopMetal1", 1216.31, 1.5], ["TopMetal1", 1216.31, 1627.68], ["TopMetal1", 1263.77, 1.5], ["TopMetal1", 1263.77, 1627.68], ["TopMetal1", 1311.22, 1.5],
+  ["TopMetal1", 1311.22, 1627.68], ["TopMetal1", 1358.68, 1.5], ["TopMetal1", 1358.68, 1627.68], ["TopMetal1", 1406.14, 1.5], ["TopMetal1", 1406.14, 1627.68],
+  ["TopMetal1", 1453.61, 1.5], ["TopMetal1", 1453.61, 1627.68], ["TopMetal1", 1501.07, 1.5], ["TopMetal1", 1501.07, 1627.68], ["TopMetal1", 1548.53, 1.5],
+  ["TopMetal1", 1548.53, 1627.68], ["TopMetal1", 1595.98, 1.5], ["TopMetal1", 1595.98, 1627.68], ["TopMetal1", 1643.44, 1.5], ["TopMetal1", 1643.44, 1627.68],
+  ["TopMetal1", 1690.9, 1.5], ["TopMetal1", 1690.9, 1627.68], ["TopMetal1", 1738.37, 1.5], ["TopMetal1", 1738.37, 1627.68], ["TopMetal1", 1785.83, 1.5],
+  ["TopMetal1", 1785.83, 1627.68], ["TopMetal1", 1833.29, 1.5], ["TopMetal1", 1833.29, 1627.68], ["TopMetal1", 1880.74, 1.5], ["TopMetal1", 1880.74, 1627.68],
+  ["TopMetal1", 1928.2, 1.5], ["TopMetal1", 1928.2, 1627.68], ["TopMetal1", 1975.66, 1.5], ["TopMetal1", 1975.66, 1627.68], ["TopMetal1", 2023.12, 1.5],
+  ["TopMetal1", 2023.12, 1627.68], ["TopMetal1", 2070.59, 1.5], ["TopMetal1", 2070.59, 1627.68], ["TopMetal1", 2118.05, 1.5], ["TopMetal1", 2118.05, 1627.68],
+  ["TopMetal1", 2165.51, 1.5], ["TopMetal1", 2165.51, 1627.68], ["TopMetal1", 2212.97, 1.5], ["TopMetal1", 2212.97, 1627.68], ["TopMetal1", 2260.43, 1.5],
+  ["TopMetal1", 2260.43, 1627.68], ["TopMetal1", 2307.89, 1.5], ["TopMetal1", 2307.89, 1627.68], ["TopMetal1", 2355.34, 1.5], ["TopMetal1", 2355.34, 1627.68],
+  ["TopMetal1", 2402.8, 1.5], ["TopMetal1", 2402.8, 1627.68], ["TopMetal1", 2450.26, 1.5], ["TopMetal1", 2450.26, 1627.68], ["TopMetal1", 2497.72, 1.5],
+  ["TopMetal1", 2497.72, 1627.68], ["TopMetal1", 2545.18, 1.5], ["TopMetal1", 2545.18, 1627.68], ["TopMetal1", 2592.64, 1.5], ["TopMetal1", 2592.64, 1627.68],
+  ["TopMetal1", 2640.11, 1.5], ["TopMetal1", 2640.11, 1627.68], ["TopMetal1", 2687.57, 1.5], ["TopMetal1", 2687.57, 1627.68], ["TopMetal1", 2735.03, 1.5],
+  ["TopMetal1", 2735.03, 1627.68], ["TopMetal1", 2782.49, 1.5], ["TopMetal1", 2782.49, 1627.68], ["TopMetal1", 2829.95, 1.5], ["TopMetal1", 2829.95, 1627.68],
+  ["TopMetal1", 2877.41, 1.5], ["TopMetal1", 2877.41, 1627.68], ["TopMetal1", 2924.86, 1.5], ["TopMetal1", 2924.86, 1627.68], ["TopMetal1", 2972.32, 1.5],
+  ["TopMetal1", 2972.32, 1627.68], ["TopMetal1", 3019.78, 1.5], ["TopMetal1", 3019.78, 1627.68], ["TopMetal1", 3067.24, 1.5], ["TopMetal1", 3067.24, 1627.68],
+  ["TopMetal1", 3114.7, 1.5], ["TopMetal1", 3114.7, 1627.68], ["TopMetal1", 3162.16, 1.5], ["TopMetal1", 3162.16, 1627.68], ["TopMetal1", 3209.62, 1.5],
+  ["TopMetal1", 3209.62, 1627.68], ["TopMetal2", 1.5, 33.54], ["TopMetal2", 1.5, 83.54], ["TopMetal2", 1.5, 133.54], ["TopMetal2", 1.5, 183.54],
+  ["TopMetal2", 1.5, 233.54], ["TopMetal2", 1.5, 283.54], ["TopMetal2", 1.5, 333.54], ["TopMetal2", 1.5, 383.54], ["TopMetal2", 1.5, 433.54],
+  ["TopMetal2", 1.5, 483.54], ["TopMetal2", 1.5, 533.54], ["TopMetal2", 1.5, 583.54], ["TopMetal2", 1.5, 633.54], ["TopMetal2", 1.5, 683.54],
+  ["TopMetal2", 1.5, 733.54], ["TopMetal2", 1.5, 783.54], ["TopMetal2", 1.5, 833.54], ["TopMetal2", 1.5, 883.54], ["TopMetal2", 1.5, 933.54],
+  ["TopMetal2", 1.5, 983.54], ["TopMetal2", 1.5, 1033.54], ["TopMetal2", 1.5, 1083.54], ["TopMetal2", 1.5, 1133.54], ["TopMetal2", 1.5, 1183.54],
+  ["TopMetal2", 1.5, 1233.54], ["TopMetal2", 1.5, 1283.54], ["TopMetal2", 1.5, 1333.54], ["TopMetal2", 1.5, 1383.54], ["TopMetal2", 1.5, 1433.54],
+  ["TopMetal2", 1.5, 1483.54], ["TopMetal2", 1.5, 1533.54], ["TopMetal2", 1.5, 1583.54], ["TopMetal2", 3251.46, 33.54], ["TopMetal2", 3251.46, 83.54],
+  ["TopMetal2", 3251.46, 133.54], ["TopMetal2", 3251.46, 183.54], ["TopMetal2", 3251.46, 233.54], ["TopMetal2", 3251.46, 283.54], ["TopMetal2", 3251.46, 333.54],
+  ["TopMetal2", 3251.46, 383.54], ["TopMetal2", 3251.46, 433.54], ["TopMetal2", 3251.46, 483.54], ["TopMetal2", 3251.46, 533.54], ["TopMetal2", 3251.46, 583.54],
+  ["TopMetal2", 3251.46, 633.54], ["TopMetal2", 3251.46, 683.54], ["TopMetal2", 3251.46, 733.54], ["TopMetal2", 3251.46, 783.54], ["TopMetal2", 3251.46, 833.54],
+  ["TopMetal2", 3251.46, 883.54], ["TopMetal2", 3251.46, 933.54], ["TopMetal2", 3251.46, 983.54], ["TopMetal2", 3251.46, 1033.54], ["TopMetal2", 3251.46, 1083.54],
+  ["TopMetal2", 3251.46, 1133.54], ["TopMetal2", 3251.46, 1183.54], ["TopMetal2", 3251.46, 1233.54], ["TopMetal2", 3251.46, 1283.54], ["TopMetal2", 3251.46, 1333.54],
+  ["TopMetal2", 3251.46, 1383.54], ["TopMetal2", 3251.46, 1433.54], ["TopMetal2", 3251.46, 1483.54], ["TopMetal2", 3251.46, 1533.54], ["TopMetal2", 3251.46, 1583.54],
 ]
 sources.VSS = [
-  ["TopMetal1", 17.3, 1.5], ["TopMetal1", 17.3, 1627.68], ["TopMetal1", 67.3, 1.5], ["TopMetal1", 67.3, 1627.68], ["TopMetal1", 117.3, 1.5],
-  ["TopMetal1", 117.3, 1627.68], ["TopMetal1", 167.3, 1.5], ["TopMetal1", 167.3, 1627.68], ["TopMetal1", 217.3, 1.5], ["TopMetal1", 217.3, 1627.68],
-  ["TopMetal1", 267.3, 1.5], ["TopMetal1", 267.3, 1627.68], ["TopMetal1", 317.3, 1.5], ["TopMetal1", 317.3, 1627.68], ["TopMetal1", 367.3, 1.5],
-  ["TopMetal1", 367.3, 1627.68], ["TopMetal1", 417.3, 1.5], ["TopMetal1", 417.3, 1627.68], ["TopMetal1", 467.3, 1.5], ["TopMetal1", 467.3, 1627.68],
-  ["TopMetal1", 517.3, 1.5], ["TopMetal1", 517.3, 1627.68], ["TopMetal1", 567.3, 1.5], ["TopMetal1", 567.3, 1627.68], ["TopMetal1", 617.3, 1.5],
-  ["TopMetal1", 617.3, 1627.68], ["TopMetal1", 667.3, 1.5], ["TopMetal1", 667.3, 1627.68], ["TopMetal1", 717.3, 1.5], ["TopMetal1", 717.3, 1627.68],
-  ["TopMetal1", 767.3, 1.5], ["TopMetal1", 767.3, 1627.68], ["TopMetal1", 817.3, 1.5], ["TopMetal1", 817.3, 1627.68], ["TopMetal1", 867.3, 1.5],
-  ["TopMetal1", 867.3, 1627.68], ["TopMetal1", 917.3, 1.5], ["TopMetal1", 917.3, 1627.68], ["TopMetal1", 967.3, 1.5], ["TopMetal1", 967.3, 1627.68],
-  ["TopMetal1", 1017.3, 1.5], ["TopMetal1", 1017.3, 1627.68], ["TopMetal1", 1067.3, 1.5], ["TopMetal1", 1067.3, 1627.68], ["TopMetal1", 1117.3, 1.5],
-  ["TopMetal1", 1117.3, 1627.68], ["TopMetal1", 1167.3, 1.5], ["TopMetal1", 1167.3, 1627.68], ["TopMetal1", 1217.3, 1.5], ["TopMetal1", 1217.3, 1627.68],
-  ["TopMetal1", 1267.3, 1.5], ["TopMetal1", 1267.3, 1627.68], ["TopMetal1", 1317.3, 1.5], ["TopMetal1", 1317.3, 1627.68], ["TopMetal1", 1367.3, 1.5],
-  ["TopMetal1", 1367.3, 1627.68], ["TopMetal1", 1417.3, 1.5], ["TopMetal1", 1417.3, 1627.68], ["TopMetal1", 1467.3, 1.5], ["TopMetal1", 1467.3, 1627.68],
-  ["TopMetal1", 1517.3, 1.5], ["TopMetal1", 1517.3, 1627.68], ["TopMetal1", 1567.3, 1.5], ["TopMetal1", 1567.3, 1627.68], ["TopMetal1", 1617.3, 1.5],
-  ["TopMetal1", 1617.3, 1627.68], ["TopMetal1", 1667.3, 1.5], ["TopMetal1", 1667.3, 1627.68], ["TopMetal1", 1717.3, 1.5], ["TopMetal1", 1717.3, 1627.68],
-  ["TopMetal1", 1767.3, 1.5], ["TopMetal1", 1767.3, 1627.68], ["TopMetal1", 1817.3, 1.5], ["TopMetal1", 1817.3, 1627.68], ["TopMetal1", 1867.3, 1.5],
-  ["TopMetal1", 1867.3, 1627.68], ["TopMetal1", 1917.3, 1.5], ["TopMetal1", 1917.3, 1627.68], ["TopMetal1", 1967.3, 1.5], ["TopMetal1", 1967.3, 1627.68],
-  ["TopMetal1", 2017.3, 1.5], ["TopMetal1", 2017.3, 1627.68], ["TopMetal1", 2067.3, 1.5], ["TopMetal1", 2067.3, 1627.68], ["TopMetal1", 2117.3, 1.5],
-  ["TopMetal1", 2117.3, 1627.68], ["TopMetal1", 2167.3, 1.5], ["TopMetal1", 2167.3, 1627.68], ["TopMetal1", 2217.3, 1.5], ["TopMetal1", 2217.3, 1627.68],
-  ["TopMetal1", 2267.3, 1.5], ["TopMetal1", 2267.3, 1627.68], ["TopMetal1", 2317.3, 1.5], ["TopMetal1", 2317.3, 1627.68], ["TopMetal1", 2367.3, 1.5],
-  ["TopMetal1", 2367.3, 1627.68], ["TopMetal1", 2417.3, 1.5], ["TopMetal1", 2417.3, 1627.68], ["TopMetal1", 2467.3, 1.5], ["TopMetal1", 2467.3, 1627.68],
-  ["TopMetal1", 2517.3, 1.5], ["TopMetal1", 2517.3, 1627.68], ["TopMetal1", 2567.3, 1.5], ["TopMetal1", 2567.3, 1627.68], ["TopMetal1", 2617.3, 1.5],
-  ["TopMetal1", 2617.3, 1627.68], ["TopMetal1", 2667.3, 1.5], ["TopMetal1", 2667.3, 1627.68], ["TopMetal1", 2717.3, 1.5], ["TopMetal1", 2717.3, 1627.68],
-  ["TopMetal1", 2767.3, 1.5], ["TopMetal1", 2767.3, 1627.68], ["TopMetal1", 2817.3, 1.5], ["TopMetal1", 2817.3, 1627.68], ["TopMetal1", 2867.3, 1.5],
-  ["TopMetal1", 2867.3, 1627.68], ["TopMetal1", 2917.3, 1.5], ["TopMetal1", 2917.3, 1627.68], ["TopMetal1", 2967.3, 1.5], ["TopMetal1", 2967.3, 1627.68],
-  ["TopMetal1", 3017.3, 1.5], ["TopMetal1", 3017.3, 1627.68], ["TopMetal1", 3067.3, 1.5], ["TopMetal1", 3067.3, 1627.68], ["TopMetal1", 3117.3, 1.5],
-  ["TopMetal1", 3117.3, 1627.68], ["TopMetal1", 3167.3, 1.5], ["TopMetal1", 3167.3, 1627.68], ["TopMetal1", 3217.3, 1.5], ["TopMetal1", 3217.3, 1627.68],
-  ["TopMetal2", 1.5, 16.28], ["TopMetal2", 1.5, 66.28], ["TopMetal2", 1.5, 116.28], ["TopMetal2", 1.5, 166.28], ["TopMetal2", 1.5, 216.28],
-  ["TopMetal2", 1.5, 266.28], ["TopMetal2", 1.5, 316.28], ["TopMetal2", 1.5, 366.28], ["TopMetal2", 1.5, 416.28], ["TopMetal2", 1.5, 466.28],
-  ["TopMetal2", 1.5, 516.28], ["TopMetal2", 1.5, 566.28], ["TopMetal2", 1.5, 616.28], ["TopMetal2", 1.5, 666.28], ["TopMetal2", 1.5, 716.28],
-  ["TopMetal2", 1.5, 766.28], ["TopMetal2", 1.5, 816.28], ["TopMetal2", 1.5, 866.28], ["TopMetal2", 1.5, 916.28], ["TopMetal2", 1.5, 966.28],
-  ["TopMetal2", 1.5, 1016.28], ["TopMetal2", 1.5, 1066.28], ["TopMetal2", 1.5, 1116.28], ["TopMetal2", 1.5, 1166.28], ["TopMetal2", 1.5, 1216.28],
-  ["TopMetal2", 1.5, 1266.28], ["TopMetal2", 1.5, 1316.28], ["TopMetal2", 1.5, 1366.28], ["TopMetal2", 1.5, 1416.28], ["TopMetal2", 1.5, 1466.28],
-  ["TopMetal2", 1.5, 1516.28], ["TopMetal2", 1.5, 1566.28], ["TopMetal2", 1.5, 1616.28], ["TopMetal2", 3251.46, 16.28], ["TopMetal2", 3251.46, 66.28],
-  ["TopMetal2", 3251.46, 116.28], ["TopMetal2", 3251.46, 166.28], ["TopMetal2", 3251.46, 216.28], ["TopMetal2", 3251.46, 266.28], ["TopMetal2", 3251.46, 316.28],
-  ["TopMetal2", 3251.46, 366.28], ["TopMetal2", 3251.46, 416.28], ["TopMetal2", 3251.46, 466.28], ["TopMetal2", 3251.46, 516.28], ["TopMetal2", 3251.46, 566.28],
-  ["TopMetal2", 3251.46, 616.28], ["TopMetal2", 3251.46, 666.28], ["TopMetal2", 3251.46, 716.28], ["TopMetal2", 3251.46, 766.28], ["TopMetal2", 3251.46, 816.28],
-  ["TopMetal2", 3251.46, 866.28], ["TopMetal2", 3251.46, 916.28], ["TopMetal2", 3251.46, 966.28], ["TopMetal2", 3251.46, 1016.28], ["TopMetal2", 3251.46, 1066.28],
-  ["TopMetal2", 3251.46, 1116.28], ["TopMetal2", 3251.46, 1166.28], ["TopMetal2", 3251.46, 1216.28], ["TopMetal2", 3251.46, 1266.28], ["TopMetal2", 3251.46, 1316.28],
-  ["TopMetal2", 3251.46, 1366.28], ["TopMetal2", 3251.46, 1416.28], ["TopMetal2", 3251.46, 1466.28], ["TopMetal2", 3251.46, 1516.28], ["TopMetal2", 3251.46, 1566.28],
-  ["TopMetal2", 3251.46, 1616.28],
+  ["TopMetal1", 6.075, 1.5], ["TopMetal1", 6.075, 1627.68], ["TopMetal1", 53.535, 1.5], ["TopMetal1", 53.535, 1627.68], ["TopMetal1", 100.995, 1.5],
+  ["TopMetal1", 100.995, 1627.68], ["TopMetal1", 148.455, 1.5], ["TopMetal1", 148.455, 1627.68], ["TopMetal1", 195.915, 1.5], ["TopMetal1", 195.915, 1627.68],
+  ["TopMetal1", 243.375, 1.5], ["TopMetal1", 243.375, 1627.68], ["TopMetal1", 290.835, 1.5], ["TopMetal1", 290.835, 1627.68], ["TopMetal1", 338.295, 1.5],
+  ["TopMetal1", 338.295, 1627.68], ["TopMetal1", 385.755, 1.5], ["TopMetal1", 385.755, 1627.68], ["TopMetal1", 433.215, 1.5], ["TopMetal1", 433.215, 1627.68],
+  ["TopMetal1", 480.675, 1.5], ["TopMetal1", 480.675, 1627.68], ["TopMetal1", 528.135, 1.5], ["TopMetal1", 528.135, 1627.68], ["TopMetal1", 575.595, 1.5],
+  ["TopMetal1", 575.595, 1627.68], ["TopMetal1", 623.055, 1.5], ["TopMetal1", 623.055, 1627.68], ["TopMetal1", 670.515, 1.5], ["TopMetal1", 670.515, 1627.68],
+  ["TopMetal1", 717.975, 1.5], ["TopMetal1", 717.975, 1627.68], ["TopMetal1", 765.435, 1.5], ["TopMetal1", 765.435, 1627.68], ["TopMetal1", 812.895, 1.5],
+  ["TopMetal1", 812.895, 1627.68], ["TopMetal1", 860.355, 1.5], ["TopMetal1", 860.355, 1627.68], ["TopMetal1", 907.815, 1.5], ["TopMetal1", 907.815, 1627.68],
+  ["TopMetal1", 955.275, 1.5], ["TopMetal1", 955.275, 1627.68], ["TopMetal1", 1002.74, 1.5], ["TopMetal1", 1002.74, 1627.68], ["TopMetal1", 1050.19, 1.5],
+  ["TopMetal1", 1050.19, 1627.68], ["TopMetal1", 1097.65, 1.5], ["TopMetal1", 1097.65, 1627.68], ["TopMetal1", 1145.12, 1.5], ["TopMetal1", 1145.12, 1627.68],
+  ["TopMetal1", 1192.58, 1.5], ["TopMetal1", 1192.58, 1627.68], ["TopMetal1", 1240.04, 1.5], ["TopMetal1", 1240.04, 1627.68], ["TopMetal1", 1287.49, 1.5],
+  ["TopMetal1", 1287.49, 1627.68], ["TopMetal1", 1334.95, 1.5], ["TopMetal1", 1334.95, 1627.68], ["TopMetal1", 1382.41, 1.5], ["TopMetal1", 1382.41, 1627.68],
+  ["TopMetal1", 1429.88, 1.5], ["TopMetal1", 1429.88, 1627.68], ["TopMetal1", 1477.34, 1.5], ["TopMetal1", 1477.34, 1627.68], ["TopMetal1", 1524.8, 1.5],
+  ["TopMetal1", 1524.8, 1627.68], ["TopMetal1", 1572.26, 1.5], ["TopMetal1", 1572.26, 1627.68], ["TopMetal1", 1619.71, 1.5], ["TopMetal1", 1619.71, 1627.68],
+  ["TopMetal1", 1667.17, 1.5], ["TopMetal1", 1667.17, 1627.68], ["TopMetal1", 1714.63, 1.5], ["TopMetal1", 1714.63, 1627.68], ["TopMetal1", 1762.1, 1.5],
+  ["TopMetal1", 1762.1, 1627.68], ["TopMetal1", 1809.56, 1.5], ["TopMetal1", 1809.56, 1627.68], ["TopMetal1", 1857.02, 1.5], ["TopMetal1", 1857.02, 1627.68],
+  ["TopMetal1", 1904.47, 1.5], ["TopMetal1", 1904.47, 1627.68], ["TopMetal1", 1951.93, 1.5], ["TopMetal1", 1951.93, 1627.68], ["TopMetal1", 1999.39, 1.5],
+  ["TopMetal1", 1999.39, 1627.68], ["TopMetal1", 2046.86, 1.5], ["TopMetal1", 2046.86, 1627.68], ["TopMetal1", 2094.32, 1.5], ["TopMetal1", 2094.32, 1627.68],
+  ["TopMetal1", 2141.78, 1.5], ["TopMetal1", 2141.78, 1627.68], ["TopMetal1", 2189.24, 1.5], ["TopMetal1", 2189.24, 1627.68], ["TopMetal1", 2236.7, 1.5],
+  ["TopMetal1", 2236.7, 1627.68], ["TopMetal1", 2284.16, 1.5], ["TopMetal1", 2284.16, 1627.68], ["TopMetal1", 2331.61, 1.5], ["TopMetal1", 2331.61, 1627.68],
+  ["TopMetal1", 2379.07, 1.5], ["TopMetal1", 2379.07, 1627.68], ["TopMetal1", 2426.53, 1.5], ["TopMetal1", 2426.53, 1627.68], ["TopMetal1", 2473.99, 1.5],
+  ["TopMetal1", 2473.99, 1627.68], ["TopMetal1", 2521.45, 1.5], ["TopMetal1", 2521.45, 1627.68], ["TopMetal1", 2568.91, 1.5], ["TopMetal1", 2568.91, 1627.68],
+  ["TopMetal1", 2616.38, 1.5], ["TopMetal1", 2616.38, 1627.68], ["TopMetal1", 2663.84, 1.5], ["TopMetal1", 2663.84, 1627.68], ["TopMetal1", 2711.3, 1.5],
+  ["TopMetal1", 2711.3, 1627.68], ["TopMetal1", 2758.76, 1.5], ["TopMetal1", 2758.76, 1627.68], ["TopMetal1", 2806.22, 1.5], ["TopMetal1", 2806.22, 1627.68],
+  ["TopMetal1", 2853.68, 1.5], ["TopMetal1", 2853.68, 1627.68], ["TopMetal1", 2901.14, 1.5], ["TopMetal1", 2901.14, 1627.68], ["TopMetal1", 2948.59, 1.5],
+  ["TopMetal1", 2948.59, 1627.68], ["TopMetal1", 2996.05, 1.5], ["TopMetal1", 2996.05, 1627.68], ["TopMetal1", 3043.51, 1.5], ["TopMetal1", 3043.51, 1627.68],
+  ["TopMetal1", 3090.97, 1.5], ["TopMetal1", 3090.97, 1627.68], ["TopMetal1", 3138.43, 1.5], ["TopMetal1", 3138.43, 1627.68], ["TopMetal1", 3185.89, 1.5],
+  ["TopMetal1", 3185.89, 1627.68], ["TopMetal1", 3233.36, 1.5], ["TopMetal1", 3233.36, 1627.68], ["TopMetal2", 1.5, 8.54], ["TopMetal2", 1.5, 58.54],
+  ["TopMetal2", 1.5, 108.54], ["TopMetal2", 1.5, 158.54], ["TopMetal2", 1.5, 208.54], ["TopMetal2", 1.5, 258.54], ["TopMetal2", 1.5, 308.54],
+  ["TopMetal2", 1.5, 358.54], ["TopMetal2", 1.5, 408.54], ["TopMetal2", 1.5, 458.54], ["TopMetal2", 1.5, 508.54], ["TopMetal2", 1.5, 558.54],
+  ["TopMetal2", 1.5, 608.54], ["TopMetal2", 1.5, 658.54], ["TopMetal2", 1.5, 708.54], ["TopMetal2", 1.5, 758.54], ["TopMetal2", 1.5, 808.54],
+  ["TopMetal2", 1.5, 858.54], ["TopMetal2", 1.5, 908.54], ["TopMetal2", 1.5, 958.54], ["TopMetal2", 1.5, 1008.54], ["TopMetal2", 1.5, 1058.54],
+  ["TopMetal2", 1.5, 1108.54], ["TopMetal2", 1.5, 1158.54], ["TopMetal2", 1.5, 1208.54], ["TopMetal2", 1.5, 1258.54], ["TopMetal2", 1.5, 1308.54],
+  ["TopMetal2", 1.5, 1358.54], ["TopMetal2", 1.5, 1408.54], ["TopMetal2", 1.5, 1458.54], ["TopMetal2", 1.5, 1508.54], ["TopMetal2", 1.5, 1558.54],
+  ["TopMetal2", 1.5, 1608.54], ["TopMetal2", 3251.46, 8.54], ["TopMetal2", 3251.46, 58.54], ["TopMetal2", 3251.46, 108.54], ["TopMetal2", 3251.46, 158.54],
+  ["TopMetal2", 3251.46, 208.54], ["TopMetal2", 3251.46, 258.54], ["TopMetal2", 3251.46, 308.54], ["TopMetal2", 3251.46, 358.54], ["TopMetal2", 3251.46, 408.54],
+  ["TopMetal2", 3251.46, 458.54], ["TopMetal2", 3251.46, 508.54], ["TopMetal2", 3251.46, 558.54], ["TopMetal2", 3251.46, 608.54], ["TopMetal2", 3251.46, 658.54],
+  ["TopMetal2", 3251.46, 708.54], ["TopMetal2", 3251.46, 758.54], ["TopMetal2", 3251.46, 808.54], ["TopMetal2", 3251.46, 858.54], ["TopMetal2", 3251.46, 908.54],
+  ["TopMetal2", 3251.46, 958.54], ["TopMetal2", 3251.46, 1008.54], ["TopMetal2", 3251.46, 1058.54], ["TopMetal2", 3251.46, 1108.54], ["TopMetal2", 3251.46, 1158.54],
+  ["TopMetal2", 3251.46, 1208.54], ["TopMetal2", 3251.46, 1258.54], ["TopMetal2", 3251.46, 1308.54], ["TopMetal2", 3251.46, 1358.54], ["TopMetal2", 3251.46, 1408.54],
+  ["TopMetal2", 3251.46, 1458.54], ["TopMetal2", 3251.46, 1508.54], ["TopMetal2", 3251.46, 1558.54], ["TopMetal2", 3251.46, 1608.54],
 ]
+# End of feed points
 
 # Coverage exclusions
 [[coverage.exclude]]

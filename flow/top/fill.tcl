@@ -18,7 +18,7 @@ set_kit_wire_values
 # Fill every metal layer around the tiles and memories
 # The tiles hold their own fill on every layer. The memories' layout reaches Metal4, and the top's Metal5
 # straps and TopMetal grid over them are the top's own, so fill goes there too.
-run_fill $build/routed.gds tarpon_sf $build/fill.txt $top(fill_keep_out)
+run_fill $build/routed.gds tarpon_sf $build/fill.txt $top(fill_options)
 read_fill $build/fill.txt
 save_stage final
 

@@ -29,6 +29,11 @@ foreach layer {TopMetal1 TopMetal2} {
     set start [expr {($origin_y - [$core yMin]) / $units + [dict get $straps($layer) phase]}]
   }
   set offset [expr {$start - floor($start / $period) * $period}]
+
+  # A shift given in the environment moves the straps off the lanes, for the check's bad case
+  if {[info exists ::env(STRAP_SHIFT)]} {
+    set offset [expr {$offset + $::env(STRAP_SHIFT)}]
+  }
   add_pdn_stripe -grid top -layer $layer -width [dict get $straps($layer) width] -pitch [expr {2 * $period}] \
     -offset $offset -extend_to_boundary
 }

@@ -5,6 +5,7 @@ source flow/common/stage.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/report.tcl
+source flow/top/decap.tcl
 set_thread_count 4
 
 # Read the global routing stage at the slow and fast corners
@@ -21,6 +22,10 @@ foreach {layer adjustment} $top(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/route.congestion.rpt
+
+# Put decap cells into the rows' gaps, so that the router sees their Metal1
+place_decaps $top(decap_cells) $top(decap_clearance)
+global_connect
 
 # Route in detail
 detailed_route -output_drc $reports/route.drc.rpt -verbose 1

@@ -119,10 +119,17 @@ set top(antenna_cell) sg13g2_antennanp
 set top(antenna_margin) 10
 set top(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Decoupling cells
+# The top's rows are about a third full, and plain fill cells hold less Activ than the kit's density rule asks
+# of the die. Decap cells go into every gap of the rows before detailed routing, which then keeps its Metal1
+# clear of them, and leave room beside each cell for the repairs of the routed layout.
+set top(decap_cells) {sg13g2_decap_8 sg13g2_decap_4}
+set top(decap_clearance) 6
+
 # Metal fill
 # Fill keeps the kit's space to metal (0.45 um on Metal1 to Metal5, 3.1 um on TopMetal) from the tiles'
 # outlines and from the memories' outlines on the layers that their layout uses.
-set top(fill_keep_out) {
+set top(fill_options) {
   --keep-out tarpon_tile:Metal1,Metal2,Metal3,Metal4,Metal5:0.45
   --keep-out tarpon_tile:TopMetal1,TopMetal2:3.1
   --keep-out RM_IHPSG13_2P_*:Metal1,Metal2,Metal3,Metal4:0.45
