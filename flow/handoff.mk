@@ -89,11 +89,12 @@ handoff-copy:
 # Check of the views and constraints against the routed layout and its flat timing
 # In each mode and at each corner the ports are timed four times, each in a session of its own: on the flat
 # block with each tile as its netlist and on the model alone, both under the models' constraints, and on the
-# flat block under the hand-off SDC and under the project's own file.
+# routed top with each tile as its model, as the block's sign-off times it and as the hand-off SDC was
+# resolved, under the hand-off SDC and under the project's own file.
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_CHECK_FILES := flow/top/port_timing.tcl $(TOP_COMMON)
 
-# Arguments: corner, flat or model, table, Liberty, SDC, and model, project or plain for the kind of SDC
+# Arguments: corner, flat, block or model, table, Liberty, SDC, and model, project or plain for the kind of SDC
 port_timing = env PORT_CORNER=$(1) PORT_SOURCE=$(2) PORT_TABLE=$(3) PORT_LIBRARY=$(4) PORT_SDC=$(5) PORT_CONSTRAINTS=$(6) \
   FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
@@ -125,12 +126,14 @@ handoff-check: handoff
 	    $(STAGE) ports_model_$$name $(HANDOFF_CHECK) $(addprefix -i ,$(HANDOFF_CHECK_FILES)) -i $$library -i $$model_sdc \
 	      -o $(HANDOFF_CHECK)/model_$$name.tsv -- \
 	      $(call port_timing,$$corner,model,$(HANDOFF_CHECK)/model_$$name.tsv,$$library,$$model_sdc,model) || exit 1; \
-	    $(STAGE) ports_project_$$name $(HANDOFF_CHECK) $$flat -i constraints/$(TOP).$$mode.sdc \
+	    block="$(addprefix -i ,$(HANDOFF_CHECK_FILES) $(FLAT_TOP_NETLIST)) -i $(TILE_VIEWS)/$(TILE)_$$corner.lib \
+	      -i $(FLAT_TOP_PARASITICS)/$$scene.spef"; \
+	    $(STAGE) ports_project_$$name $(HANDOFF_CHECK) $$block -i constraints/$(TOP).$$mode.sdc \
 	      -o $(HANDOFF_CHECK)/project_$$name.tsv -- \
-	      $(call port_timing,$$corner,flat,$(HANDOFF_CHECK)/project_$$name.tsv,,constraints/$(TOP).$$mode.sdc,project) || exit 1; \
-	    $(STAGE) ports_plain_$$name $(HANDOFF_CHECK) $$flat -i $(HANDOFF)/$(TOP).$$mode.sdc \
+	      $(call port_timing,$$corner,block,$(HANDOFF_CHECK)/project_$$name.tsv,,constraints/$(TOP).$$mode.sdc,project) || exit 1; \
+	    $(STAGE) ports_plain_$$name $(HANDOFF_CHECK) $$block -i $(HANDOFF)/$(TOP).$$mode.sdc \
 	      -o $(HANDOFF_CHECK)/plain_$$name.tsv -- \
-	      $(call port_timing,$$corner,flat,$(HANDOFF_CHECK)/plain_$$name.tsv,,$(HANDOFF)/$(TOP).$$mode.sdc,plain) || exit 1; \
+	      $(call port_timing,$$corner,block,$(HANDOFF_CHECK)/plain_$$name.tsv,,$(HANDOFF)/$(TOP).$$mode.sdc,plain) || exit 1; \
 	  done; \
 	done
 	@python3 scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(TOP_BUILD)/final.def \
@@ -172,12 +175,12 @@ handoff-check-bad: handoff-check tile-inputs-bad
 	done
 	@for pair in $(HANDOFF_CORNERS); do \
 	  corner=$${pair%%:*}; \
-	  $(call port_timing,$$corner,flat,$(HANDOFF_BAD)/plain_shift_$$corner.tsv,,$(HANDOFF_BAD)/$(TOP).shift.sdc,plain) \
+	  $(call port_timing,$$corner,block,$(HANDOFF_BAD)/plain_shift_$$corner.tsv,,$(HANDOFF_BAD)/$(TOP).shift.sdc,plain) \
 	    > $(HANDOFF_BAD)/plain_shift_$$corner.log 2>&1 || { echo "== handoff: FAILED, the SDC session shift_$$corner did not run"; exit 1; }; \
 	done
 
 # A session on an SDC that sources the helper must stop
-	@$(call port_timing,slow,flat,$(HANDOFF_BAD)/plain_func_slow.tsv,,$(HANDOFF_BAD)/$(TOP).func.sdc,plain) \
+	@$(call port_timing,slow,block,$(HANDOFF_BAD)/plain_func_slow.tsv,,$(HANDOFF_BAD)/$(TOP).func.sdc,plain) \
 	  > $(HANDOFF_BAD)/plain_func_slow.log 2>&1; status=$$?; \
 	grep -- '-- port timing: FAIL' $(HANDOFF_BAD)/plain_func_slow.log; \
 	if [[ $$status -ne 0 ]] && grep -q -- 'defines the sign-off helper' $(HANDOFF_BAD)/plain_func_slow.log; then \

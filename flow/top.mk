@@ -145,10 +145,11 @@ lanes-check-bad: top-synth top-views
 	fi
 
 # Flat timing of the top with the tiles' logic and parasitics, in each mode
-# The tile's netlist and parasitics are the ones that its sign-off run wrote, and the top's are its own. A tile
-# run on another layout than the current one is named.
+# The tile's netlist is the one that its sign-off run wrote, and a sign-off run of another tile layout stops
+# the check. The parasitics of both levels are the flow's own, which hold the metal fill; sign-off's own
+# extraction leaves the fill out.
 FLAT_TILE_NETLIST ?= build/signoff/tarpon_tile/layout/final.v
-FLAT_TILE_PARASITICS ?= build/signoff/tarpon_tile/parasitics
+FLAT_TILE_PARASITICS ?= build/tarpon_tile/parasitics
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 FLAT_TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C

@@ -1,4 +1,4 @@
-# Port timing of the top, flat or from its timing model
+# Port timing of the top, flat, with tile models or from its own timing model
 
 source flow/common/kit.tcl
 source flow/common/stage.tcl
@@ -19,6 +19,18 @@ if {$source eq "flat"} {
   read_liberty -corner $scene $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
   read_liberty -corner $scene $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
   read_verilog $::env(FLAT_TILE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design tarpon_sf
+}
+
+# Or read the routed top with each tile as its timing model, as the block's own sign-off times it
+# The sign-off helper's mean clock arrival then counts the top's registers alone, as when the hand-off SDC
+# was written.
+if {$source eq "block"} {
+  read_liberty -corner $scene $kit(platform)/lib/sg13g2_stdcell_$scene.lib
+  read_liberty -corner $scene $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
+  read_liberty -corner $scene $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
+  read_liberty -corner $scene $top(tile_views)/$top(tile)_$corner.lib
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design tarpon_sf
 }
@@ -91,6 +103,9 @@ if {$constraints eq "plain" && [llength [info commands [lindex $helper 0]]]} {
 if {$source eq "flat"} {
   read_flat_parasitics
 }
+if {$source eq "block"} {
+  read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 progress "port timing: read $::env(PORT_SDC)"
@@ -103,6 +118,10 @@ foreach command $helper {
 if {$source eq "flat"} {
   read_flat_parasitics
   progress "port timing: parasitics of the top and of each tile"
+}
+if {$source eq "block"} {
+  read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
+  progress "port timing: parasitics of the top, each tile by its model"
 }
 
 # Find the worst path of one side through a port, as {slack clock check}
