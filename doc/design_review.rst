@@ -4,7 +4,8 @@ Tarpon-SF design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each hunted
 one kind of fault through the whole design, namely ordinary operation, then limits, errors and mode changes, then
 budgets. A second reading of the plan added cases S1 to S4, and a review of the routed layouts for the hand-off
-added findings C1 to C5. Each row gives the failing case, its severity, the fix
+added findings C1 to C5, and a reading of release 1.0 as chip integration reads a hard block added findings H1
+to H5. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -153,4 +154,44 @@ the testbench guide.
      - medium
      - Stated in the README, the integration guide and the release record. Fill and the density rules are
        left to the chip's assembly, where the fill of the whole die is drawn.
-     - open for chip assembly
+     - H1 (``release-1.1``)
+   * - H1
+     - The GDS held no fill and the DRC ran without the kit's density rules, so the block broke the global
+       density rules of Activ and of every metal, while chip assembly places it as a hard macro and fills and
+       times nothing inside it.
+     - high
+     - Both levels fill Metal1 to TopMetal2 in their own layouts, in the database, so that extraction and the
+       timing models see it. The tile keeps lanes free for the top's straps. Decap cells fill the top's row
+       gaps before detailed routing, and the kit's fill script adds Activ and GatPoly fill to the top's GDS.
+       Both sign-off configurations run the kit's density rules.
+     - ``release-1.1``: DRC with the density rules passes at both levels, top Activ 37.46%, Metal1 to Metal5 39.8 to 44.5%, TopMetal 44.5 and 46.0%; slack with fill (flow) tile +0.983 / +0.072 ns, top +0.696 / +0.084 ns
+   * - H2
+     - Both hand-off constraint files sourced the sign-off command's SDC helper, so no chip-level timer could
+       read them.
+     - medium
+     - ``make handoff`` writes each mode's hand-off SDC as plain SDC, with the helper's result resolved for the
+       routed block, and the view check reads it where the helper is not defined and compares every port's
+       slack with the project's own constraints.
+     - ``release-1.1`` (``make handoff-check``, and ``handoff-check-bad`` with an SDC that still sources the
+       helper)
+   * - H3
+     - The timing models covered the functional mode only, and ``rst_n`` showed as a setup arc against
+       ``clk`` that credited the block's clock latency.
+     - medium
+     - Four models, functional and shift at both corners. ``rst_n`` has no arc in the functional models and
+       recovery and removal on ``clk`` in the shift models, and ``hresetn`` has recovery and removal on
+       ``hclk``. The view check holds each model to the flat timing of its mode and corner.
+     - ``release-1.1`` (``make handoff-check``; ``handoff-check-bad`` plants a wrong ``rst_n`` arc and a wrong
+       ``scan_out`` delay)
+   * - H4
+     - ``hresetn`` was buffered by the repairs, not built as a planned tree.
+     - low
+     - ``hresetn`` gets a port buffer and a balanced tree of groups of at most eight, held through the repairs,
+       like the compute reset.
+     - ``release-1.1``: 396 ends through 57 buffers in 2 levels, insertion 0.849 ns, recovery +5.832 ns, removal +0.287 ns (flat, both modes)
+   * - H5
+     - ``make handoff-check`` only warned when the tile's sign-off run that it reads was made on another tile
+       layout.
+     - low
+     - The view check and the flat timing stop on a tile run whose recorded layout differs from the current one.
+     - ``release-1.1`` (``make tile-inputs-bad``)

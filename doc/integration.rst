@@ -10,7 +10,7 @@ variation at the slow corner (1.08 V, 125 C) and for hold at the fast corner (1.
 
 This guide tells you what you receive, how the views are built and checked, and what the block expects of the
 chip around it. The behaviour at the ports is in the Tarpon-SF interface specification, and the design's budgets
-are derived in the Tarpon-SF specification. Figures name the run that made them. ``release-1.0`` is the clean build of the release.
+are derived in the Tarpon-SF specification. Figures name the run that made them. ``release-1.1`` is the clean build of the release.
 
 Hand-off views
 --------------
@@ -118,14 +118,14 @@ names its generator in its first lines.
    :header-rows: 1
 
    * - Clock
-     - Reference pin (routed ``release-1.0`` layout)
+     - Reference pin (routed ``release-1.1`` layout)
      - Its latency against the mean at the top's registers, slow and fast
    * - ``clk``
-     - ``u_hist2.g_flag_group[6].valid_q[1]$_DFFE_PP0P_/CLK``
-     - +0.7 ps, -0.7 ps
+     - ``u_hist0.g_flag_group[7].pending_q[5]$_DFFE_PP0P_/CLK``
+     - -0.3 ps, +0.2 ps
    * - ``hclk``
-     - ``u_control.g_lane[0].u_hist_link.command_clear_q$_DFFE_PN0P_/CLK``
-     - +0.5 ps, -0.9 ps
+     - ``u_control.g_lane[3].u_hist_link.command_bin_q[2]$_DFFE_PN0P_/CLK``
+     - -0.7 ps, +0.7 ps
 
 The pin names hold ``$`` and brackets as the netlist writes them, so the files quote each name in braces. A
 timer that reads SDC without Tcl must take a braced name literally. The pin moves whenever the layout
@@ -153,7 +153,7 @@ TopMetal1 and TopMetal2 strap of their net, and obstructions and pins together m
 metal on every layer.
 
 It then times every port twice in each mode at each corner, once on the flat block with each tile as its own
-netlist and parasitics and once on the model alone, both under the model's constraints. The worst setup and
+netlist and the parasitics of its flow, which hold its fill, and once on the model alone, both under the model's constraints. The worst setup and
 hold slack of each port must agree within 20 ps, and within 75 ps for scan chains 0 to 15, whose paths run
 into the tiles, so that the tile's model is compared with the tile's netlist as well. The kind of check that
 ends each port's worst path (setup, recovery, output setup and so on) must be the same on both sides, and the
@@ -161,43 +161,44 @@ control inputs must have exactly the arcs of the table above. The clock tree pat
 earliest and latest flat clock arrival at the registers within 75 ps, since the tiles' registers are among
 them.
 
-Each hand-off SDC must be plain SDC, and it is read on the flat block in a session in which the helper is not
-defined, which stops if reading the file defines it. The same ports are timed in another session under the
-project's own file, and every port's setup and hold slack must agree within 15 ps. Both sessions leave out the
-credit of common clock paths. That credit depends on where in the tree a reference pin stands, and the helper
-picks its pin anew in every session: with the credit, two pins within 1 ps of the mean moved an output's slack
-by up to 0.16 ns. Without it, each port's slack moves only by the difference of the two pins' latencies. The
-project's file then counts the tiles' registers into the mean, which shifts every ``clk`` port by 10 to 12 ps
-and every ``hclk`` port by 1 ps at most, and the tolerance covers that shift.
+Each hand-off SDC must be plain SDC, and it is read on the routed top with each tile as its model, as the
+block's sign-off times it and as the SDC was resolved, in a session in which the helper is not defined, which
+stops if reading the file defines it. The same ports are timed in another session under the project's own file,
+and every port's setup and hold slack must agree within 15 ps. Both sessions leave out the credit of common
+clock paths. That credit depends on where in the tree a reference pin stands, and the helper picks its pin anew
+in every session: with the credit, two pins within 1 ps of the mean moved an output's slack by up to 0.16 ns.
+Without it, each port's slack moves only by the difference of the two pins' latencies. On the flat block the
+project's file would count the tiles' registers into the mean as well, which moved every ``clk`` port by up to
+88 ps on the ``release-1.1`` layout, so the comparison is not made there.
 
-The check fails as well when the tile's sign-off run, whose netlist and parasitics the flat timing reads,
+The check fails as well when the tile's sign-off run, whose netlist the flat timing reads,
 recorded another ``build/tarpon_tile/final.def`` than the current one, or when its report cannot be read.
 ``make top-flat-timing`` stops in the same way.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``make handoff-check`` on the routed ``release-1.0`` layout)
+   * - Figure (``make handoff-check``, ``release-1.1``)
      - Slow
      - Fast
    * - largest difference, models, top's ports, functional
-     - 5.3 ps
-     - 3.2 ps
+     - 5.6 ps
+     - 3.1 ps
    * - largest difference, models, top's ports, shift
-     - 10.3 ps (``rst_n`` recovery)
-     - 4.9 ps
+     - 5.6 ps
+     - 3.2 ps
    * - largest difference, models, chain ports 0 to 15, both modes
-     - 35.0 ps
-     - 36.0 ps
+     - 5.9 ps
+     - 1.9 ps
    * - largest difference, hand-off SDC against the project's file, both modes
-     - 10.2 ps
-     - 11.6 ps
+     - 0.9 ps
+     - 0.8 ps
    * - ``clk`` latency in the models, earliest to latest
-     - 1.749 to 2.091 ns
-     - 0.744 to 0.887 ns (0.902 ns flat)
+     - 2.355 to 2.726 ns (2.356 ns flat)
+     - 0.966 to 1.112 ns
    * - ``hclk`` latency in the models, earliest to latest
-     - 0.988 to 1.027 ns
-     - 0.420 to 0.434 ns
+     - 0.997 to 1.036 ns
+     - 0.425 to 0.442 ns
 
 The bad case takes corrupted copies, and it passes only if the check fails and reports each fault:
 
@@ -228,12 +229,12 @@ The pins are placed by edge and region as below. The exact position and layer of
      - ``cand_valid[k]``, ``cand_ready[k]``, ``cand_data[64k+63:64k]``
      - Metal2
      - lane k above the side channel of column k, at x = 206.88 + 759.36 k um and about 62 um wide
-       (layout of ``release-1.0``)
+       (layout of ``release-1.1``)
    * - east
      - ``seg_data``, ``seg_valid``
      - Metal3, Metal5
      - between the histogram memories and the tiles, y = 308.70 to 445.62 um (layout of
-       ``release-1.0``)
+       ``release-1.1``)
    * - south
      - ``clk``, ``rst_n``
      - Metal4, Metal2
@@ -296,44 +297,46 @@ balanced over the top's registers, the SRAMs' clock pins and the tiles' register
 .. list-table::
    :header-rows: 1
 
-   * - Clock arrival (slow corner, flat, ``release-1.0``)
+   * - Clock arrival (slow corner, flat, ``release-1.1``)
      - Earliest
      - Latest
      - Skew
-   * - top's own registers
-     - 1.843 ns
-     - 2.184 ns
-     - 0.341 ns
+   * - top's own registers and SRAM clock pins
+     - 2.477 ns
+     - 2.848 ns
+     - 0.371 ns
    * - ``u_tile0``
-     - 2.015 ns
-     - 2.112 ns
-     - 0.097 ns
+     - 2.572 ns
+     - 2.671 ns
+     - 0.099 ns
    * - ``u_tile1``
-     - 2.017 ns
-     - 2.114 ns
-     - 0.097 ns
+     - 2.596 ns
+     - 2.696 ns
+     - 0.100 ns
    * - ``u_tile2``
-     - 1.958 ns
-     - 2.055 ns
-     - 0.097 ns
+     - 2.571 ns
+     - 2.671 ns
+     - 0.100 ns
    * - ``u_tile3``
-     - 2.047 ns
-     - 2.144 ns
-     - 0.097 ns
+     - 2.660 ns
+     - 2.760 ns
+     - 0.100 ns
    * - whole ``clk`` domain
-     - 1.843 ns
-     - 2.184 ns
-     - 0.341 ns
+     - 2.477 ns
+     - 2.848 ns
+     - 0.371 ns
 
-At the fast corner the domain spans 0.779 to 0.936 ns. The limits are 5.1 ns of insertion and 0.7 ns of skew.
+At the fast corner the domain spans 1.009 to 1.155 ns. The limits are 5.1 ns of insertion and 0.7 ns of skew.
+The insertion grew from 2.184 ns in ``release-1.0`` to 2.848 ns, already at the clock tree stage, before the
+decap cells and the fill; the cause has not been analysed.
 
-The port budgets count from the mean arrival at the block's registers, which is 2.194 ns for ``clk`` and
-1.138 ns for ``hclk`` at the slow corner and 1.004 ns and 0.502 ns at the fast corner (``release-1.0``). You
-must balance the chip's tree so that the registers that talk to the block are clocked that much later than the
-block's clock pin. The models' clock tree path arcs give the earliest
-and latest arrival for a tree builder that reads them. Measured from the clock pin rather than from the mean
-arrival, the block's inputs need hold time and its outputs come late, by about the latency, so an unbalanced
-chip tree fails hold at the inputs.
+The port budgets count from the mean arrival at the top's registers, which is 2.743 ns for ``clk`` and
+1.103 ns for ``hclk`` at the slow corner and 1.115 ns and 0.465 ns at the fast corner (``release-1.1``). The
+hand-off SDC names the register nearest that mean as each clock's reference pin. You must balance the chip's
+tree so that the registers that talk to the block are clocked that much later than the block's clock pin. The
+models' clock tree path arcs give the earliest and latest arrival for a tree builder that reads them. Measured
+from the clock pin rather than from the mean arrival, the block's inputs need hold time and its outputs come
+late, by about the latency, so an unbalanced chip tree fails hold at the inputs.
 
 Resets
 ------
@@ -356,10 +359,10 @@ Resets
      - returns the staging registers to their defaults and the slave to idle, and leaves the lanes running on
        their last configuration
 
-``hresetn`` resets the AHB logic directly, and its recovery and removal are timed (removal slack +0.390 ns at the
-fast corner in ``release-1.0``), so the slave takes a transfer in the first ``hclk`` cycle after the release. An
-asynchronous release of ``hresetn`` is not allowed. The Tarpon-SF interface specification, section Resets, gives
-the outcome of every access during and after each reset and with both together.
+``hresetn`` resets the AHB logic directly through a buffer tree of its own from its pin, and its recovery and
+removal are timed, so the slave takes a transfer in the first ``hclk`` cycle after the release. The tree reaches 396 ends through 57 buffers in 2 levels, with 0.849 ns of insertion, and the worst recovery and removal slack is +5.832 ns and +0.287 ns in the functional mode (flat, ``release-1.1``).
+An asynchronous release of ``hresetn`` is not allowed. The Tarpon-SF interface specification, section Resets,
+gives the outcome of every access during and after each reset and with both together.
 
 In scan shift ``test_mode`` bypasses the ``rst_n`` synchronizer, and ``rst_n`` then reaches every ``clk`` flop
 directly within a bound of 8.3 ns. The tester must hold ``rst_n`` steady while the chains shift, and release it
@@ -416,9 +419,10 @@ on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
 Supply
 ------
 
-The block has one supply, VDD and VSS. Its top grid is a mesh of 3.00 um straps at 50 um pitch on TopMetal1
-(upright, the full height of the die) and TopMetal2 (level, the full width), and it reaches the tiles' Metal5
-straps and the SRAMs through the layers below.
+The block has one supply, VDD and VSS. Its top grid is a mesh of 3.00 um straps on TopMetal1 (upright, the full
+height of the die) at 47.46 um pitch and on TopMetal2 (level, the full width) at 50 um pitch, and it reaches the
+tiles' Metal5 straps and the SRAMs through the layers below. The TopMetal1 pitch is a sixteenth of the tiles'
+column pitch, so the straps cross every tile in the same lanes, which the tile keeps free of its own fill.
 
 .. list-table::
    :header-rows: 1
@@ -427,16 +431,16 @@ straps and the SRAMs through the layers below.
      - TopMetal1 strap centres (x)
      - TopMetal2 strap centres (y)
    * - VSS
-     - 17.30 + 50 n um, n = 0 to 64
-     - 16.28 + 50 n um, n = 0 to 32
+     - 6.075 + 47.46 n um, n = 0 to 68
+     - 8.54 + 50 n um, n = 0 to 32
    * - VDD
-     - 42.30 + 50 n um, n = 0 to 64
-     - 41.28 + 50 n um, n = 0 to 31
+     - 29.805 + 47.46 n um, n = 0 to 67
+     - 33.54 + 50 n um, n = 0 to 31
 
 The chip's grid must join every strap where it meets the die's edge, at both ends of every strap on all four
-edges, 194 points on VDD and 196 on VSS. Sign-off fed the grid at exactly those points, and the static drop at the
-block's own power was 0.182% on VDD and 0.178% on VSS (2.18 mV, at ``u_tile1``), against the top's share of 2.0%
-(``release-1.0``). The tile's own drop of 0.038% on VDD and 0.032% on VSS (``release-1.0``) adds to it. A chip that joins
+edges, 200 points on VDD and 204 on VSS. Sign-off fed the grid at exactly those points, and the static drop at the
+block's own power was 0.184% on VDD and 0.162% on VSS (2.21 mV, at ``u_tile1``), against the top's share of 2.0%
+(``release-1.1``). The tile's own drop of 0.038% on VDD and 0.032% on VSS (``release-1.1``) adds to it. A chip that joins
 fewer straps will see more drop, which has not been analysed.
 
 Power
@@ -454,40 +458,158 @@ by its own run's power.
      - Run
    * - ``tarpon_sf``, whole block
      - 78.9 mW
-     - 0.023 mW without the SRAMs
-     - ``release-1.0``
-   * - top's own cells (clock tree 7.0, registers 11.3, logic 3.4 mW)
+     - 0.076 mW without the SRAMs
+     - ``release-1.1``
+   * - top's own cells (clock tree 7.1, registers 11.3, logic 3.3 mW)
      - 21.7 mW
-     - 0.011 mW
-     - ``release-1.0``
+     - about 0.064 mW, most of it in the decap cells
+     - ``release-1.1``
    * - each ``tarpon_tile``
      - 10.1 mW
      - 0.003 mW
-     - ``release-1.0``
+     - ``release-1.1``
    * - twelve SRAMs, the rest of the 57.2 mW in macros
-     - about 16.9 mW
+     - about 16.8 mW
      - not reported apart
-     - ``release-1.0``
+     - ``release-1.1``
 
 Fill and density
 ----------------
 
-The block is not filled. Its rows hold plain fill cells, but it has no metal or active fill, and its DRC ran the
-kit's rules without the density rules (``release-1.0``). Density is therefore open for the chip's assembly,
-which must fill the block's area and run the density rules on the whole chip.
+Both levels are filled in their own layouts, and both pass the kit's density rules in their sign-off
+(``release-1.1``). You add no fill inside the block's outline, and the block's timing already includes its fill.
+
+Metal fill on Metal1 to Metal5, TopMetal1 and TopMetal2 is computed after routing from each level's GDS, which
+holds the cells' own metal, and is added to the layout database as fill shapes. The DEF, the GDS and the
+extracted parasitics therefore all carry it, and so do the timing models. The shapes are rectangles of 1 to
+5 um (5 to 10 um on the TopMetal layers), 0.45 um from any other metal (3.1 um on the TopMetal layers) and at
+least the kit's fill space apart. Each layer takes the sparsest of a few patterns that reaches its target, and
+every shape is held to the kit's fill rules before it is written.
+
+The tile fills every layer up to TopMetal2 inside its outline, but keeps lanes free where the top's grid crosses
+it: 9.2 um wide, centred on x = 11.865 + 23.73 n um on TopMetal1 and y = 12.5 + 25 n um on TopMetal2 in the
+tile's own coordinates. Its abstract blocks TopMetal1 and TopMetal2 between the lanes. The top fills around the
+tiles, 0.45 um from their outlines (3.1 um on the TopMetal layers), around the SRAMs on Metal1 to Metal4, which
+their layout uses, and over the SRAMs on Metal5 and the TopMetal layers, which are the top's own there.
+
+Activ and GatPoly fill cannot be held in the layout database, so only the GDS carries it. The kit's fill script
+adds it to the top's GDS outside the tiles and SRAMs, 2 um from their outlines, and leaves out any shape that
+would lie over a cell. Most of the top's Activ comes from decap cells, which fill the gaps of its rows with room
+left beside each cell. The tiles need no Activ fill.
+
+Global density measured by the kit's density deck, before fill (the routed layouts without any fill, the top
+with its decap cells) and after (sign-off, ``release-1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit's range
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - Activ
+     - 35 to 55%
+     - 35.77%
+     - 35.77%
+     - 37.37%
+     - 37.46%
+   * - GatPoly
+     - at least 15%
+     - 21.61%
+     - 21.61%
+     - 23.48%
+     - 23.54%
+   * - Metal1
+     - 35 to 60%
+     - 29.06%
+     - 44.43%
+     - 34.45%
+     - 42.38%
+   * - Metal2
+     - 35 to 60%
+     - 8.47%
+     - 39.07%
+     - 16.95%
+     - 44.48%
+   * - Metal3
+     - 35 to 60%
+     - 9.51%
+     - 44.93%
+     - 20.22%
+     - 43.63%
+   * - Metal4
+     - 35 to 60%
+     - 13.90%
+     - 47.73%
+     - 20.67%
+     - 39.79%
+   * - Metal5
+     - 35 to 60%
+     - 11.29%
+     - 53.90%
+     - 16.90%
+     - 43.22%
+   * - TopMetal1
+     - 25 to 70%
+     - 0%
+     - 35.27%
+     - 12.73%
+     - 44.50%
+   * - TopMetal2
+     - 25 to 70%
+     - 0%
+     - 37.23%
+     - 11.97%
+     - 46.00%
+
+The kit's rules on 800 um windows (25 to 75% of metal, 25 to 65% of Activ) pass at both levels as well.
+
+The GatPoly fill, the only fill that extraction does not see, can add at most 0.041 fF to any signal net of
+the top (``make top-fill-coupling``, ``release-1.1``). That bound assumes 0.3 um of poly under every wire over
+the fill and no shielding by the metal in between, and it is far below what changes a delay by 1 ps.
+
+Worst slack with and without fill, on the flow's extraction of each routed level, which sees the metal fill
+in the database (``release-1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup without fill
+     - Setup with fill
+     - Hold without fill
+     - Hold with fill
+   * - ``tarpon_tile``
+     - +1.006 ns
+     - +0.983 ns
+     - +0.066 ns
+     - +0.072 ns
+   * - ``tarpon_sf``
+     - +0.844 ns
+     - +0.696 ns
+     - +0.080 ns
+     - +0.084 ns
+
+The sign-off command extracts the layout afresh and leaves the fill out. Its slack for the tile, +1.098 ns of
+setup and +0.076 ns of hold, equals that of the unfilled tile of ``release-1.0`` to the picosecond, and for the
+top, whose layout changed with the fill, +0.894 ns and +0.058 ns. The timing models are written from the flow's extraction, with the fill.
+
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole die, so the fill lies inside its
+obstructions, and the supply pins on the TopMetal straps are unchanged by it.
 
 Open items and weaknesses
 -------------------------
 
-- Density, metal fill and the chip-level antenna deck on the merged GDS are left to the chip. The block's DRC
-  ran without the kit's density rules. The kit's antenna deck, made stricter so that a driver joined only
-  through a higher metal is not counted, found no marker on the block's GDS of ``release-1.0`` (run by hand
-  with KLayout, about 25 minutes).
+- The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
+  that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of
+  ``release-1.1`` (run by hand with KLayout, 27 minutes, not a make target).
+- The GatPoly and Activ fill is in the GDS only, so extraction does not see it. Its effect is bounded, not
+  extracted (Fill and density).
 - Nine mutants of the sign-off draw survive, each with its reason in ``mutants-c3``. The tile's older history
   entries without reset are proved unobservable by the project's own proofs, and three reset mutants are
   caught by the bench under the project's simulator but not under the sign-off's.
-- The fabric reset ``hresetn`` is buffered by the repairs rather than planned as a tree, since it reaches only
-  the AHB logic at the west end (``top-07-trees``).
 - The ``clk`` branch to the FIFO bands climbs one channel between ``u_tile1`` and ``u_tile2`` rather than each
   column's side channel (``top-02-cts``).
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
@@ -497,6 +619,13 @@ Open items and weaknesses
   sign-off lets the helper pick a pin at each corner alone. The pins lie within 1 ps of the mean, but an
   output's slack with the credit of common clock paths depends on the pin by up to 0.16 ns, so the hand-off
   SDC and the sign-off can differ by that much at an output.
-- The view check's tolerance for chains 0 to 15 is wider than for the rest, because it includes the tile's own
-  model error. The tile's own model gives its ``rst_n`` as setup and hold arcs, which the top's flat timing
-  does not use.
+- The view check's tolerance for chains 0 to 15 (75 ps) dates from when the flat timing read the tile's
+  sign-off parasitics. With the tile's own parasitics the largest difference is 5.9 ps. The tile's own model
+  gives its ``rst_n`` as setup and hold arcs, which the top's flat timing does not use.
+- The sign-off command's extraction leaves the metal fill out, so its slack is that of the unfilled layout.
+  The flow's extraction, which the timing models and the flat timing use, sees it (Fill and density).
+- The top's clock insertion grew from 2.184 ns to 2.848 ns between ``release-1.0`` and ``release-1.1`` at
+  the clock tree stage, within the 5.1 ns limit. Its cause has not been analysed.
+- The top's flow reads the tile's abstract without its TopMetal obstructions, because the grid generator cuts
+  every strap across a block that has any on the strap's layer. Sign-off reads the whole abstract, and the
+  floorplan stops if a strap misses a tile's lane.

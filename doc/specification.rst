@@ -408,7 +408,9 @@ Power grid
 
 The top's grid runs on TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal5 straps over each SRAM to reach
 its Metal4 supply pins. The tile's grid ends at Metal5, with Metal1 rails, Metal4 straps and Metal5 straps as its
-pins, onto which the top's TopMetal1 straps drop. Signals and clocks use Metal1 to Metal5 at both levels. The
+pins, onto which the top's TopMetal1 straps drop. The top's TopMetal1 pitch, 47.46 um, is a sixteenth of the
+column pitch, so that its straps cross every tile in the same lanes, which the tile keeps free of its own
+TopMetal fill. Signals and clocks use Metal1 to Metal5 at both levels. The
 static drops of the two levels add, so the 3% per rail is shared out as 1.0% to the tile and 2.0% to the top,
 which is 12 mV and 24 mV of the 1.2 V typical supply.
 

@@ -185,3 +185,26 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 607,924
      - 30,267
+   * - ``release-1.1`` (tile)
+     - 2026-12-21
+     - tile
+     - clean build with fill, whole sign-off with density rules: SIGNOFF PASS
+     - +1.098 (+0.983 with fill)
+     - 0
+     - +0.076 (+0.072 with fill)
+     - 0
+     - 0
+     - 237,926
+     - 13,985
+   * - ``release-1.1``
+     - 2026-12-21
+     - top
+     - clean build with fill and decap cells, whole sign-off with density rules: SIGNOFF PASS, hand-off, project
+       checks after the view check's fix
+     - +0.894 (+0.696 with fill)
+     - 0
+     - +0.058 (+0.084 with fill)
+     - 0
+     - 0
+     - 603,177
+     - 29,878

@@ -1,19 +1,19 @@
 name,figure,value
 tarpon_sf,bench_candidates_per_cycle,4
 tarpon_sf,bench_cycles,7377
-tarpon_sf,cell_area_um2,607924
+tarpon_sf,cell_area_um2,603177
 tarpon_sf,core_area_um2,5.2595e+06
 tarpon_sf,die_area_um2,5.29966e+06
 tarpon_sf,excepted_endpoints,11164
 tarpon_sf,exceptions,15
-tarpon_sf,hold_slack_ns,0.083632
+tarpon_sf,hold_slack_ns,0.057952
 tarpon_sf,max_delays_ns,8.3
 tarpon_sf,period_ns,8.3167
-tarpon_sf,power_mw,78.8947
-tarpon_sf,setup_slack_ns,0.926625
+tarpon_sf,power_mw,78.8994
+tarpon_sf,setup_slack_ns,0.894199
 tarpon_sf,synth_cells,18868
 tarpon_sf,timed_endpoints,42012
-tarpon_sf,wire_length_um,3.04716e+06
+tarpon_sf,wire_length_um,3.04947e+06
 tarpon_tile,bench_candidates_per_cycle,4
 tarpon_tile,bench_cycles,7377
 tarpon_tile,cell_area_um2,237926

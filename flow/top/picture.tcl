@@ -4,7 +4,8 @@ source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 
-# Read the layout
+# Read the layout, with the copy of the tile's abstract beside the DEF
+set build [file dirname $::env(PICTURE_DEF)]
 read_top_lefs
 read_def $::env(PICTURE_DEF)
 
