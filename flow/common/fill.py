@@ -215,7 +215,8 @@ def main():
                     target = float(percent)
             choice = None
             for pattern in PATTERNS["top_metal" if top_metal else "metal"]:
-                # The shapes' footprints carry half the pattern's space, so the metal keeps the rest
+                # The free region keeps the whole fill-to-metal space from the drawn metal, and each keep-out
+                # its own halo; the patterns are tried in order until the layer reaches its target
                 free = inner["top_metal" if top_metal else "metal"] - metal.sized(spacing) - keep_out[name]
                 free.merge()
                 shapes = fill_shapes(free, outline, direction, rule, pattern, dbu)
