@@ -328,7 +328,10 @@ balanced over the top's registers, the SRAMs' clock pins and the tiles' register
 
 At the fast corner the domain spans 1.009 to 1.155 ns. The limits are 5.1 ns of insertion and 0.7 ns of skew.
 The insertion grew from 2.184 ns in ``release-1.0`` to 2.848 ns, already at the clock tree stage, before the
-decap cells and the fill; the cause has not been analysed.
+decap cells and the fill. Run ``top-08-clock-insertion`` traced it to the tree builder's topology: the tree went
+from 6 to 13 levels to 9 to 17, and every group of sinks moved by 0.46 to 0.52 ns. The placement of the fabric
+reset tree and the tile's 55 ps of extra latency with fill each added 0.33 to 0.39 ns alone. The insertion may
+so move by a few tenths of a nanosecond with any later change of the layout.
 
 The port budgets count from the mean arrival at the top's registers, which is 2.743 ns for ``clk`` and
 1.103 ns for ``hclk`` at the slow corner and 1.115 ns and 0.465 ns at the fast corner (``release-1.1``). The
@@ -625,7 +628,8 @@ Open items and weaknesses
 - The sign-off command's extraction leaves the metal fill out, so its slack is that of the unfilled layout.
   The flow's extraction, which the timing models and the flat timing use, sees it (Fill and density).
 - The top's clock insertion grew from 2.184 ns to 2.848 ns between ``release-1.0`` and ``release-1.1`` at
-  the clock tree stage, within the 5.1 ns limit. Its cause has not been analysed.
+  the clock tree stage, within the 5.1 ns limit. Run ``top-08-clock-insertion`` found no late sink: the tree
+  builder chose a deeper tree for small changes of placement and tile views. No other tree was tried.
 - The top's flow reads the tile's abstract without its TopMetal obstructions, because the grid generator cuts
   every strap across a block that has any on the strap's layer. Sign-off reads the whole abstract, and the
   floorplan stops if a strap misses a tile's lane.

@@ -208,3 +208,14 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 603,177
      - 29,878
+   * - ``top-08-clock-insertion``
+     - 2026-12-21
+     - top
+     - clock tree of four pairings of placement and tile views (analysis, no flow change)
+     - +0.922 (``release-1.1`` pairing, placement estimates)
+     - 0
+     - +0.096
+     -
+     -
+     -
+     -

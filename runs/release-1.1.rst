@@ -1,5 +1,5 @@
 release-1.1: fill, density, plain constraints, four timing models and the fabric reset tree
-==========================================================================================
+===========================================================================================
 
 Commit a939e9e was cloned afresh beside the locked limits, with ``build/`` linked to an empty folder and an
 empty home folder, and built and signed off by one command, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
@@ -338,8 +338,9 @@ Open
 - The sign-off command's extraction leaves the metal fill out. Slack with the fill comes from the flow's
   extraction and the flat timing, and the limits hold there.
 - The Activ and GatPoly fill is in the GDS only, bounded rather than extracted.
-- The clock insertion of the top grew from 2.184 to 2.848 ns at the clock tree stage; the cause was not
-  analysed.
+- The clock insertion of the top grew from 2.184 to 2.848 ns at the clock tree stage. After this release,
+  run ``top-08-clock-insertion`` traced it to the tree builder's deeper topology (6 to 13 levels became 9 to
+  17); no other tree was tried.
 - No second whole clean build was made of 7080e2b, whose changes touch only the view check and flat timing.
 - The strict antenna deck, run by hand on the hand-off GDS, found no marker (27 minutes); it is not a make
   target.
