@@ -154,12 +154,12 @@ metal on every layer.
 
 It then times every port twice in each mode at each corner, once on the flat block with each tile as its own
 netlist and the parasitics of its flow, which hold its fill, and once on the model alone, both under the model's constraints. The worst setup and
-hold slack of each port must agree within 20 ps, and within 75 ps for scan chains 0 to 15, whose paths run
-into the tiles, so that the tile's model is compared with the tile's netlist as well. The kind of check that
+hold slack of each port must agree within 20 ps, scan chains 0 to 15 included, whose paths run into the
+tiles, so that the tile's model is compared with the tile's netlist as well. (Until ``release-1.1`` those chains
+had 75 ps, from when the flat timing read the tile's sign-off parasitics, which leave out its fill.) The kind of check that
 ends each port's worst path (setup, recovery, output setup and so on) must be the same on both sides, and the
 control inputs must have exactly the arcs of the table above. The clock tree path arcs must equal the
-earliest and latest flat clock arrival at the registers within 75 ps, since the tiles' registers are among
-them.
+earliest and latest flat clock arrival at the registers within 20 ps, the tiles' registers among them.
 
 Each hand-off SDC must be plain SDC, and it is read on the routed top with each tile as its model, as the
 block's sign-off times it and as the SDC was resolved, in a session in which the helper is not defined, which
@@ -206,7 +206,8 @@ The bad case takes corrupted copies, and it passes only if the check fails and r
   the Metal3 obstruction removed
 - 0.05 ns more setup on ``cand_valid[0]`` in the functional slow model
 - a setup arc of ``rst_n`` on ``clk`` in the functional fast model
-- 0.1 ns more clock-to-output on ``scan_out[16]`` in the shift slow model
+- 0.1 ns more clock-to-output on ``scan_out[16]`` in the shift slow model, and 0.03 ns more on the tile chain
+  port ``scan_out[5]``, which the former 75 ps tolerance would have let pass
 - 0.5 ns more input budget on ``scan_in[16]`` in the shift hand-off SDC
 - the project's functional file in place of the plain one, whose session must stop and which the plain SDC
   check must reject
@@ -622,9 +623,7 @@ Open items and weaknesses
   sign-off lets the helper pick a pin at each corner alone. The pins lie within 1 ps of the mean, but an
   output's slack with the credit of common clock paths depends on the pin by up to 0.16 ns, so the hand-off
   SDC and the sign-off can differ by that much at an output.
-- The view check's tolerance for chains 0 to 15 (75 ps) dates from when the flat timing read the tile's
-  sign-off parasitics. With the tile's own parasitics the largest difference is 5.9 ps. The tile's own model
-  gives its ``rst_n`` as setup and hold arcs, which the top's flat timing does not use.
+- The tile's own model gives its ``rst_n`` as setup and hold arcs, which the top's flat timing does not use.
 - The sign-off command's extraction leaves the metal fill out, so its slack is that of the unfilled layout.
   The flow's extraction, which the timing models and the flat timing use, sees it (Fill and density).
 - The top's clock insertion grew from 2.184 ns to 2.848 ns between ``release-1.0`` and ``release-1.1`` at

@@ -143,14 +143,14 @@ handoff-check: handoff
 # Show that the check rejects corrupted views and constraints
 # The abstract loses height, a pin, the ground pins on TopMetal2 and the Metal3 obstruction. The functional
 # slow model gets more setup on cand_valid[0], the functional fast model a setup arc of rst_n on clk, and the
-# shift slow model a later scan_out[16]. The functional hand-off SDC is the project's file, which sources the
+# shift slow model a later scan_out[16] and a tile chain port scan_out[5] later by more than its tolerance. The functional hand-off SDC is the project's file, which sources the
 # helper, so its session must stop, and the shift one gives scan_in[16] a larger input budget. Each of these
 # must be reported.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_SAYS := "FAIL size" "pins with other shapes than in the DEF: .*seg_valid" "VSS straps on TopMetal2 are not pins" \
   "on Metal3 is neither obstruction nor pin" "func slow: cand_valid\[0\] setup slack" \
   "func fast: rst_n has the arcs setup_rising on clk" \
-  "shift slow: scan_out\[16\] setup slack" "shift slow: scan_in\[16\] setup slack .* hand-off SDC" \
+  "shift slow: scan_out\[16\] setup slack" "shift slow: scan_out\[5\] setup slack" "shift slow: scan_in\[16\] setup slack .* hand-off SDC" \
   "shift fast: scan_in\[16\] setup slack .* hand-off SDC" "$(HANDOFF_BAD)/$(TOP).func.sdc:.* sources"
 
 handoff-check-bad: handoff-check tile-inputs-bad

@@ -20,11 +20,11 @@ SUPPLIES = ["VDD", "VSS"]
 # Tolerances in ns
 # A port whose paths stay in the top is timed by the model's own arcs, which differ from flat timing only
 # by the tables' interpolation and rounding (6 ps or less so far). The chain ports 0 to 15 run into the
-# tiles, so their arcs carry the tile's model as well, whose difference from the tile's netlist is not the
-# top's (52 ps or less so far). The clock latency spans the tiles' registers, so it takes the wider
-# tolerance too.
+# tiles, and the clock latency spans the tiles' registers; both are compared with flat timing on the tile
+# flow's own parasitics, which the models were written with (5.9 ps and 1 ps or less in release-1.1). Both
+# groups take the same tolerance; they are kept apart so that the report names each group's worst port.
 TOLERANCE_TOP = 0.020
-TOLERANCE_TILE = 0.075
+TOLERANCE_TILE = 0.020
 TILE_PORTS = re.compile(r"^scan_(in|out)\[(\d|1[0-5])\]$")
 
 # The project's file resolves its reference pins in the session that times it, where the mean clock arrival

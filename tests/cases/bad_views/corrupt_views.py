@@ -6,8 +6,9 @@ Usage: corrupt_views.py --lef TOP.lef --setup-liberty FUNC_SLOW.lib --reset-libe
 
 The abstract loses 1.26 um of height, seg_valid[0] moves 4.8 um along the east edge, VSS loses its pins on
 TopMetal2 and Metal3 loses its obstruction. The setup of cand_valid[0] grows by 0.05 ns in the first model,
-rst_n gets a setup arc on clk in the second, and scan_out[16] comes 0.1 ns later in the third. The SDC gives
-scan_in[16] 0.5 ns more input budget. Each of these must fail the check.
+rst_n gets a setup arc on clk in the second, and in the third scan_out[16] comes 0.1 ns later and the tile chain
+port scan_out[5] 0.03 ns later (more than the chain ports' tolerance of 0.02 ns, less than the 0.075 ns that it
+was before). The SDC gives scan_in[16] 0.5 ns more input budget. Each of these must fail the check.
 """
 import argparse
 import os
@@ -17,8 +18,7 @@ MOVED_PIN = "seg_valid[0]"
 SLOWER_PIN = "cand_valid[0]"
 SETUP_ADDED = 0.05
 RESET_PIN = "rst_n"
-LATER_PIN = "scan_out[16]"
-DELAY_ADDED = 0.1
+LATER_PINS = {"scan_out[16]": 0.1, "scan_out[5]": 0.03}
 BUDGET_PIN = "scan_in[16]"
 BUDGET_ADDED = 0.5
 
@@ -107,11 +107,11 @@ def delay_output(source, target):
             match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', text)
             if match:
                 pin = match.group(1)
-            if pin == LATER_PIN and re.match(r"cell_(rise|fall)\s*\(", text):
+            if pin in LATER_PINS and re.match(r"cell_(rise|fall)\s*\(", text):
                 in_delay = True
             if in_delay:
                 line = re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?",
-                              lambda number: f"{float(number.group(0)) + DELAY_ADDED:.5f}", line)
+                              lambda number: f"{float(number.group(0)) + LATER_PINS[pin]:.5f}", line)
                 if ");" in text:
                     in_delay = False
             out.write(line)
