@@ -208,6 +208,18 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 603,177
      - 29,878
+   * - ``release-1.1b`` (in ``release-1.1``)
+     - 2026-12-22
+     - tile and top
+     - clean build of ``v1.1``, whole sign-off of both levels with density rules: SIGNOFF PASS, every project
+       check passed; figures as ``release-1.1``
+     - +0.894 (+0.696 with fill)
+     - 0
+     - +0.058 (+0.084 with fill)
+     - 0
+     - 0
+     - 603,177
+     - 29,878
    * - ``top-08-clock-insertion``
      - 2026-12-21
      - top

@@ -19,6 +19,39 @@ models and gives the flat sessions the tile's own parasitics with its fill. It c
 of the sign-off. On the same build, with that commit checked out, every project check of ``make signoff`` was run
 again and passed (below). No second whole clean build of 7080e2b was made.
 
+Whole clean build of the tagged commit
+--------------------------------------
+
+The tagged commit ``v1.1`` (8c4afb9, which holds 7080e2b) was then cloned afresh beside the locked limits and
+built and signed off in the same way, with ``build/`` linked to an empty folder, an empty home folder and
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. It ended with exit status 0 after 124 minutes: SIGNOFF PASS at
+both levels with the lock check and the density rules, and every project check of ``make signoff`` passed in
+the same run. Every layout stage gave the same results as on a939e9e (the top's clock tree stage, for one, the
+same tree to the picosecond), every figure in the sections below was found again, and ``runs/signoff.csv`` was
+rewritten unchanged. This is run ``release-1.1b``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarpon_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s           (tarpon_sf)
+   PASS  rebuilt      5 of 5 items passed, 15 s
+   PASS  lvs          12 of 12 items passed, 1483 s
+   PASS  drc          3 of 3 items passed, 4688 s
+   figures: ... power_mw=78.899 period_ns=8.3167 setup_slack_ns=0.8942 hold_slack_ns=0.057952 timed_endpoints=42012 ...
+   SIGNOFF PASS tarpon_sf: 31 passed; not applicable: frozen, faults, record
+   density.log (tarpon_sf): Activ Density % = 37.46%  [Min = 35.00%,  Max = 55.00%]; density.lyrdb: no item
+   -- clock report: PASS
+   -- flat timing: func slow_1p08V_125C: WNS 0.696 ns, ...; func fast_1p32V_m40C: ... worst hold 0.084 ns
+   -- flat timing: shift slow_1p08V_125C: WNS 3.923 ns, ...; shift fast_1p32V_m40C: ... worst hold 0.084 ns
+   RESET CHECK PASS; reset_check: the broken variant was rejected, as it must be
+   -- views: PASS
+   == handoff: the corrupted views and constraints were rejected, as they must be
+   == fill: the bad fill was refused, as it must be
+   == lanes: the moved grid was rejected, as it must be
+   SCAN SHIFT PASS (tile, top); scan_shift: the broken chain was rejected, as it must be
+
+The verdicts of the first run, on a939e9e, follow.
+
 Verdicts
 --------
 
@@ -341,7 +374,16 @@ Open
 - The clock insertion of the top grew from 2.184 to 2.848 ns at the clock tree stage. After this release,
   run ``top-08-clock-insertion`` traced it to the tree builder's deeper topology (6 to 13 levels became 9 to
   17); no other tree was tried.
-- No second whole clean build was made of 7080e2b, whose changes touch only the view check and flat timing.
 - The strict antenna deck, run by hand on the hand-off GDS, found no marker (27 minutes); it is not a make
   target.
 - Nine mutants of the sign-off draw survive, as in ``mutants-c3``.
+
+After the release
+-----------------
+
+Commit adb5040 holds the tile chain ports 0 to 15 and the models' clock tree arcs to 20 ps against flat timing,
+as the other ports, instead of 75 ps, and adds a tile chain port 0.03 ns late to the bad case. ``make
+handoff-check-bad`` on the release build with that check passed with the good views (worst chain port 5.9 ps)
+and rejected the corrupted ones, among them ``scan_out[5]`` in the shift slow model (setup -0.036 ns, hold
++0.026 ns against flat timing). No whole clean build of adb5040 was made.
+
