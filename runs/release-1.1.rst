@@ -17,7 +17,8 @@ its sign-off run, whose extraction leaves the fill out, while the models carry i
 differed by up to 51 ps in the shift models. Commit 7080e2b compares the two SDCs on the routed top with the tile
 models and gives the flat sessions the tile's own parasitics with its fill. It changes no input of the layouts or
 of the sign-off. On the same build, with that commit checked out, every project check of ``make signoff`` was run
-again and passed (below). No second whole clean build of 7080e2b was made.
+again and passed (below). The tagged commit, which holds 7080e2b, was then built and signed off whole from a
+clean clone (next section).
 
 Whole clean build of the tagged commit
 --------------------------------------
