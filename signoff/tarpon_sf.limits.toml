@@ -13,6 +13,12 @@ top_supply_layer = "TopMetal2"
 [timing]
 max_delay_ns = 8.3                # crossings settle within one compute period
 
+# Power: the full-rate workload run, whole, in the functional mode at the typical corner
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
 # Clocks, by mode
 [[timing.clock]]
 name = "clk"
@@ -79,3 +85,14 @@ min = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 5300000
+
+# Power at the full-rate workload: 5% under the 78.9 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+# The power window spans the whole workload run
+[[goal]]
+figure = "power_window_share"
+value = "workload_ns / (bench_cycles * period_ns)"
+min = 0.95

@@ -10,6 +10,12 @@ ir_drop_pct = 1.0                 # the tile's share of the 3% per rail
 top_layer = "Metal5"
 top_supply_layer = "Metal5"       # TopMetal1 and TopMetal2 belong to the top's grid
 
+# Power: the full-rate workload run, whole, in the functional mode at the typical corner
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
 # Clocks, by mode
 [[timing.clock]]
 name = "clk"
@@ -27,3 +33,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 397200
+
+# The power window spans the whole workload run
+[[goal]]
+figure = "power_window_share"
+value = "workload_ns / (bench_cycles * period_ns)"
+min = 0.95
