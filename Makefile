@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tests/proofs/proofs.mk
 -include flow/top.mk
+include flow/sources.mk
 include flow/handoff.mk
 include ci.mk
 
