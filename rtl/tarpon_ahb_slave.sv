@@ -3,6 +3,7 @@
 module tarpon_ahb_slave (
   input  logic         hclk,
   input  logic         hresetn,
+  input  logic         scan_en,
 
   input  logic         ahb_hsel,
   input  logic [12:0]  ahb_haddr,
@@ -63,12 +64,12 @@ module tarpon_ahb_slave (
   logic        settled;
 
   // Staging registers
-  logic [3:0][9:0]  window_q;
-  logic [3:0][15:0] score_limit_q;
-  logic [3:0][7:0]  step_q;
-  logic [3:0][2:0]  shift_q;
-  logic [3:0][15:0] t_init_q;
-  logic [3:0][3:0]  hist_shift_q;
+  logic [3:0][9:0]  window;
+  logic [3:0][15:0] score_limit;
+  logic [3:0][7:0]  step;
+  logic [3:0][2:0]  shift;
+  logic [3:0][15:0] t_init;
+  logic [3:0][3:0]  hist_shift;
 
   // Address phase decode
   logic       take;
@@ -120,12 +121,12 @@ module tarpon_ahb_slave (
 
   always_comb begin
     case (offset_q)
-      4'd0: register_data = {22'd0, window_q[lane_q]};
-      4'd1: register_data = {16'd0, score_limit_q[lane_q]};
-      4'd2: register_data = {24'd0, step_q[lane_q]};
-      4'd3: register_data = {29'd0, shift_q[lane_q]};
-      4'd4: register_data = {16'd0, t_init_q[lane_q]};
-      4'd5: register_data = {28'd0, hist_shift_q[lane_q]};
+      4'd0: register_data = {22'd0, window[lane_q]};
+      4'd1: register_data = {16'd0, score_limit[lane_q]};
+      4'd2: register_data = {24'd0, step[lane_q]};
+      4'd3: register_data = {29'd0, shift[lane_q]};
+      4'd4: register_data = {16'd0, t_init[lane_q]};
+      4'd5: register_data = {28'd0, hist_shift[lane_q]};
       4'd7: register_data = status;
       4'd8: register_data = {22'd0, lane_active[9:0]};
       4'd9: register_data = {16'd0, lane_active[25:10]};
@@ -272,39 +273,62 @@ module tarpon_ahb_slave (
   assign ahb_hrdata = hrdata_q;
 
   // Write the staging registers in the data phase
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      for (int index = 0; index < 4; index++) begin
-        window_q[index] <= 10'd64;
-        score_limit_q[index] <= 16'd4096;
-        step_q[index] <= 8'd16;
-        shift_q[index] <= 3'd3;
-        t_init_q[index] <= 16'd0;
-        hist_shift_q[index] <= 4'd4;
+  // Each lane's registers are clocked only on a write to that lane, which is rare next to hclk.
+  for (genvar index = 0; index < 4; index++) begin : g_staging
+    logic [9:0]  window_q;
+    logic [15:0] score_limit_q;
+    logic [7:0]  step_q;
+    logic [2:0]  shift_q;
+    logic [15:0] t_init_q;
+    logic [3:0]  hist_shift_q;
+    logic        staging_clk;
+
+    tarpon_clock_gate u_gate (
+      .clk       (hclk),
+      .enable    (write_q & (lane_q == 2'(index))),
+      .scan_en   (scan_en),
+      .gated_clk (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk or negedge hresetn) begin
+      if (!hresetn) begin
+        window_q <= 10'd64;
+        score_limit_q <= 16'd4096;
+        step_q <= 8'd16;
+        shift_q <= 3'd3;
+        t_init_q <= 16'd0;
+        hist_shift_q <= 4'd4;
+      end else begin
+        case (offset_q)
+          4'd0: window_q <= ahb_hwdata[9:0];
+          4'd1: score_limit_q <= ahb_hwdata[15:0];
+          4'd2: step_q <= ahb_hwdata[7:0];
+          4'd3: shift_q <= ahb_hwdata[2:0];
+          4'd4: t_init_q <= ahb_hwdata[15:0];
+          4'd5: hist_shift_q <= ahb_hwdata[3:0];
+          default: ;
+        endcase
       end
-    end else if (write_q) begin
-      case (offset_q)
-        4'd0: window_q[lane_q] <= ahb_hwdata[9:0];
-        4'd1: score_limit_q[lane_q] <= ahb_hwdata[15:0];
-        4'd2: step_q[lane_q] <= ahb_hwdata[7:0];
-        4'd3: shift_q[lane_q] <= ahb_hwdata[2:0];
-        4'd4: t_init_q[lane_q] <= ahb_hwdata[15:0];
-        4'd5: hist_shift_q[lane_q] <= ahb_hwdata[3:0];
-        default: ;
-      endcase
     end
+
+    assign window[index] = window_q;
+    assign score_limit[index] = score_limit_q;
+    assign step[index] = step_q;
+    assign shift[index] = shift_q;
+    assign t_init[index] = t_init_q;
+    assign hist_shift[index] = hist_shift_q;
   end
 
   // Pack the staging registers for the holding registers
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       staging_config[57 * index +: 57] = {
-        hist_shift_q[index],
-        t_init_q[index],
-        shift_q[index],
-        step_q[index],
-        score_limit_q[index],
-        window_q[index]
+        hist_shift[index],
+        t_init[index],
+        shift[index],
+        step[index],
+        score_limit[index],
+        window[index]
       };
     end
   end

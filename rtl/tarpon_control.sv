@@ -74,6 +74,7 @@ module tarpon_control (
   tarpon_ahb_slave u_ahb_slave (
     .hclk             (hclk),
     .hresetn          (hresetn),
+    .scan_en          (scan_en),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -137,6 +138,7 @@ module tarpon_control (
       .hresetn          (hresetn),
       .clk              (clk),
       .clk_rst_n        (clk_rst_n),
+      .scan_en          (scan_en),
       .start            (hist_start[lane]),
       .start_clear      (hist_clear),
       .start_bin        (hist_bin),

@@ -5,6 +5,7 @@ module tarpon_control_hist_link (
   input  logic        hresetn,
   input  logic        clk,
   input  logic        clk_rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic        start_clear,
@@ -29,6 +30,7 @@ module tarpon_control_hist_link (
   logic [7:0]  command_bin_q;
   logic        ack_sync;
   logic        finish;
+  logic        command_clk;
 
   // clk side
   logic        request_sync;
@@ -41,6 +43,7 @@ module tarpon_control_hist_link (
   logic [7:0]  cmd_bin_q;
   logic        issue;
   logic        capture;
+  logic        issue_clk;
 
   // Hold the command until the acknowledge or a compute reset
   assign idle = ~request_q & ~ack_sync & (quiet_q == 3'd0);
@@ -51,13 +54,9 @@ module tarpon_control_hist_link (
     if (!hresetn) begin
       request_q <= 1'b0;
       quiet_q <= QUIET_CYCLES;
-      command_clear_q <= 1'b0;
-      command_bin_q <= 8'd0;
     end else begin
       if (start) begin
         request_q <= 1'b1;
-        command_clear_q <= start_clear;
-        command_bin_q <= start_bin;
       end else if (finish) begin
         request_q <= 1'b0;
       end
@@ -67,6 +66,24 @@ module tarpon_control_hist_link (
       end else if (!request_q && quiet_q != 3'd0) begin
         quiet_q <= quiet_q - 3'd1;
       end
+    end
+  end
+
+  // Take the command on a start only
+  tarpon_clock_gate u_command_gate (
+    .clk       (hclk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      command_clear_q <= 1'b0;
+      command_bin_q <= 8'd0;
+    end else begin
+      command_clear_q <= start_clear;
+      command_bin_q <= start_bin;
     end
   end
 
@@ -102,14 +119,10 @@ module tarpon_control_hist_link (
       aborted_q <= 1'b0;
       ack_q <= 1'b0;
       cmd_valid_q <= 1'b0;
-      cmd_clear_q <= 1'b0;
-      cmd_bin_q <= 8'd0;
     end else begin
       armed_q <= armed_q | ~request_sync;
       cmd_valid_q <= issue;
       if (issue) begin
-        cmd_clear_q <= command_clear_q;
-        cmd_bin_q <= command_bin_q;
         waiting_q <= 1'b1;
         aborted_q <= 1'b0;
       end else if (waiting_q) begin
@@ -123,6 +136,24 @@ module tarpon_control_hist_link (
       end else if (!request_sync) begin
         ack_q <= 1'b0;
       end
+    end
+  end
+
+  // Copy the command into clk on an issue only
+  tarpon_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      cmd_clear_q <= 1'b0;
+      cmd_bin_q <= 8'd0;
+    end else begin
+      cmd_clear_q <= command_clear_q;
+      cmd_bin_q <= command_bin_q;
     end
   end
 

@@ -21,6 +21,7 @@ module tarpon_hist (
   logic       clear_q;
   logic       read_wait_q;
   logic [7:0] read_bin_q;
+  logic       read_clk;
 
   // Bin flags
   logic [255:0] bin_valid;
@@ -167,7 +168,6 @@ module tarpon_hist (
       in_bin_q <= 8'd0;
       clear_q <= 1'b0;
       read_wait_q <= 1'b0;
-      read_bin_q <= 8'd0;
       mem_valid_q <= 1'b0;
       mem_displaced_q <= 1'b0;
       mem_bin_q <= 8'd0;
@@ -204,7 +204,6 @@ module tarpon_hist (
       clear_q <= cmd_valid & cmd_clear;
       if (cmd_valid && !cmd_clear) begin
         read_wait_q <= 1'b1;
-        read_bin_q <= cmd_bin;
       end else if (read_issue) begin
         read_wait_q <= 1'b0;
       end
@@ -323,6 +322,22 @@ module tarpon_hist (
     .amount (read_amount),
     .result (read_count)
   );
+
+  // Take the bin of a read command
+  tarpon_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (cmd_valid & ~cmd_clear),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bin_q <= 8'd0;
+    end else begin
+      read_bin_q <= cmd_bin;
+    end
+  end
 
   // Hold the answer for the control's hclk side
   // No reset: hclk may be sampling it when a compute reset arrives. It

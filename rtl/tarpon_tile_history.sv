@@ -18,14 +18,23 @@ module tarpon_tile_history (
   logic [3:0]  pending_q;
   logic [11:0] older_q [1:DEPTH-1];
   logic        history_clk;
+  logic        pending_clk;
 
   // Count candidates taken but not yet pushed
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count is clocked only when it moves, since at full rate a take and a push come together.
+  tarpon_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (take ^ push),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= '0;
-    end else if (take && !push) begin
+    end else if (take) begin
       pending_q <= pending_q + 4'd1;
-    end else if (push && !take) begin
+    end else begin
       pending_q <= pending_q - 4'd1;
     end
   end

@@ -41,6 +41,7 @@ module tarpon_tile_output #(
   logic [7:0]             bin;
   logic                   segment_clk;
   logic                   hist_clk;
+  logic                   count_clk;
 
   // Carry the segment fields through the decision
   assign fields = {index, lat, base_cell, score, time_zero};
@@ -83,7 +84,14 @@ module tarpon_tile_output #(
   end
 
   // Count segments since the last load
-  always_ff @(posedge clk or negedge rst_n) begin
+  tarpon_clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (load | bin_accept_q),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
     end else if (load) begin
