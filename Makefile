@@ -19,7 +19,7 @@ design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.ar
 
 .PHONY: help
 help:
-	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds"
+	@echo "Tile targets: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-recover tile-detail-route tile-fill tile-route tile-gds"
 	@echo "              tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff"
 	@echo "Top targets are in flow/top.mk."
 
@@ -34,7 +34,7 @@ TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
 FILL_FILES := flow/common/fill.py flow/common/fill.tcl flow/common/straps.tcl
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
-.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-detail-route tile-fill tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff fill-check-bad
+.PHONY: tile tile-synth tile-equivalence tile-floorplan tile-place tile-cts tile-recover tile-detail-route tile-fill tile-route tile-gds tile-views tile-picture tile-route-picture tile-check tile-early tile-signoff fill-check-bad
 
 tile: tile-gds tile-views tile-picture tile-route-picture tile-check
 
@@ -71,9 +71,16 @@ tile-cts: tile-place
 	  -o $(TILE_BUILD)/cts.odb -o $(TILE_BUILD)/cts.def -- \
 	  $(TILE_LAYOUT) flow/tile/cts.tcl
 
-tile-detail-route: tile-cts
+# Power recovery on the global routes
+tile-recover: tile-cts
+	@$(STAGE) recover $(TILE_BUILD) \
+	  $(addprefix -i ,$(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_COMMON) flow/common/recover.tcl) \
+	  -o $(TILE_BUILD)/recover.odb -o $(TILE_BUILD)/recover.def -- \
+	  env RECOVER_LEVEL=tile $(TILE_LAYOUT) flow/common/recover.tcl
+
+tile-detail-route: tile-recover
 	@$(STAGE) route $(TILE_BUILD) \
-	  $(addprefix -i ,$(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/route.tcl) \
+	  $(addprefix -i ,$(TILE_BUILD)/recover.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/route.tcl) \
 	  -o $(TILE_BUILD)/routed.odb -o $(TILE_BUILD)/routed.def -- \
 	  $(TILE_LAYOUT) flow/tile/route.tcl
 

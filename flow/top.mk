@@ -24,7 +24,7 @@ TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/straps.tcl f
 TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
-.PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-detail-route
+.PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-recover top-detail-route
 .PHONY: top-eco top-fill top-route top-gds top-flat-timing tile-inputs-bad
 .PHONY: top-picture top-route-picture top-early top-fill-coupling lanes-check-bad
 
@@ -68,9 +68,16 @@ top-global-route: top-cts
 	  -o $(TOP_BUILD)/global_route.odb -o $(TOP_BUILD)/global_route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/global_route.tcl
 
-top-detail-route: top-global-route
+# Power recovery on the global routes, after their repair
+top-recover: top-global-route
+	@$(STAGE) recover $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/global_route.odb $(TOP_SDC) $(TOP_COMMON) flow/common/recover.tcl) \
+	  -o $(TOP_BUILD)/recover.odb -o $(TOP_BUILD)/recover.def -- \
+	  env RECOVER_LEVEL=top $(TOP_LAYOUT_RUN) flow/common/recover.tcl
+
+top-detail-route: top-recover
 	@$(STAGE) route $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/global_route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/decap.tcl flow/top/route.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/recover.odb $(TOP_SDC) $(TOP_COMMON) flow/top/decap.tcl flow/top/route.tcl) \
 	  -o $(TOP_BUILD)/route.odb -o $(TOP_BUILD)/route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/route.tcl
 

@@ -4,9 +4,9 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/tile/settings.tcl
 
-# Read the clock tree at the slow and fast corners
+# Read the recovered clock tree stage at the slow and fast corners
 read_kit_corners $tile(corners)
-read_db $build/cts.odb
+read_db $build/recover.odb
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_tile.func.sdc
 set_kit_wire_values

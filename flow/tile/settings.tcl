@@ -73,3 +73,9 @@ set tile(view_corners) {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m
 
 # Reports
 set tile(loop_registers) {u_tracker.timing_q*}
+
+# Power recovery
+# Leaves of the clock tree become one size smaller while their registers' clock slew stays within this limit.
+# It is taken at the slow corner on global routes, where slews are about half as large again as those that
+# sign-off holds to 150 ps at the typical corner.
+set tile(recover_clock_slew) 0.150

@@ -8,9 +8,9 @@ source flow/top/report.tcl
 source flow/top/decap.tcl
 set_thread_count 4
 
-# Read the global routing stage at the slow and fast corners
+# Read the recovered global routing stage at the slow and fast corners
 set scenes [read_top_corners $top(repair_corners)]
-read_db $build/global_route.odb
+read_db $build/recover.odb
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.func.sdc
 set_kit_wire_values

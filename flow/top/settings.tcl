@@ -137,3 +137,9 @@ set top(fill_options) {
 
 # Reports
 set top(loop_registers) {u_tracker.timing_q*}
+
+# Power recovery
+# Leaves of the clock tree become one size smaller while their registers' clock slew stays within this limit.
+# It is taken at the slow corner on global routes, where slews are about half as large again as those that
+# sign-off holds to 150 ps at the typical corner.
+set top(recover_clock_slew) 0.150
