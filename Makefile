@@ -11,6 +11,7 @@ include tools/checks.mk
 include tests/proofs/proofs.mk
 -include flow/top.mk
 include flow/sources.mk
+include flow/paths.mk
 include flow/handoff.mk
 include ci.mk
 

@@ -74,7 +74,7 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
-	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling tile-sources-check
+	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling tile-sources-check worst-paths
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift-bad
