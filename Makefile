@@ -8,6 +8,7 @@ STAGE := flow/stage.sh
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 include tests/proofs/proofs.mk
 -include flow/top.mk
 include flow/sources.mk
