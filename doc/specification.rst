@@ -385,7 +385,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit d18547e. From then on an RTL change needs a reason from a report, a review or a
-failing test. The outline is fixed with it:
+failing test. Release 1.2 changed it once, at commit 97d7951, to clock-gate the register groups that its power
+breakdown (run ``power-01``) found clocked while they do not load: the staging registers of each lane, the
+histogram links' command copies on both clocks, the histograms' read bin and the tile's pending and segment
+counts. That commit is the RTL freeze now. The outline is fixed with it:
 
 .. list-table::
    :header-rows: 1
