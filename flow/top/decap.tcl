@@ -42,6 +42,14 @@ proc place_decaps {masters clearance} {
         }
       }
     }
+    # Keep out of hard placement blockages, such as the rows under a tile's edge
+    foreach blockage [$block getBlockages] {
+      set keep_out [$blockage getBBox]
+      if {![$blockage isSoft] && [$keep_out yMin] < [$box yMax] && [$keep_out yMax] > $y
+          && [$keep_out xMax] > [$box xMin] && [$keep_out xMin] < [$box xMax]} {
+        lappend spans [list [$keep_out xMin] [$keep_out xMax]]
+      }
+    }
     set spans [lsort -integer -index 0 $spans]
     lappend spans [list [$box xMax] [$box xMax]]
     set free [$box xMin]
