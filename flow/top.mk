@@ -58,7 +58,7 @@ top-place: top-floorplan
 
 top-cts: top-place
 	@$(STAGE) cts $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_COMMON) flow/top/cts.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl) \
 	  -o $(TOP_BUILD)/cts.odb -o $(TOP_BUILD)/cts.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/cts.tcl
 

@@ -3,6 +3,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/net_tree.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/report.tcl
@@ -111,45 +112,105 @@ foreach inst [$block getInsts] {
   }
   progress "cts: branch of $name, clock pins and $count read flops under $groups leaf buffers"
 }
+
+# Lay the trunk of clk and hang its sinks on the taps
+source flow/top/clock_trunk.tcl
 global_connect
 detailed_placement
-set_dont_touch [get_cells {*_clock_root *_clock_leaf_*}]
+set_dont_touch [get_cells {*_clock_root *_clock_leaf_* clk_trunk_* clk_tap_*}]
 
-# Build the trees of clk and hclk
-# The tool layer may add its own options to the list, such as the bound on skew.
-set tree_options [list -sink_clustering_size $top(tree_cluster_size) -buf_list $top(tree_buffers)]
+# Plan the tree behind every clock gate
+# Groups of at most eight registers get a leaf buffer each, and a root buffer behind the gate drives them.
+# The tree builder, when it is given the gated nets, pads every one of them to the latency of the largest.
+set gates 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set name [[$output getNet] getName]
+  plan_net_tree [$output getNet] ${name}_tree [list $top(gated_leaf)] $top(tree_cluster_size)
+  insert_buffer -net $name -buffer_cell $top(gated_root) -buffer_name ${name}_tree_root -net_name ${name}_tree_root
+  incr gates
+}
+progress "cts: planned trees behind $gates clock gates"
+
+# Build the trees below the taps and of hclk
+# The tree builder keeps the gated trees and balances each tap through them.
+set tap_nets [lmap group [lsearch -all -inline -not -glob [dict keys $tap_drivers] tile*] {
+  [[[$block findInst [dict get $tap_drivers $group]] findITerm X] getNet] getName
+}]
+set tree_options [list -sink_clustering_size $top(tree_cluster_size) -buf_list $top(tree_buffers) \
+  -clk_nets [concat $tap_nets hclk]]
 set tree_max_skew $top(tree_max_skew)
 run_hook tree
 clock_tree_synthesis {*}$tree_options
 
-# Give every gated branch a tree of its own
-# A branch of a few registers can be left hanging straight on its clock gate, which sign-off does not take
-# for a tree. A buffer behind the gate mends that.
-set gates 0
-foreach inst [$block getInsts] {
-  set output [$inst findITerm GCLK]
-  if {$output eq "NULL"} {
-    continue
-  }
-  incr gates
-  set net [$output getNet]
-  set buffered 0
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [matches_any [[[$pin getInst] getMaster] getName] $kit(tree_cells)]} {
-      set buffered 1
+# Time the tree on global routes
+# Placement estimates give every clock wire the same low-layer values, which makes the long risers to the
+# north taps look about 0.15 ns slower than they route on Metal4 and Metal5.
+set ::clock_tree_built 1
+read_sdc constraints/tarpon_sf.func.sdc
+foreach {layer adjustment} $top(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+# Trim the taps to the latest group at the slow corner
+# Every group but the latest gets pads worth the difference of the middles of the spans, a tile with its own
+# insertion at its slew. A second round corrects toward the same aim with the pad delay that the first one
+# gave. Pads can't be taken out again, so an aim raised by an overshoot would only ratchet upward.
+set scene [lindex $scenes 0]
+set corner [lindex $top(repair_corners) 0]
+set pad_delay $top(pad_delay)
+set padded {}
+foreach round {1 2} {
+  set spans [group_spans $scene $corner]
+  set middles [dict map {group span} $spans {expr {([lindex $span 0] + [lindex $span 1]) / 2}}]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+  } else {
+    set gains {}
+    dict for {group count} $padded {
+      lappend gains [expr {([dict get $middles $group] - [dict get $before $group]) / $count}]
+    }
+    if {[llength $gains]} {
+      set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
     }
   }
-  if {!$buffered} {
-    set name [$net getName]
-    insert_buffer -net $name -buffer_cell $top(branch_leaf) -buffer_name ${name}_tree -net_name ${name}_tree
-    progress "cts: buffered the gated branch $name"
+  set before $middles
+  set added 0
+  foreach group [lsort [dict keys $spans]] {
+    lassign [dict get $spans $group] low high
+    set count [expr {int(floor(($target - [dict get $middles $group]) / $pad_delay + 0.5))}]
+    progress [format "cts: round %d, %s at %.3f to %.3f ns, aim %.3f ns, %d pads of %.3f ns" $round $group \
+      $low $high $target [expr {max($count, 0)}] $pad_delay]
+    if {$count > 0} {
+      pad_tap [dict get $tap_drivers $group] $count
+      if {$round == 1} {
+        dict set padded $group $count
+      }
+      incr added $count
+    }
   }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
 }
-progress "cts: $gates gated branches"
+set_dont_touch [get_cells {clk_trunk_* clk_tap_*}]
+
+# Report the spans as trimmed
+set spans [group_spans $scene $corner]
+dict for {group span} $spans {
+  progress [format "cts: %s at %.3f to %.3f ns" $group {*}$span]
+}
 
 # Time the ports against the tree
 # The port budgets count from the mean clock arrival, which the constraints find once the tree is built.
-set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.func.sdc
 estimate_parasitics -placement
 report_top_stage tree

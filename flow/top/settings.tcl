@@ -93,10 +93,35 @@ set top(port_skew) {0.03 0.5}
 # The kit's fanout limit of 8 binds the clock nets too, so no cluster may hold more sinks.
 set top(repair_corners) {slow fast}
 set top(tree_cluster_size) 8
-set top(tree_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The trunk carries the long wires, so the trees below its taps need no sg13g2_buf_16.
+set top(tree_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set top(tree_max_skew) 0.20
 set top(branch_root) sg13g2_buf_8
 set top(branch_leaf) sg13g2_buf_4
+
+# Trees behind the clock gates
+# The FIFO band's gated registers stand in long rows, and a leaf of sg13g2_buf_4 left up to 167 ps of
+# slew at their clock pins at the typical corner, against sign-off's 150 ps.
+set top(gated_root) sg13g2_buf_8
+set top(gated_leaf) sg13g2_buf_8
+
+# Clock trunk
+# The trunk runs from the southwest clk pin along the south band to the centre, splits to the channels
+# between the outer tiles, and from there to each column's south tap and tile driver and up the channel to
+# the north taps in the FIFO band. The tree builder works below the top taps only. Pads of small buffers in
+# front of each tap bring its registers to the latest group, the tiles counted with their own insertion.
+# pad_delay is only the first guess, and the second round of the trim uses the delay that it measured.
+set top(fifo_below) u_fifo0.u_sram_low.u_macro
+set top(fifo_above) u_fifo0.u_sram_high.u_macro
+set top(trunk_root_offset) 20.0
+set top(trunk_reach) 800.0
+set top(trunk_buffer) sg13g2_buf_16
+set top(tap_buffer) sg13g2_buf_16
+set top(tile_driver) sg13g2_buf_8
+set top(trunk_width) *2
+set top(trunk_spacing) *2
+set top(pad_buffer) sg13g2_buf_2
+set top(pad_delay) 0.12
 
 # Repair
 # Hold into the memories' pins needs more in hand than hold between flops.
