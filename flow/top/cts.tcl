@@ -146,6 +146,20 @@ set tree_max_skew $top(tree_max_skew)
 run_hook tree
 clock_tree_synthesis {*}$tree_options
 
+# Split the taps that drive more than the kit's fanout limit
+# The tree builder leaves the clock gates on the tap net beside its own first level, so a tap of the
+# histogram row can drive over twenty loads. A level of buffers in groups of eight takes them, and the trim
+# below weighs the tap with its new level.
+foreach net_name $tap_nets {
+  set net [$block findNet $net_name]
+  set loads [llength [lsearch -all -inline -not [lmap pin [$net getITerms] {$pin isInputSignal}] 0]]
+  if {$loads > $top(tree_fanout)} {
+    plan_net_tree $net ${net_name}_split [list $top(tap_split_buffer)] $top(tree_fanout)
+    progress "cts: $net_name split, $loads loads in groups of at most $top(tree_fanout)"
+  }
+}
+detailed_placement
+
 # Time the tree on global routes
 # Placement estimates give every clock wire the same low-layer values, which makes the long risers to the
 # north taps look about 0.15 ns slower than they route on Metal4 and Metal5.

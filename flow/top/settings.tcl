@@ -122,6 +122,7 @@ set top(trunk_width) *2
 set top(trunk_spacing) *2
 set top(pad_buffer) sg13g2_buf_2
 set top(pad_delay) 0.12
+set top(tap_split_buffer) sg13g2_buf_8
 
 # Repair
 # Hold into the memories' pins needs more in hand than hold between flops.
