@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 one kind of fault through the whole design, namely ordinary operation, then limits, errors and mode changes, then
 budgets. A second reading of the plan added cases S1 to S4, and a review of the routed layouts for the hand-off
 added findings C1 to C5, and a reading of release 1.0 as chip integration reads a hard block added findings H1
-to H5. Each row gives the failing case, its severity, the fix
+to H5. Release 1.2 added the power and clock items P1 to P8, and the reading of its plan against its budgets
+added V1 to V5. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -195,3 +196,93 @@ the testbench guide.
      - low
      - The view check and the flat timing stop on a tile run whose recorded layout differs from the current one.
      - ``release-1.1`` (``make tile-inputs-bad``)
+   * - P1
+     - The power at the full-rate workload (78.9 mW) had no breakdown, so no change could name the part it
+       attacks or its expected saving.
+     - medium
+     - ``scripts/power_breakdown.py`` splits sign-off's power by unit and by kind (the registers' clock pins apart
+       from their data) and counts each register group's load condition on the workload bench. Gating the held
+       groups can save 1.63 mW, under the 3.90 mW the goal needs, so the clock tree and sizing rows are needed too.
+     - run ``power-01``
+   * - P2
+     - The top's ``clk`` tree had 9 to 17 levels, and its insertion moved by 0.33 to 0.54 ns with small changes
+       of placement or tile views.
+     - medium
+     - A trunk of ``sg13g2_buf_16`` from the southwest pin to twelve taps, the tree builder below the taps only,
+       a planned tree behind each clock gate, and pads that bring each tap to the latest group, each tile early
+       by its own insertion. Taps over the fanout limit get a level of their own.
+     - run ``top-09-clock-distribution`` (four pairings of ``top-08``); ``release-1.2`` (clock report, flat timing)
+   * - P3
+     - Register groups with a hold mux on a free clock were clocked every cycle while they load rarely (the
+       slave's staging registers in 0.09% of ``hclk`` cycles).
+     - medium
+     - Clock gates with their test enable on ``scan_en`` for the staging registers of each lane, the histogram
+       links' command copies on both clocks, the histograms' read bin and the tile's pending and segment counts
+       (RTL freeze now at 97d7951). Groups of fewer than four flops keep their hold mux, since a gate's own
+       clock power takes most of their saving.
+     - run ``power-01`` (P1 rows named in commit 97d7951); ``release-1.2`` (bench, equivalence, power)
+   * - P4
+     - The clock tree leaves of both levels were larger than their loads need.
+     - low
+     - A recovery stage after the tile's clock tree and the top's global routes makes each leaf one size
+       smaller while its registers' clock slew stays within 150 ps at the slow corner, then repairs hold back.
+       Logic downsizing was tried and saved nothing measurable.
+     - run ``power-02-recovery``; ``release-1.2``
+   * - P5
+     - The power of the block in the cosmic and calibration runs, where most cycles carry no candidate, was not
+       known.
+     - low
+     - ``make idle-power`` runs the final netlists under the simulator for the workload, the bench's ``gaps`` run
+       and an idle stimulus of configured lanes, and OpenSTA gives the power with the flow's parasitics.
+     - ``release-1.2`` (figures only, not goals)
+   * - P6
+     - The tile's supply feed points stood 50 um apart, where release 1.0's straps crossed the tile, not where
+       the top's straps cross it since release 1.1.
+     - low
+     - ``scripts/tile_power_sources.py`` writes the points from the top's strap rule and stops on a grid that
+       leaves one of the tile's strap lanes unfed (``make tile-sources-check`` with a bad top grid).
+     - run ``tile-05-feed-points``; ``release-1.2`` (tile IR check)
+   * - P7
+     - The run records gave the worst slack but not the worst paths.
+     - low
+     - ``make worst-paths`` lists the worst three setup and hold paths of the tile, the top alone and the flat
+       top in both modes, with clock arrivals, stages, cell and wire delay and what limits each.
+     - ``release-1.2`` (release record)
+   * - P8
+     - A release tag went missing, and nothing else identified the release's commit.
+     - low
+     - The README's release table gives each release's commit, clean-build run and verdict.
+     - README, section Releases
+   * - V1
+     - A first power goal of 71.0 mW lay beyond what the clock tree, gating and sizing can reach while the SRAMs
+       carry every access.
+     - high
+     - The goal is 75.0 mW, and P1 ends with a ceiling.
+     - run ``power-01``
+   * - V2
+     - Half the power figure, the tiles' own runs, was measured outside the locked limits, and a window, a corner
+       or a macro figure could lower it.
+     - high
+     - Workload, mode and corner are pinned at both levels, the power window must cover at least 95% of the run,
+       and the configurations set no power key but the feed points.
+     - ``release-1.2`` (power and goals of both levels)
+   * - V3
+     - A trunk balanced at its branch points makes the tiles' registers late by the tile's own insertion and
+       splits the SRAMs from their read flops.
+     - medium
+     - Each tap is trimmed from its sinks' arrivals, the tiles counted with their views' insertion, and each SRAM
+       keeps its branch with its read flops. The figures come from the flat clock report.
+     - run ``top-09-clock-distribution``; ``release-1.2`` (clock report)
+   * - V4
+     - A stability run on unchanged inputs proves nothing, and a tree built before the gating and the recovery is
+       not the one that ships.
+     - medium
+     - The work went bottom up (tile gating and recovery, tile views, top gating, the distribution, the top's
+       recovery), and the final distribution script was run on the four pairings of ``top-08``.
+     - run ``top-09-clock-distribution``, section Stability
+   * - V5
+     - Counting data changes instead of load conditions picks registers that cannot be gated.
+     - medium
+     - P1 counts each group's load condition from the RTL's enables and the gates' clock activity, and leaves
+       synchronizers, T and the SRAM read flops ungated by rule.
+     - run ``power-01``

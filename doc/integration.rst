@@ -291,51 +291,48 @@ The hold budgets are 0 ns, so a neighbour's output may change at the clock edge 
 Clocks
 ------
 
-``clk`` enters at the southwest corner and ``hclk`` at the west end of the south edge. Inside the block each
-clock has its own tree, and each tile's clock pin is fed at the middle of its south edge. The block's tree is
-balanced over the top's registers, the SRAMs' clock pins and the tiles' registers together.
+``clk`` enters at the southwest corner and ``hclk`` at the west end of the south edge. ``clk`` is carried by a
+trunk of ``sg13g2_buf_16`` on Metal4 and Metal5 from a root buffer beside the pin to twelve taps: for each tile
+column a tap in the south band (histogram row, logic band, segment path), a tap in the FIFO band, and a driver
+of the tile's clock pin. Below each band tap the tree builder builds the rest, each clock gate has a planned
+tree of its own, and each SRAM shares its branch with its read-data flops. Pads of small buffers in front of
+the taps bring each group to the latest one, with each tile counted at its clock pin plus its own insertion, so
+that the tiles' clock pins are reached earlier than the top's registers by about the tiles' own insertion at
+every corner. ``hclk`` has a tree of its own from the tree builder.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock arrival (slow corner, flat, ``release-1.1``)
+   * - Clock arrival (slow corner, flat, ``release-1.2``)
      - Earliest
      - Latest
      - Skew
    * - top's own registers and SRAM clock pins
-     - 2.477 ns
-     - 2.848 ns
-     - 0.371 ns
-   * - ``u_tile0``
-     - 2.572 ns
-     - 2.671 ns
-     - 0.099 ns
-   * - ``u_tile1``
-     - 2.596 ns
-     - 2.696 ns
-     - 0.100 ns
-   * - ``u_tile2``
-     - 2.571 ns
-     - 2.671 ns
-     - 0.100 ns
-   * - ``u_tile3``
-     - 2.660 ns
-     - 2.760 ns
-     - 0.100 ns
+     - 1.965 ns
+     - 2.372 ns
+     - 0.408 ns
+   * - ``u_tile0`` to ``u_tile3``, each
+     - 2.026 to 2.028 ns
+     - 2.154 to 2.156 ns
+     - 0.128 ns
    * - whole ``clk`` domain
-     - 2.477 ns
-     - 2.848 ns
-     - 0.371 ns
+     - 1.965 ns
+     - 2.372 ns
+     - 0.408 ns
+   * - ``hclk``, 632 registers
+     -
+     - 1.314 ns
+     - 0.105 ns
 
-At the fast corner the domain spans 1.009 to 1.155 ns. The limits are 5.1 ns of insertion and 0.7 ns of skew.
-The insertion grew from 2.184 ns in ``release-1.0`` to 2.848 ns, already at the clock tree stage, before the
-decap cells and the fill. Run ``top-08-clock-insertion`` traced it to the tree builder's topology: the tree went
-from 6 to 13 levels to 9 to 17, and every group of sinks moved by 0.46 to 0.52 ns. The placement of the fabric
-reset tree and the tile's 55 ps of extra latency with fill each added 0.33 to 0.39 ns alone. The insertion may
-so move by a few tenths of a nanosecond with any later change of the layout.
+At the fast corner the ``clk`` domain spans 0.796 to 0.966 ns. The limits are 5.1 ns of insertion and 0.7 ns of
+skew. Each SRAM's clock leads its read-data flops by 0.196 to 0.269 ns at the slow corner (0 to 0.3 ns allowed).
+Up to release 1.1 the tree builder built the whole tree, with 9 to 17 levels, and its insertion moved by 0.33
+to 0.54 ns with small changes of placement or tile views (run ``top-08-clock-insertion``). The planned trunk
+was run on the same four pairings of placement and tile views, and its insertion and skew stayed within
+0.06 ns on placement estimates and within 0.12 ns on global routes (run ``top-09-clock-distribution``).
 
-The port budgets count from the mean arrival at the top's registers, which is 2.743 ns for ``clk`` and
-1.103 ns for ``hclk`` at the slow corner and 1.115 ns and 0.465 ns at the fast corner (``release-1.1``). The
+The port budgets count from the mean arrival at the top's registers, which is 2.256 ns for ``clk`` and
+1.238 ns for ``hclk`` at the slow corner and 0.914 ns and 0.500 ns at the fast corner (``release-1.2``). The
 hand-off SDC names the register nearest that mean as each clock's reference pin. You must balance the chip's
 tree so that the registers that talk to the block are clocked that much later than the block's clock pin. The
 models' clock tree path arcs give the earliest and latest arrival for a tree builder that reads them. Measured
@@ -450,8 +447,10 @@ fewer straps will see more drop, which has not been analysed.
 Power
 -----
 
-The figures are from the bench's ``workload`` run, four lanes at one candidate a cycle, with each tile counted
-by its own run's power.
+The figures are from the bench's ``workload`` run, four lanes at one candidate a cycle, in the functional mode
+at the typical corner (1.20 V, 25 C) over the whole run, with each tile counted by its own run's power. Release
+1.2 took 4.3 mW off release 1.1's 78.9 mW with the planned clock trunk, clock gates on the registers that
+load rarely and smaller clock tree leaves, without touching the function or the SRAMs' accesses.
 
 .. list-table::
    :header-rows: 1
@@ -461,21 +460,44 @@ by its own run's power.
      - Leakage
      - Run
    * - ``tarpon_sf``, whole block
-     - 78.9 mW
-     - 0.076 mW without the SRAMs
-     - ``release-1.1``
-   * - top's own cells (clock tree 7.1, registers 11.3, logic 3.3 mW)
-     - 21.7 mW
-     - about 0.064 mW, most of it in the decap cells
-     - ``release-1.1``
-   * - each ``tarpon_tile``
-     - 10.1 mW
+     - 74.6 mW
+     - 0.075 mW without the SRAMs
+     - ``release-1.2``
+   * - top's own cells (clock tree 5.3, registers 10.2, logic 3.2 mW)
+     - 18.7 mW
+     - within the 0.075 mW above, most of it in the decap cells
+     - ``release-1.2``
+   * - each ``tarpon_tile`` (clock tree 1.6, registers 6.2, logic 2.0 mW)
+     - 9.76 mW
      - 0.003 mW
-     - ``release-1.1``
-   * - twelve SRAMs, the rest of the 57.2 mW in macros
-     - about 16.8 mW
+     - ``release-1.2``
+   * - twelve SRAMs
+     - 16.9 mW
      - not reported apart
+     - ``release-1.2``
+
+Most cycles of a cosmic or calibration run carry no candidate. The project's own power analysis of the final
+netlists (``make idle-power``) gives the figures below. They are estimates of the project, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (project's analysis, flow extraction with fill)
      - ``release-1.1``
+     - ``release-1.2``
+   * - all lanes configured and idle (4,000 cycles)
+     - 17.4 mW
+     - 13.9 mW
+   * - the bench's ``gaps`` run, whole
+     - 45.7 mW
+     - 41.9 mW
+   * - the ``workload`` run, for comparison with sign-off
+     - 79.8 mW
+     - 75.5 mW
+
+With the lanes idle only the clock networks toggle. The tiles' own clock gates keep each tile under 1 mW, and
+most of the rest is the top's clock tree and its registers' clock pins. The release record gives the method
+and what it leaves out.
 
 Fill and density
 ----------------
@@ -611,11 +633,9 @@ Open items and weaknesses
   ``release-1.1`` (run by hand with KLayout, 27 minutes, not a make target).
 - The GatPoly and Activ fill is in the GDS only, so extraction does not see it. Its effect is bounded, not
   extracted (Fill and density).
-- Nine mutants of the sign-off draw survive, each with its reason in ``mutants-c3``. The tile's older history
-  entries without reset are proved unobservable by the project's own proofs, and three reset mutants are
-  caught by the bench under the project's simulator but not under the sign-off's.
-- The ``clk`` branch to the FIFO bands climbs one channel between ``u_tile1`` and ``u_tile2`` rather than each
-  column's side channel (``top-02-cts``).
+- Mutants of the sign-off draw survive at both levels, four of the tile and six of the top in ``release-1.2``,
+  listed in the release record. The RTL change of release 1.2 redrew them, so the list differs from that of
+  ``mutants-c3``. None of them has a new test yet, because the testbench is locked.
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
   than the block. The shift models' constraints also leave out the bounds between registers of the two
   clocks, which touch no port but made the model writer drop the ``hclk`` outputs' clock-to-output.
@@ -626,9 +646,12 @@ Open items and weaknesses
 - The tile's own model gives its ``rst_n`` as setup and hold arcs, which the top's flat timing does not use.
 - The sign-off command's extraction leaves the metal fill out, so its slack is that of the unfilled layout.
   The flow's extraction, which the timing models and the flat timing use, sees it (Fill and density).
-- The top's clock insertion grew from 2.184 ns to 2.848 ns between ``release-1.0`` and ``release-1.1`` at
-  the clock tree stage, within the 5.1 ns limit. Run ``top-08-clock-insertion`` found no late sink: the tree
-  builder chose a deeper tree for small changes of placement and tile views. No other tree was tried.
+- The planned ``clk`` trunk keeps its insertion and skew within 0.06 ns across the four pairings of ``top-08``
+  on placement estimates, but within 0.112 and 0.115 ns on global routes, just over the 0.1 ns aimed at. A
+  pad of the trim is a step of about 0.12 ns (run ``top-09-clock-distribution``).
+- The top's own registers are clocked every cycle where the RTL loads them every cycle: the histogram pipelines
+  and the FIFO counters, about 3 mW of clock-pin power at the workload. Gating them needs new load conditions
+  in the RTL. With the lanes idle they make the top's clock the largest part of the 13.9 mW.
 - The top's flow reads the tile's abstract without its TopMetal obstructions, because the grid generator cuts
   every strap across a block that has any on the strap's layer. Sign-off reads the whole abstract, and the
   floorplan stops if a strap misses a tile's lane.

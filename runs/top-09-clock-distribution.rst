@@ -203,10 +203,10 @@ What failed or was not checked
   slew at the typical corner. The leaf is now ``sg13g2_buf_8``, and the largest slew is 114 ps, closer to
   sign-off's 150 ps than the old tree's 65 ps.
 - The repair stage of the routed layout stopped on two intermediate trees with DPL-0033, because decap cells
-  stand in the rows under the hard placement blockages along the tiles' pin edges (y 438.48 and 994.14 um),
-  and only the legalizing of a hold repair moves them out. Those layouts had no hold to repair, and they
-  passed with ``ECO_HOLD_MARGIN`` raised to 0.06 and 0.065 ns. The final layout had hold to repair and passed unaided. Any later layout
-  with nothing to repair will stop the same way until the decap stage leaves blocked sites free.
+  stood in the rows under the hard placement blockages along the tiles' pin edges (y 438.48 and 994.14 um),
+  and only the legalizing of a hold repair moved them out. Those layouts had no hold to repair, and they
+  passed with ``ECO_HOLD_MARGIN`` raised to 0.06 and 0.065 ns. The decap stage now leaves hard blockages free
+  (commit c07135a).
 - The global routing stage still routes clock nets on Metal2 to Metal5. The trunk came out on Metal4 and
   Metal5, but nothing holds it there.
 - No sign-off run was made. Clock power comes from the project's own OpenSTA sessions, not from sign-off's
@@ -215,3 +215,72 @@ What failed or was not checked
   was not made, and the new clock keys in ``flow/top/settings.tcl`` make the floorplan and placement stages
   run again.
 - The levels still reach 15, because the trunk alone holds up to eight buffers and a tap up to three pads.
+
+The tree that ships
+-------------------
+
+The script above was then run on the release-1.2 inputs: the gated RTL, the recovered tile and its views, and
+the top's recovery stage after global routing. Sign-off's electrical check of that layout failed on fanout at
+three taps (``clk_tap_south3`` drove 27 loads, ``clk_tap_south1`` 15 and ``clk_tap_south0`` 10, against the
+kit's 8). The tree builder, given the tap nets, leaves the clock gates on them beside its own first level. The
+clock tree stage now splits a tap with more than eight loads into groups of eight behind ``sg13g2_buf_8``
+before the trim, which weighs the tap with its new level (commit a8fef4e). Sign-off's power, parasitics,
+electrical, slack and clocks groups then passed on that layout. The clock report and the flat timing of the
+filled top of the same build, which the clean build of the release repeats (run ``release-1.2``):
+
+.. code-block:: text
+
+   -- clock report: slow_1p08V_125C, top registers 2.117 to 2.372 ns (mean 2.256), memory pins 1.965 to 2.075 ns
+   -- clock report: slow_1p08V_125C, u_tile0/clk at 1.199 ns (slew 0.041), its registers 2.026 to 2.154 ns
+   PASS insertion/clk/slow        2.372 ns <= 5.100 ns
+   PASS skew/clk/slow             0.408 ns <= 0.700 ns  1.965 to 2.372 ns, tiles and memories included
+   PASS insertion/hclk/slow       1.314 ns <= 5.100 ns  own tree
+   PASS skew/hclk/slow            0.105 ns <= 0.700 ns  632 registers
+   -- flat timing: func fast_1p32V_m40C: WNS 3.147 ns, ..., worst hold 0.081 ns
+   -- flat timing: shift fast_1p32V_m40C: WNS 6.420 ns, ..., worst hold 0.081 ns
+   -- flat timing: compute reset (recovery/removal) top: 4890 ends, insertion 2.641 ns, ..., hold fast_1p32V_m40C 0.153 ns
+   -- flat timing: fabric reset (recovery/removal) top: 396 ends, insertion 0.909 ns, ..., hold fast_1p32V_m40C 0.286 ns
+
+The ``hclk`` tree now holds the planned trees of the eight new gates (the staging registers and the
+histogram commands), so its skew rose from 0.039 to 0.105 ns and its insertion to 1.314 ns. Sign-off's
+``clock_power_mw`` of the top fell from 7.07 to 5.32 mW, of which the recovery stage's smaller leaves are a part.
+
+Stability of the script that ships
+----------------------------------
+
+The committed clock tree script, with the tap split, was run again on the four pairings in scratch folders,
+in the same way as above. The global-route parasitics that the clock report reads were written by a scratch
+script that routes the clock tree stage's database globally and writes its SPEF; it is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Tile views
+     - Insertion and skew, placement estimates
+     - Insertion and skew, global routes
+   * - ``release-1.0``
+     - ``release-1.0``
+     - 2.581 and 0.425 ns
+     - 2.211 and 0.380 ns
+   * - ``release-1.0``
+     - ``release-1.1``
+     - 2.612 and 0.409 ns
+     - 2.233 and 0.367 ns
+   * - ``release-1.1``
+     - ``release-1.0``
+     - 2.554 and 0.371 ns
+     - 2.227 and 0.321 ns
+   * - ``release-1.1``
+     - ``release-1.1``
+     - 2.585 and 0.402 ns
+     - 2.323 and 0.436 ns
+
+On placement estimates the insertion stays within 0.058 ns and the skew within 0.054 ns. On global routes
+the spread is 0.112 ns of insertion and 0.115 ns of skew, just over the 0.1 ns aimed at. The last pairing
+took one pad more on one tap, and a pad is a step of about 0.12 ns, which sets how closely the trim can land.
+A trial with ``sg13g2_buf_1`` pads of about 0.08 ns brought the global-route spread to 0.073 and 0.090 ns,
+but the placement-estimate insertion then spread over 0.112 ns, and the insertion rose by about 0.15 ns and
+the skew to 0.375 to 0.465 ns, so it was not taken. Against the old tree's 0.33 to 0.54 ns, the insertion is
+now stable to about one pad. The global-route target of 0.1 ns is missed by 12 and 15 ps and stays open.
+
