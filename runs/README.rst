@@ -231,3 +231,47 @@ standard-cell area in um2 without the macros. The record of each run is the file
      -
      -
      -
+   * - ``power-01-breakdown``
+     - 2026-12-22
+     - tile and top
+     - power breakdown and load conditions of the ``release-1.1b`` layouts (analysis, no flow change)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``tile-05-feed-points``
+     - 2026-12-22
+     - tile
+     - IR check alone with the feed points from the top's strap rule, on the ``release-1.1`` tile
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``power-02-recovery``
+     - 2026-12-22
+     - tile
+     - recovery stage, routed and filled, sign-off power and timing groups: 9.780 mW
+     - +1.093
+     - 0
+     - +0.071
+     - 0
+     -
+     -
+     -
+   * - ``top-09-clock-distribution``
+     - 2026-12-22
+     - top
+     - planned trunk on the ``release-1.1`` placement and views, filled; flat timing; four pairings
+     - +0.983 (flat, with fill)
+     - 0
+     - +0.087 (flat, with fill)
+     - 0
+     -
+     -
+     -
