@@ -218,8 +218,10 @@ the testbench guide.
      - medium
      - Clock gates with their test enable on ``scan_en`` for the staging registers of each lane, the histogram
        links' command copies on both clocks, the histograms' read bin and the tile's pending and segment counts
-       (RTL freeze now at 97d7951). Groups of fewer than four flops keep their hold mux, since a gate's own
-       clock power takes most of their saving.
+       (RTL freeze now at 97d7951), 1.20 mW of the 1.45 mW that the top's held groups could save. The rest,
+       0.25 mW in groups of one to three flops and the slave's ten-flop address register (0.03 mW), keeps its
+       hold muxes, since a gate's own clock power, about two thirds of a flop's, takes a large part of so small
+       a saving.
      - run ``power-01`` (P1 rows named in commit 97d7951); ``release-1.2`` (bench, equivalence, power)
    * - P4
      - The clock tree leaves of both levels were larger than their loads need.

@@ -308,31 +308,31 @@ every corner. ``hclk`` has a tree of its own from the tree builder.
      - Latest
      - Skew
    * - top's own registers and SRAM clock pins
-     - 1.965 ns
-     - 2.372 ns
-     - 0.408 ns
+     - 1.975 ns
+     - 2.381 ns
+     - 0.406 ns
    * - ``u_tile0`` to ``u_tile3``, each
-     - 2.026 to 2.028 ns
-     - 2.154 to 2.156 ns
+     - 2.033 to 2.035 ns
+     - 2.161 to 2.162 ns
      - 0.128 ns
    * - whole ``clk`` domain
-     - 1.965 ns
-     - 2.372 ns
-     - 0.408 ns
+     - 1.975 ns
+     - 2.381 ns
+     - 0.406 ns
    * - ``hclk``, 632 registers
      -
-     - 1.314 ns
-     - 0.105 ns
+     - 1.324 ns
+     - 0.107 ns
 
-At the fast corner the ``clk`` domain spans 0.796 to 0.966 ns. The limits are 5.1 ns of insertion and 0.7 ns of
-skew. Each SRAM's clock leads its read-data flops by 0.196 to 0.269 ns at the slow corner (0 to 0.3 ns allowed).
+At the fast corner the ``clk`` domain spans 0.800 to 0.969 ns. The limits are 5.1 ns of insertion and 0.7 ns of
+skew. Each SRAM's clock leads its read-data flops by 0.197 to 0.272 ns at the slow corner (0 to 0.3 ns allowed).
 Up to release 1.1 the tree builder built the whole tree, with 9 to 17 levels, and its insertion moved by 0.33
 to 0.54 ns with small changes of placement or tile views (run ``top-08-clock-insertion``). The planned trunk
 was run on the same four pairings of placement and tile views, and its insertion and skew stayed within
 0.06 ns on placement estimates and within 0.12 ns on global routes (run ``top-09-clock-distribution``).
 
-The port budgets count from the mean arrival at the top's registers, which is 2.256 ns for ``clk`` and
-1.238 ns for ``hclk`` at the slow corner and 0.914 ns and 0.500 ns at the fast corner (``release-1.2``). The
+The port budgets count from the mean arrival at the top's registers, which is 2.268 ns for ``clk`` and
+1.247 ns for ``hclk`` at the slow corner and 0.918 ns and 0.504 ns at the fast corner (``release-1.2``). The
 hand-off SDC names the register nearest that mean as each clock's reference pin. You must balance the chip's
 tree so that the registers that talk to the block are clocked that much later than the block's clock pin. The
 models' clock tree path arcs give the earliest and latest arrival for a tree builder that reads them. Measured
@@ -487,13 +487,13 @@ netlists (``make idle-power``) gives the figures below. They are estimates of th
      - ``release-1.2``
    * - all lanes configured and idle (4,000 cycles)
      - 17.4 mW
-     - 13.9 mW
+     - 14.0 mW
    * - the bench's ``gaps`` run, whole
      - 45.7 mW
-     - 41.9 mW
+     - 42.0 mW
    * - the ``workload`` run, for comparison with sign-off
      - 79.8 mW
-     - 75.5 mW
+     - 75.6 mW
 
 With the lanes idle only the clock networks toggle. The tiles' own clock gates keep each tile under 1 mW, and
 most of the rest is the top's clock tree and its registers' clock pins. The release record gives the method
@@ -651,7 +651,7 @@ Open items and weaknesses
   pad of the trim is a step of about 0.12 ns (run ``top-09-clock-distribution``).
 - The top's own registers are clocked every cycle where the RTL loads them every cycle: the histogram pipelines
   and the FIFO counters, about 3 mW of clock-pin power at the workload. Gating them needs new load conditions
-  in the RTL. With the lanes idle they make the top's clock the largest part of the 13.9 mW.
+  in the RTL. With the lanes idle they make the top's clock the largest part of the 14.0 mW.
 - The top's flow reads the tile's abstract without its TopMetal obstructions, because the grid generator cuts
   every strap across a block that has any on the strap's layer. Sign-off reads the whole abstract, and the
   floorplan stops if a strap misses a tile's lane.

@@ -275,3 +275,26 @@ standard-cell area in um2 without the macros. The record of each run is the file
      -
      -
      -
+   * - ``release-1.2`` (tile)
+     - 2026-12-22
+     - tile
+     - clean build of 59ca95f with fill, whole sign-off with density rules: SIGNOFF PASS, 9.761 mW
+     - +1.015 (+0.923 with fill)
+     - 0
+     - +0.072 (+0.068 with fill)
+     - 0
+     - 0
+     - 237,022
+     - 14,069
+   * - ``release-1.2``
+     - 2026-12-22
+     - top
+     - clean build of 59ca95f, whole sign-off failed on the committed views alone; views from that build
+       (6f2230b), whole sign-off again: SIGNOFF PASS with the power goal (74.60 mW), every project check passed
+     - +1.001 (+0.934 with fill)
+     - 0
+     - +0.073 (+0.086 with fill)
+     - 0
+     - 0
+     - 585,984
+     - 29,376

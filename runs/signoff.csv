@@ -1,30 +1,32 @@
 name,figure,value
 tarpon_sf,bench_candidates_per_cycle,4
 tarpon_sf,bench_cycles,7377
-tarpon_sf,cell_area_um2,603177
+tarpon_sf,cell_area_um2,585984
 tarpon_sf,core_area_um2,5.2595e+06
 tarpon_sf,die_area_um2,5.29966e+06
 tarpon_sf,excepted_endpoints,11164
 tarpon_sf,exceptions,15
-tarpon_sf,hold_slack_ns,0.057952
+tarpon_sf,hold_slack_ns,0.073055
 tarpon_sf,max_delays_ns,8.3
 tarpon_sf,period_ns,8.3167
-tarpon_sf,power_mw,78.8994
-tarpon_sf,setup_slack_ns,0.894199
-tarpon_sf,synth_cells,18868
-tarpon_sf,timed_endpoints,42012
-tarpon_sf,wire_length_um,3.04947e+06
+tarpon_sf,power_mw,74.5997
+tarpon_sf,power_window_share,0.99992
+tarpon_sf,setup_slack_ns,1.00116
+tarpon_sf,synth_cells,18408
+tarpon_sf,timed_endpoints,42060
+tarpon_sf,wire_length_um,2.95251e+06
 tarpon_tile,bench_candidates_per_cycle,4
 tarpon_tile,bench_cycles,7377
-tarpon_tile,cell_area_um2,237926
+tarpon_tile,cell_area_um2,237022
 tarpon_tile,core_area_um2,381024
 tarpon_tile,die_area_um2,397136
 tarpon_tile,excepted_endpoints,0
 tarpon_tile,exceptions,0
-tarpon_tile,hold_slack_ns,0.076257
+tarpon_tile,hold_slack_ns,0.072004
 tarpon_tile,period_ns,8.3167
-tarpon_tile,power_mw,10.0773
-tarpon_tile,setup_slack_ns,1.09793
-tarpon_tile,synth_cells,12519
-tarpon_tile,timed_endpoints,15222
-tarpon_tile,wire_length_um,493734
+tarpon_tile,power_mw,9.76132
+tarpon_tile,power_window_share,0.99992
+tarpon_tile,setup_slack_ns,1.01487
+tarpon_tile,synth_cells,12590
+tarpon_tile,timed_endpoints,15230
+tarpon_tile,wire_length_um,493846

@@ -226,23 +226,23 @@ kit's 8). The tree builder, given the tap nets, leaves the clock gates on them b
 clock tree stage now splits a tap with more than eight loads into groups of eight behind ``sg13g2_buf_8``
 before the trim, which weighs the tap with its new level (commit a8fef4e). Sign-off's power, parasitics,
 electrical, slack and clocks groups then passed on that layout. The clock report and the flat timing of the
-filled top of the same build, which the clean build of the release repeats (run ``release-1.2``):
+clean build of the release (run ``release-1.2``):
 
 .. code-block:: text
 
-   -- clock report: slow_1p08V_125C, top registers 2.117 to 2.372 ns (mean 2.256), memory pins 1.965 to 2.075 ns
-   -- clock report: slow_1p08V_125C, u_tile0/clk at 1.199 ns (slew 0.041), its registers 2.026 to 2.154 ns
-   PASS insertion/clk/slow        2.372 ns <= 5.100 ns
-   PASS skew/clk/slow             0.408 ns <= 0.700 ns  1.965 to 2.372 ns, tiles and memories included
-   PASS insertion/hclk/slow       1.314 ns <= 5.100 ns  own tree
-   PASS skew/hclk/slow            0.105 ns <= 0.700 ns  632 registers
-   -- flat timing: func fast_1p32V_m40C: WNS 3.147 ns, ..., worst hold 0.081 ns
-   -- flat timing: shift fast_1p32V_m40C: WNS 6.420 ns, ..., worst hold 0.081 ns
-   -- flat timing: compute reset (recovery/removal) top: 4890 ends, insertion 2.641 ns, ..., hold fast_1p32V_m40C 0.153 ns
-   -- flat timing: fabric reset (recovery/removal) top: 396 ends, insertion 0.909 ns, ..., hold fast_1p32V_m40C 0.286 ns
+   -- clock report: slow_1p08V_125C, top registers 2.130 to 2.381 ns (mean 2.268), memory pins 1.975 to 2.091 ns
+   -- clock report: slow_1p08V_125C, u_tile0/clk at 1.207 ns (slew 0.041), its registers 2.034 to 2.162 ns
+   PASS insertion/clk/slow        2.381 ns <= 5.100 ns
+   PASS skew/clk/slow             0.406 ns <= 0.700 ns  1.975 to 2.381 ns, tiles and memories included
+   PASS insertion/hclk/slow       1.324 ns <= 5.100 ns  own tree
+   PASS skew/hclk/slow            0.107 ns <= 0.700 ns  632 registers
+   -- flat timing: func fast_1p32V_m40C: WNS 3.146 ns, ..., worst hold 0.081 ns
+   -- flat timing: shift fast_1p32V_m40C: WNS 6.410 ns, ..., worst hold 0.081 ns
+   -- flat timing: compute reset (recovery/removal) top: 4890 ends, insertion 2.657 ns, ..., hold fast_1p32V_m40C 0.154 ns
+   -- flat timing: fabric reset (recovery/removal) top: 396 ends, insertion 0.918 ns, ..., hold fast_1p32V_m40C 0.288 ns
 
 The ``hclk`` tree now holds the planned trees of the eight new gates (the staging registers and the
-histogram commands), so its skew rose from 0.039 to 0.105 ns and its insertion to 1.314 ns. Sign-off's
+histogram commands), so its skew rose from 0.039 to 0.107 ns and its insertion to 1.324 ns. Sign-off's
 ``clock_power_mw`` of the top fell from 7.07 to 5.32 mW, of which the recovery stage's smaller leaves are a part.
 
 Stability of the script that ships
