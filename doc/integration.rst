@@ -630,7 +630,8 @@ Open items and weaknesses
 
 - The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
   that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of
-  ``release-1.1`` (run by hand with KLayout, 27 minutes, not a make target).
+  ``release-1.1`` (27 minutes) nor on that of ``release-1.2b`` (31 minutes), each run by hand with KLayout,
+  not a make target.
 - The GatPoly and Activ fill is in the GDS only, so extraction does not see it. Its effect is bounded, not
   extracted (Fill and density).
 - Mutants of the sign-off draw survive at both levels, four of the tile and six of the top in ``release-1.2``,

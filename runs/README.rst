@@ -298,3 +298,15 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 585,984
      - 29,376
+   * - ``release-1.2b`` (in ``release-1.2``)
+     - 2026-12-22
+     - both
+     - clean build of b29fbea (tag ``v1.2``) in one go: SIGNOFF PASS at both levels with the power goal
+       (74.60 mW), every project check passed; the same figures as ``release-1.2``
+     - +1.001 (+0.934 with fill)
+     - 0
+     - +0.073 (+0.086 with fill)
+     - 0
+     - 0
+     - 585,984
+     - 29,376

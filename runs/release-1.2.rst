@@ -70,8 +70,16 @@ it is. ``make signoff`` streams the tile's GDS before the top, so the clean buil
 
 The clean build was then carried on with 6f2230b checked out: the top's whole sign-off again
 (``make top-signoff SIGNOFF_FLAGS=--record``, which reran nothing of the layout) and every project check of
-``make signoff``. This is run ``release-1.2``. A whole ``make signoff`` of a fresh clone of the tagged commit in
-one go was not made in this release.
+``make signoff``. This is run ``release-1.2``.
+
+Run ``release-1.2b`` then built the tagged commit whole in one go: b29fbea (tag ``v1.2``, whose build inputs are
+those of 6f2230b) cloned afresh beside the locked limits, ``build/`` linked to an empty folder, an empty home
+folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, exit 0 in 113 minutes (the tile's sign-off
+ended 10 minutes in; the top's took 69 minutes, of which drc 4,142 s). Both sign-offs passed, with the same
+verdict lines as below (``SIGNOFF PASS tarpon_tile: 28 passed``, ``SIGNOFF PASS tarpon_sf: 31 passed``, rebuilt
+5 of 5 with the committed views), and every project check of ``make signoff`` passed, each bad case rejected.
+Its figures equal those of ``release-1.2`` to the last digit: ``--record`` rewrote ``runs/signoff.csv`` unchanged,
+and the clock report, flat timing and worst paths gave the same lines.
 
 The verdicts:
 
@@ -607,6 +615,6 @@ Open and not checked
 - The histogram pipelines and the FIFO counters load every cycle in the RTL and keep about 3 mW of clock-pin
   power at the workload. Gating them needs new load conditions in the RTL, which this release did not add.
 - Sign-off's extraction still leaves the metal fill out, and the Activ and GatPoly fill is bounded, not
-  extracted. The strict antenna deck was not run on this release's GDS.
+  extracted. The stricter antenna deck of the sign-off's notes (the kit's antenna deck, with a diode not counted when only a higher metal joins it) was run by hand on the top's GDS of ``release-1.2b`` (klayout, 31 minutes): 31 rule categories, no marker. It is not a make target.
 - ``make idle-power`` is the project's own analysis: zero-delay activity, no activity on the SRAM read-data
   pins (at most about 0.12 mW at the workload), one seed and the typical corner.
