@@ -14,6 +14,7 @@ include tests/proofs/proofs.mk
 include flow/sources.mk
 include flow/paths.mk
 include flow/handoff.mk
+include flow/records.mk
 include ci.mk
 
 # Read a key of a design description

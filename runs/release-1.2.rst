@@ -579,16 +579,19 @@ target on a copy of the ``release-1.1b`` build.
      - 13.98
    * - of it the tiles, with their trees
      - 3.81
-     - 13.98ILES
+     - 3.19
    * - of it the top's clock tree
      - 6.40
-     - 13.98OPCLK
+     - 4.79
    * - the ``gaps`` run, whole
      - 45.71
      - 41.96
    * - the ``workload`` run, for comparison with sign-off
      - 79.82 (sign-off 78.90)
      - 75.60 (sign-off 74.60)
+
+The two shares of the idle run in the ``release-1.2`` column were corrected from run ``release-1.2-idle``, a
+rerun of ``make idle-power`` on a clean build of release 1.2.
 
 With the lanes idle only the clock networks toggle, and the SRAMs draw nothing in the kit's model, which gives
 a disabled memory no clock energy. The top's clock tree and its every-cycle registers' clock pins are most of
