@@ -15,6 +15,7 @@ include flow/sources.mk
 include flow/paths.mk
 include flow/handoff.mk
 include flow/records.mk
+include flow/spares.mk
 include ci.mk
 
 # Read a key of a design description

@@ -17,6 +17,7 @@ HIGHEST_LAYER = "Metal5"
 # Cells that a chain or a clock passes through: buffers, inverters and the delay cells of hold repair
 TREE_CELLS = {"sg13g2_buf_": ("A", "X"), "sg13g2_inv_": ("A", "Y"), "sg13g2_dlygate": ("A", "X")}
 CLOCK_GATES = {"sg13g2_slgcp_": ("CLK", "GCLK"), "sg13g2_lgcp_": ("CLK", "GCLK")}
+SPARE_PREFIX = "spare_"
 
 
 def pattern_regex(pattern):
@@ -273,9 +274,10 @@ def check_keep_outs(check, settings, design, macros, sites):
 class Netlist:
     """Pin-level connectivity of a DEF."""
 
-    def __init__(self, design, macros):
+    def __init__(self, design, macros, spares=()):
         self.design = design
         self.macros = macros
+        self.spares = set(spares)
         self.net_of = {}
         self.loads = defaultdict(list)
         self.driver = {}
@@ -305,7 +307,7 @@ class Netlist:
         return None
 
     def forward(self, net):
-        """Return the SCD pins and output ports that a net reaches through buffers and inverters."""
+        """Return the SCD pins, spare flop pins and output ports that a net reaches through buffers and inverters."""
         found = []
         pending = [net]
         seen = set()
@@ -315,7 +317,7 @@ class Netlist:
                 continue
             seen.add(net)
             for inst, pin in self.loads[net]:
-                if inst == "PIN":
+                if inst == "PIN" or inst in self.spares:
                     found.append((inst, pin))
                 elif pin == "SCD":
                     found.append((inst, pin))
@@ -341,16 +343,25 @@ class Netlist:
         return None
 
 
+def is_flop(master, macros):
+    return master.startswith(("sg13g2_dfr", "sg13g2_dll")) or "SCD" in macros[master][2]
+
+
 def check_scan(check, settings, design, macros):
-    netlist = Netlist(design, macros)
+    # Spare flops are inserted after stitching and must stay off every chain
+    spares = {name for name, (master, _) in design["components"].items()
+              if name.startswith(SPARE_PREFIX) and is_flop(master, macros)}
+    netlist = Netlist(design, macros, spares)
     count = int(settings["scan_chains"])
-    flops = {name for name, (master, _) in design["components"].items() if "SCD" in macros[master][2]}
+    flops = {name for name, (master, _) in design["components"].items()
+             if "SCD" in macros[master][2] and name not in spares}
     plain = [name for name, (master, _) in design["components"].items()
-             if master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll")]
+             if (master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll")) and name not in spares]
     check.result(not plain, f"every flop a scan flop{': ' + ', '.join(plain[:5]) if plain else ''}")
 
     lengths = []
     chained = set()
+    spares_chained = {}
     faults = []
     clocks = []
     for chain in range(count):
@@ -360,9 +371,19 @@ def check_scan(check, settings, design, macros):
         members = []
         while True:
             reached = netlist.forward(net) if net else []
-            scan_pins = [inst for inst, pin in reached if pin == "SCD"]
+            met = sorted({inst for inst, _ in reached if inst in spares})
+            scan_pins = [inst for inst, pin in reached if pin == "SCD" and inst not in spares]
+            if any(spare in spares_chained for spare in met):
+                faults.append(f"chain {chain} meets {met[0]} twice")
+                break
+            spares_chained.update((spare, chain) for spare in met)
             if ("PIN", end) in reached and not scan_pins:
                 break
+
+            # Step over a spare that sits alone in the chain, so that the rest of the chain is still traced
+            if len(met) == 1 and not scan_pins:
+                net = netlist.net_of.get((met[0], "Q"))
+                continue
             if len(scan_pins) != 1:
                 faults.append(f"chain {chain} breaks after {len(members)} flops ({len(scan_pins)} next flops)")
                 break
@@ -381,6 +402,9 @@ def check_scan(check, settings, design, macros):
 
     check.result(not faults and len(lengths) == count, f"{count} chains traced{': ' + '; '.join(faults[:4]) if faults else ''}")
     check.result(chained == flops, f"every scan flop on a chain ({len(chained)} of {len(flops)})")
+    on_chain = [f"{spare} on chain {chain}" for spare, chain in sorted(spares_chained.items())]
+    check.result(not on_chain, f"every spare flop off the chains ({len(spares) - len(on_chain)} of {len(spares)})"
+                               f"{': ' + ', '.join(on_chain[:5]) if on_chain else ''}")
     check.result(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chains balanced: {', '.join(map(str, lengths))} flops")
     check.result(all(roots == {settings['scan_clock']} for roots in clocks),
                  f"one clock ({settings['scan_clock']}) on each chain")

@@ -17,6 +17,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SHIFT_PERIOD_NS = 40.0
 THREADS = 3
+SPARE_PREFIX = "spare_"
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -322,8 +323,19 @@ class Graph:
         cell = self.netlist.instances[instance][0]
         return cell in self.cells and "SCD" in self.cells[cell]["inputs"]
 
+    def is_flop(self, instance):
+        cell = self.netlist.instances[instance][0]
+        return cell in self.cells and any("IQ" in function for function in self.cells[cell]["outputs"].values())
+
+    # Spare flops are inserted after stitching, so they are never shifted and must stay off the chains
+    def is_spare_flop(self, instance):
+        return instance.startswith(SPARE_PREFIX) and self.is_flop(instance)
+
+    def must_shift(self, instance):
+        return self.is_scan_flop(instance) and not self.is_spare_flop(instance)
+
     # Follow a net back through buffers and inverters to what drives it
-    # Returns (kind, where, inverted): kind is flop, port, macro, constant, open or logic.
+    # Returns (kind, where, inverted): kind is flop, spare, port, macro, constant, open or logic.
     def trace(self, net):
         inverted = False
         seen = set()
@@ -347,6 +359,8 @@ class Graph:
                 return ("macro", (name, pin), inverted)
             view = self.cells[cell]
             function = view["outputs"].get(pin, "")
+            if self.is_spare_flop(name):
+                return ("spare", name, inverted ^ ("IQN" in function))
             if self.is_scan_flop(name):
                 return ("flop", name, inverted ^ ("IQN" in function))
             inputs = view["inputs"]
@@ -373,16 +387,23 @@ def trace_chains(graph, chains, tiles):
     results = []
     chained = {}
     for chain in range(chains):
-        result = {"chain": chain, "flops": [], "inverted": False, "problems": [], "through": None}
+        result = {"chain": chain, "flops": [], "spares": [], "inverted": False, "problems": [], "through": None}
         end = graph.trace(f"scan_out[{chain}]")
-        while end[0] == "flop":
+        while end[0] in ("flop", "spare"):
             flop = end[1]
             if flop in chained:
                 result["problems"].append(f"{flop} is also on chain {chained[flop]}")
                 break
             chained[flop] = chain
-            result["flops"].append(flop)
             result["inverted"] ^= end[2]
+
+            # Trace on through a spare flop so that the rest of the chain is still checked
+            if end[0] == "spare":
+                result["spares"].append(flop)
+                result["problems"].append(f"spare flop {flop} is on the chain")
+                end = graph.trace(graph.net(flop, "SCD" if graph.is_scan_flop(flop) else "D"))
+                continue
+            result["flops"].append(flop)
             end = graph.trace(graph.net(flop, "SCD"))
         result["inverted"] ^= end[2]
         result["flops"].reverse()
@@ -418,7 +439,7 @@ def check_through(graph, chain, end, tiles, result):
 def check_enables(graph):
     wrong = []
     for name in graph.netlist.instances:
-        if graph.is_scan_flop(name):
+        if graph.must_shift(name):
             end = graph.trace(graph.net(name, "SCE"))
             if end[0] != "port" or end[1] != "scan_en" or end[2]:
                 wrong.append((name, describe(end)))
@@ -456,6 +477,24 @@ def write_cell_models(out):
     return models
 
 
+# The spare clock gates are plain latch gates, which the Liberty models leave out like the scan gate
+def write_clock_gate_model(out):
+    model = out / "sg13g2_lgcp_1.v"
+    model.write_text("\n".join([
+        "module sg13g2_lgcp_1 (GCLK, GATE, CLK);",
+        "  output GCLK;",
+        "  input GATE, CLK;",
+        "  reg enable;",
+        "  always @(CLK or GATE)",
+        "    if (!CLK)",
+        "      enable = GATE;",
+        "  assign GCLK = CLK & enable;",
+        "endmodule",
+        "",
+    ]))
+    return model
+
+
 # Copy the netlist with the scan input of the middle flop of one chain left open
 def break_chain(netlist, graph, chains, out):
     chain = next((result for result in chains if result["flops"]), None)
@@ -472,6 +511,34 @@ def break_chain(netlist, graph, chains, out):
     broken.write_text(edited)
     say(f"broke chain {chain['chain']}: left the scan input of {flop} open in {broken.relative_to(ROOT)}")
     return broken
+
+
+# Copy the netlist with a spare flop put between the middle flop of one chain and the flop before it
+def add_spare_to_chain(netlist, graph, chains, out):
+    chain = next((result for result in chains if result["flops"]), None)
+    if chain is None:
+        raise CheckError("no chain holds a flop to put a spare flop before")
+    flop = chain["flops"][len(chain["flops"]) // 2]
+    text = netlist.read_text()
+    name = re.escape(f"\\{flop} " if not re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", flop) else flop)
+    match = re.search(r"\s" + name + r"\s*\(((?:[^;])*?)\);", text, re.S)
+    scan_in = re.search(r"\.SCD\(([^)]*)\)", match.group(1)) if match else None
+    clock = re.search(r"\.CLK\(([^)]*)\)", match.group(1)) if match else None
+    if not scan_in or not clock:
+        raise CheckError(f"could not find the scan input and clock of {flop} in {netlist}")
+    spare = f"{SPARE_PREFIX}chain_flop0"
+    ports = match.group(1)[:scan_in.start()] + f".SCD({spare}_q)" + match.group(1)[scan_in.end():]
+    edited = text[:match.start(1)] + ports + text[match.end(1):]
+    edited, count = re.subn(r"^(module\s.*?\);\n)", rf"\1  wire {spare}_q;\n", edited, count=1, flags=re.S | re.M)
+    instance = (f"  sg13g2_dfrbp_1 {spare} (.CLK({clock.group(1)}), .D({scan_in.group(1)}), .RESET_B(1'b1), "
+                f".Q({spare}_q), .Q_N());\n")
+    edited, placed = re.subn(r"^endmodule", lambda found: instance + found.group(0), edited, count=1, flags=re.M)
+    if count != 1 or placed != 1:
+        raise CheckError(f"could not add {spare} to {netlist}")
+    copy = out / f"{netlist.stem}_spare.v"
+    copy.write_text(edited)
+    say(f"put {spare} into chain {chain['chain']} before {flop} in {copy.relative_to(ROOT)}")
+    return copy
 
 
 # Bench
@@ -568,8 +635,11 @@ def main():
     parser.add_argument("--margin", type=int, default=100, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=300, help="seconds the simulation may take")
-    parser.add_argument("--break-chain", action="store_true",
+    faults = parser.add_mutually_exclusive_group()
+    faults.add_argument("--break-chain", action="store_true",
                         help="leave the scan input of one flop open in a copy of the netlist, to show that the check fails")
+    faults.add_argument("--spare-in-chain", action="store_true",
+                        help="put a spare flop into one chain of a copy of the netlist, to show that the check fails")
     arguments = parser.parse_args()
 
     # Exit with 1 when a chain fails and with 2 when the check could not run
@@ -649,19 +719,25 @@ def run(arguments):
 
     # Trace the chains
     traced, chained = trace_chains(graph, chains, tiles)
-    if arguments.break_chain:
-        netlist_path = break_chain(netlist_path, graph, traced, out)
+    if arguments.break_chain or arguments.spare_in_chain:
+        edit = break_chain if arguments.break_chain else add_spare_to_chain
+        netlist_path = edit(netlist_path, graph, traced, out)
         netlist = Netlist(netlist_path)
         graph = Graph(netlist, cells, macros)
         traced, chained = trace_chains(graph, chains, tiles)
-    flops = [name for name in netlist.instances if graph.is_scan_flop(name)]
+    flops = [name for name in netlist.instances if graph.must_shift(name)]
+    spares = [name for name in netlist.instances if graph.is_spare_flop(name)]
     unchained = [name for name in flops if name not in chained]
+    spares_chained = [(name, result["chain"]) for result in traced for name in result["spares"]]
     wrong_enables = check_enables(graph)
-    say(f"traced {chains} chains: {len(chained)} of {len(flops)} scan flops are on a chain")
+    say(f"traced {chains} chains: {len(flops) - len(unchained)} of {len(flops)} scan flops are on a chain")
+    say(f"spares: {len(spares) - len(spares_chained)} of {len(spares)} spare flops are off the chains")
     say(f"scan enable: {len(flops) - len(wrong_enables)} of {len(flops)} scan flops take SCE from scan_en")
-    structure_ok = not unchained and not wrong_enables
+    structure_ok = not unchained and not wrong_enables and not spares_chained
     for name in unchained[:5]:
         say(f"  not on a chain: {name}")
+    for name, chain in spares_chained[:5]:
+        say(f"  spare on chain {chain}: {name}")
     for name, source in wrong_enables[:5]:
         say(f"  SCE of {name} comes from {source}")
 
@@ -676,6 +752,8 @@ def run(arguments):
     sources = [cell_models]
     if not re.search(r"^module sg13g2_slgcp_1\b", cell_models.read_text(), re.M):
         sources.append(Path(__file__).resolve().parent / "sg13g2_slgcp_1.v")
+    if not re.search(r"^module sg13g2_lgcp_1\b", cell_models.read_text(), re.M):
+        sources.append(write_clock_gate_model(out))
     sources += config["memories"]
     if tiles:
         sources.append(tile_stub(tiles, macros, out))
