@@ -7,9 +7,8 @@ proc pin_centre {pin} {
   return [list [expr {[$box xCenter] / $units}] [expr {[$box yCenter] / $units}]]
 }
 
-# Take out the buffers and inverters behind a net, so that every pin they fed hangs on the net itself
-# A pin behind an odd number of inverters can't be moved, so the net is left as it is if there is one.
-proc flatten_net {net} {
+# Return the buffers and inverters behind a net, and the pins that they feed, each with its polarity
+proc net_tree_cells {net} {
   global kit
   set cells {}
   set sinks {}
@@ -35,12 +34,11 @@ proc flatten_net {net} {
       lappend queue $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
     }
   }
-  foreach {pin inverted} $sinks {
-    if {$inverted} {
-      progress "tree: [$net getName] reaches [[$pin getInst] getName] inverted, so it is left as it is"
-      return 0
-    }
-  }
+  return [list $cells $sinks]
+}
+
+# Remove tree cells with the nets that they drive
+proc remove_tree_cells {cells} {
   foreach inst $cells {
     foreach pin [$inst getITerms] {
       set other [$pin getNet]
@@ -53,12 +51,67 @@ proc flatten_net {net} {
     }
     odb::dbInst_destroy $inst
   }
+}
+
+# Take out the buffers and inverters behind a net, so that every pin they fed hangs on the net itself
+# A pin behind an odd number of inverters can't be moved, so the net is left as it is if there is one.
+proc flatten_net {net} {
+  lassign [net_tree_cells $net] cells sinks
+  foreach {pin inverted} $sinks {
+    if {$inverted} {
+      progress "tree: [$net getName] reaches [[$pin getInst] getName] inverted, so it is left as it is"
+      return 0
+    }
+  }
+  remove_tree_cells $cells
   foreach {pin inverted} $sinks {
     if {[$pin getNet] eq "NULL"} {
       $pin connect $net
     }
   }
   return [llength $cells]
+}
+
+# Plan a tree for each polarity of the pins behind a net
+# The buffers and inverters behind the net are taken out. Pins that were behind an odd number of inverters
+# hang on one inverter beside the net's driver and get a planned tree of their own, and the others get the
+# net's tree. The inverter joins the net only once the net's tree is planned, so that it stays at the root
+# and is not grouped with the pins.
+proc plan_polarity_trees {net prefix inverter masters fanout {reach 0} {spine ""} {cuts {}}} {
+  set block [ord::get_db_block]
+  lassign [net_tree_cells $net] cells sinks
+  remove_tree_cells $cells
+  set inverted_pins {}
+  foreach {pin inverted} $sinks {
+    if {$inverted} {
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      lappend inverted_pins $pin
+    } elseif {[$pin getNet] eq "NULL"} {
+      $pin connect $net
+    }
+  }
+  set result [plan_net_tree $net $prefix $masters $fanout $reach $spine $cuts]
+  if {![llength $inverted_pins]} {
+    return $result
+  }
+
+  # Hang the inverted pins on an inverter beside the driver
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [pin_centre [$net getFirstOutput]] x y
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] ${prefix}_invert]
+  set inverted_net [odb::dbNet_create $block ${prefix}_invert_net]
+  $root setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $root setPlacementStatus PLACED
+  [$root findITerm Y] connect $inverted_net
+  foreach pin $inverted_pins {
+    $pin connect $inverted_net
+  }
+  progress "tree: $prefix takes [llength $inverted_pins] inverted pins behind ${prefix}_invert"
+  plan_net_tree $inverted_net ${prefix}_invert $masters $fanout $reach $spine $cuts
+  [$root findITerm A] connect $net
+  return $result
 }
 
 # Split points {object x y} into groups of at most size, halving along the longer side
@@ -274,8 +327,9 @@ proc report_net_tree {label net} {
 }
 
 # Return the net behind a port's buffer, giving the buffer another master if one is named
-# Where the port's own net feeds more than its one buffer, as the timing-driven placer can leave it, the
-# buffers behind the port are taken out and a new port buffer drives every load.
+# Where the port's own net feeds more than its one buffer, as the timing-driven placer can leave it, a new port
+# buffer takes every load of that net, and the tree planner later takes out the buffers and inverters behind it.
+# The port's net is not flattened here, because a pin behind an inverter would leave it as it is.
 proc port_tree_net {port {master ""}} {
   set block [ord::get_db_block]
   set net [port_net $port]
@@ -291,7 +345,6 @@ proc port_tree_net {port {master ""}} {
   } elseif {$master eq ""} {
     error "tree: $port has no single port buffer"
   } else {
-    flatten_net $net
     set units [expr {double([$block getDbUnitsPerMicron])}]
     lassign [pin_centre [lindex [[$block findBTerm $port] getBPins] 0]] x y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_tree_root]
@@ -331,7 +384,7 @@ proc hold_net_tree {net hold} {
       if {[$pin isInputSignal] && [matches_any [[$inst getMaster] getName] $kit(tree_cells)]} {
         $inst setDoNotTouch $hold
         incr count
-        set output [$inst findITerm X]
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }

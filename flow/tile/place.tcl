@@ -38,8 +38,7 @@ buffer_ports
 # make it smaller.
 foreach port $tile(tree_ports) {
   set net [port_tree_net $port $tile(tree_root)]
-  flatten_net $net
-  plan_net_tree $net ${port}_tree $tile(tree_levels) $tile(tree_fanout)
+  plan_polarity_trees $net ${port}_tree $tile(tree_inverter) $tile(tree_levels) $tile(tree_fanout)
   hold_net_tree $net 1
 }
 global_connect

@@ -45,6 +45,7 @@ set tile(place_density) 0.66
 set tile(tree_ports) {scan_en rst_n}
 set tile(tree_root) sg13g2_buf_8
 set tile(tree_levels) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tile(tree_inverter) sg13g2_inv_4
 set tile(tree_fanout) 8
 set tile(keep_outs) {}
 

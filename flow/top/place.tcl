@@ -59,7 +59,8 @@ buffer_ports
 # Plan the trees of the scan enable and the compute reset
 # Each is a balanced tree from its root, with repeaters along the south band to the columns far from the
 # southwest corner, and is held so that the repairs neither chain it nor make it smaller. The reset tree's
-# root buffer stands beside the bypass.
+# root buffer stands beside the bypass. Synthesis gates a few memory enables by an inverted scan enable, so
+# those pins get a tree of their own below one inverter beside the scan enable's port buffer.
 set spine [expr {([[[$block findInst $top(spine_below)] getBBox] yMax] + \
   [[[$block findInst $top(spine_above)] getBBox] yMin]) / 2.0 / $units}]
 set cuts {}
@@ -69,8 +70,8 @@ for {set lane 1} {$lane < $top(lanes)} {incr lane} {
   lappend cuts [expr {($west + $east) / 2.0 / $units}]
 }
 set scan_net [port_tree_net $top(scan_enable) $top(tree_root)]
-flatten_net $scan_net
-plan_net_tree $scan_net scan_en_tree $top(tree_levels) $top(tree_fanout) $top(tree_reach) $spine $cuts
+plan_polarity_trees $scan_net scan_en_tree $top(tree_inverter) $top(tree_levels) $top(tree_fanout) \
+  $top(tree_reach) $spine $cuts
 hold_net_tree $scan_net 1
 
 set reset_net [[$bypass findITerm X] getNet]

@@ -75,6 +75,7 @@ set top(reset_root_offset) 12.0
 set top(tree_root) sg13g2_buf_16
 set top(reset_root) rst_n_tree_root/A
 set top(tree_levels) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set top(tree_inverter) sg13g2_inv_4
 set top(tree_fanout) 8
 set top(tree_reach) 500.0
 set top(spine_below) u_hist0.u_sram.u_macro
