@@ -35,6 +35,7 @@ TILE_RTL = $(call design_key,$(TILE_JSON),["files"])
 TILE_RESET = $(call design_key,$(TILE_JSON),["reset"]["port"])
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_LAYOUT = env FLOW_BUILD=$(TILE_BUILD) $(LAYOUT)
+SPARE_FILES := flow/common/spares.tcl scripts/spare_sites.py
 FILL_FILES := flow/common/fill.py flow/common/fill.tcl flow/common/straps.tcl
 TILE_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/tile/settings.tcl $(LAYOUT_FILES)
 
@@ -65,7 +66,7 @@ tile-floorplan: tile-synth
 
 tile-place: tile-floorplan
 	@$(STAGE) place $(TILE_BUILD) \
-	  $(addprefix -i ,$(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/place.tcl) \
+	  $(addprefix -i ,$(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(TILE_COMMON) flow/tile/place.tcl $(SPARE_FILES)) \
 	  -o $(TILE_BUILD)/place.odb -o $(TILE_BUILD)/place.def -- \
 	  $(TILE_LAYOUT) flow/tile/place.tcl
 

@@ -625,6 +625,53 @@ top, whose layout changed with the fill, +0.894 ns and +0.058 ns. The timing mod
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole die, so the fill lies inside its
 obstructions, and the supply pins on the TopMetal straps are unchanged by it.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for changes in the metal layers alone. The specification's implementation section
+(Spare cells) gives the changes that they are sized for and the mix of a group. Every spare cell's name begins
+with ``spare_``: the groups are ``spare_gNN_*`` (``spare_g07_nand2_0``, ``spare_g07_clk_flop0``), their tie
+cells ``spare_gNN_tieloN`` and ``spare_gNN_tiehi0``, and the clock gates ``spare_clock_gate_CLOCKN``. The names
+stand in the hand-off netlist and the DEF, so that you find a group by its place in the layout and its cells by
+their names.
+
+- A spare flop is clocked behind a spare clock gate whose enable is tied low, so the sign-off timing sees it
+  clocked and no clock edge reaches it. Turn a gate on by moving its ``GATE`` pin from its tie-low net to a
+  group's ``spare_gNN_tiehi0``. Every flop behind that gate is then clocked, with its ``D`` still tied low
+  until you connect it.
+- Spare flops are reset by their region's reset tree already: ``rst_n`` in the tile, the compute reset for
+  ``clk`` flops and ``hresetn`` for ``hclk`` flops at the top.
+- Cut an input loose from its tie cell before you connect it. A tie cell drives at most eight inputs.
+- The spare diodes (``sg13g2_antennanp``) are for nets that a change lengthens, since a metal-only change
+  cannot add a cell.
+- The spare flops are off the scan chains, so new state added by a change is not scanned.
+
+The release record gives the count, pitch, area, leakage and clock power of the spares at each level, with a
+picture of each level with the groups marked.
+
+Metal-only changes
+------------------
+
+``make eco-gds`` reconnects spares on a copy of the signed-off top and writes a new GDS, keeping every base
+layer. It reads the routed and signed-off database of the release (``ECO_BASE_BUILD``, by default the top's build
+folder) and a change list (``ECO_CHANGES``), and writes to a folder of its own (``ECO_BUILD``). The stage
+(``flow/common/metal_eco.tcl``) takes out the metal fill, applies the list, takes up the wires of every net that
+lost or gained a pin, routes those again, and stops if any cell was added, removed, moved or resized, if the
+router leaves a violation, or if a net breaks the antenna rules. The metal fill is then computed again from the
+new wires, and the GDS is streamed with the base's Activ and GatPoly fill copied unchanged.
+
+A change list holds one change a line::
+
+    # a new net, then pins moved onto it
+    net eco_bit
+    disconnect spare_g03_hclk_flop0 D
+    connect spare_g03_hclk_flop0 D eco_bit
+
+``make eco-signoff`` judges the result with the sign-off command's ``frozen`` check (cells, pins, outline and
+base layers as in the signed-off database), and its electrical, DRC and LVS checks. Compare every GDS layer and
+datatype below Metal1 with the committed digests of the signed-off base as well (Base layers). The rehearsal of
+the stage is run ``eco-01-rehearsal``.
+
 Open items and weaknesses
 -------------------------
 

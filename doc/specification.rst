@@ -375,7 +375,9 @@ cells at about 20 um2 each with scan, needed about 570,000 um2, or about 730 x 7
 12,519 cells (193,032 um2, 220,341 um2 with scan flops), so at 58% its core needs about 380,000 um2. The width is
 fixed by the column pitch, which the FIFO SRAMs set (685.49 um and a 74 um side channel), less the 30 um channel
 between tiles, and the height follows from the area: the tile is 729.60 x 544.32 um. A square tile would have
-left channels of about 160 um between the tiles.
+left channels of about 160 um between the tiles. From release 1.3 the tile's height no longer follows the
+synthesized area: it is fixed at this value, and the floorplan stops if the cells with scan flops would fill more
+than 60% of the core.
 
 The die's width is the 160 um west strip, four columns at a pitch of 759.36 um and an 80 um east strip. The stack
 of FIFO band, tile and south band needs about 1,370 um, and the bands are made taller to give the outline of about
@@ -416,6 +418,97 @@ column pitch, so that its straps cross every tile in the same lanes, which the t
 TopMetal fill. Signals and clocks use Metal1 to Metal5 at both levels. The
 static drops of the two levels add, so the 3% per rail is shared out as 1.0% to the tile and 2.0% to the top,
 which is 12 mV and 24 mV of the 1.2 V typical supply.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a change made after the base layers can be made in the metal
+layers alone. The groups are sized for the changes that a block of this kind receives late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Cells it takes
+   * - a new control bit
+     - top, at the bus slave
+     - one ``hclk`` flop on ``hresetn``, a two-flop synchronizer into ``clk`` on the compute reset, the read-back
+       mux and about eight gates
+   * - a gate on one tile's candidate handshake
+     - top, near that lane's FIFO input
+     - one or two gates
+   * - a change of the accept condition
+     - tile, near the tracker
+     - about ten gates and two flops
+   * - a timing repair
+     - any net
+     - a delay cell for hold, a buffer for setup
+
+A group holds the cells below. Every input is tied low through the group's own ``sg13g2_tielo`` cells, each
+driving at most eight inputs (the kit's fanout limit), so that an input can be cut loose in the metal layers.
+Outputs are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Tile group
+     - Top group
+     - Use
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - 1 of each clock the group serves
+     - new state, clocked behind a spare clock gate and reset by the region's reset tree
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1
+     - inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1 each
+     - logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 1 each
+     - and-or terms, such as the set and clear of a flag or an enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - a read-back or bypass mux, or a hold of a flop's value
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 1
+     - a compare, a parity or a polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+     - a setup repair or a split of a load
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 1
+     - a hold repair
+   * - ``sg13g2_antennanp``
+     - 2
+     - 1
+     - a diode for a rerouted net, since a metal-only change cannot add one
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1
+     - a high level: the enable of a spare clock gate, or a set input
+
+Each spare flop takes its clock from a spare clock gate (``sg13g2_lgcp_1``) whose enable is tied low, with at
+most sixteen flops behind a gate. The gate's clock pin is the only load that the spares add to a toggling tree,
+about 4 uW each at the workload, and the flops behind it draw no clock power. A change turns the gate on by
+moving its enable to a ``sg13g2_tiehi``. The flops' resets are on the reset trees: the tile's ``rst_n``, at the
+top the compute reset behind its bypass for ``clk`` flops and ``hresetn`` for ``hclk`` flops. So every group
+has its clock and reset wired already, and a change needs no free load on a tree.
+
+The groups are inserted after global placement and after the scan chains are stitched, by a scripted stage of
+each level's placement. Their flops are plain flops, off the chains, and the project's scan checks know them
+by their names (``spare_*``). The stage puts the groups where every logic cell has one within reach: 100 um in
+the tile, and 110 um at the top, whose logic lies thinly along its bands. Spares serve later changes, not the
+function, so no size target counts them.
 
 Clocking
 --------

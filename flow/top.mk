@@ -52,7 +52,7 @@ top-floorplan: top-synth top-views
 
 top-place: top-floorplan
 	@$(STAGE) place $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) flow/top/place.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) flow/top/place.tcl $(SPARE_FILES)) \
 	  -o $(TOP_BUILD)/place.odb -o $(TOP_BUILD)/place.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/place.tcl
 
@@ -112,7 +112,7 @@ TOP_ACTIV_KEEP_OUT := tarpon_tile:2.0 RM_IHPSG13_2P_*:2.0
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACRO_LEFS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/lef/$(memory).lef) $(TILE_VIEWS)/tarpon_tile.lef
-TOP_MACRO_GDS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/gds/$(memory).gds) build/tarpon_tile/final.gds
+TOP_MACRO_GDS = $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/gds/$(memory).gds) $(TILE_BUILD)/final.gds
 TOP_MERGE = $(or $(PYTHON_EXE),python3) flow/top/merge_gds.py --tech $(KIT_PLATFORM)/sg13g2.lyt \
   --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
   --cells $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(addprefix --macro ,$(TOP_MACRO_GDS))

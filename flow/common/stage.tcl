@@ -18,6 +18,12 @@ proc run_hook {name} {
   }
 }
 
+# Tell a spare cell by its name, at any level of the hierarchy
+# Spare flops hang behind spare clock gates whose enables are tied low, so no clock edge reaches them.
+proc is_spare {name} {
+  return [regexp {(^|/)spare_} $name]
+}
+
 # Write the database and its DEF
 proc save_stage {name} {
   global build

@@ -30,11 +30,14 @@ foreach inst [$block getInsts] {
 }
 progress [format "floorplan: %d cells, %d flops, %.0f um2 with scan flops" [llength [$block getInsts]] $flops $area]
 
-# Size the core to the column width and the target utilization
-# The width is rounded down to whole sites and the height up to whole rows.
-set core_area [expr {$area / $tile(utilization)}]
+# Size the core to the column width and the fixed height
+# The width is rounded down to whole sites.
 set core_width [expr {$kit(site_width) * floor(($tile(width) - 2 * $tile(margin_x)) / $kit(site_width))}]
-set core_height [expr {$kit(row_height) * ceil($core_area / $core_width / $kit(row_height))}]
+set core_height $tile(core_height)
+if {$area > $tile(utilization_limit) * $core_width * $core_height} {
+  error [format "floorplan: %.0f um2 of cells exceed %.0f%% of the fixed core" $area \
+    [expr {100 * $tile(utilization_limit)}]]
+}
 set die_width [expr {$core_width + 2 * $tile(margin_x)}]
 set die_height [expr {$core_height + 2 * $tile(margin_y)}]
 progress [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/net_tree.tcl
+source flow/common/spares.tcl
 source flow/tile/settings.tcl
 
 # Read the floorplan
@@ -28,6 +29,10 @@ report_stage global_place
 # Stitch the scan chains by location
 scan_stitch $tile(scan_chains) $tile(scan_in) $tile(scan_out) $tile(scan_band) $tile(scan_not_last)
 save_stage global_place
+
+# Add the spare groups, after the chains so that they stay off them
+insert_spares tile [dict create $tile(scan_clock) rst_n]
+save_stage spares
 
 # Buffer the ports
 estimate_parasitics -placement

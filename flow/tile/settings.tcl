@@ -2,9 +2,12 @@
 
 # Floorplan
 # The tile is as wide as its column at the top (760 um) less a 30 um channel, so that the tiles stand in one
-# row with narrow channels. Its height follows from the synthesized cell area, with every flop swapped for its
-# scan twin, at the starting utilization.
+# row with narrow channels. Its core height was set at release 1.2 from the synthesized cell area, with every
+# flop swapped for its scan twin, at a utilization of 58%, and is fixed since, so that the top's floorplan and
+# the spares' base layers keep their places. The floorplan stops if the cells outgrow the limit.
+set tile(core_height) 529.20
 set tile(utilization) 0.58
+set tile(utilization_limit) 0.60
 set tile(width) 730
 set tile(margin_x) 4.80
 set tile(margin_y) 7.56
@@ -39,6 +42,22 @@ set tile(scan_not_last) {*sync_stage1_q* *u_reset_sync.stage1_q*}
 
 # Placement
 set tile(place_density) 0.66
+
+# Spare cells
+# A group stands within 100 um of every logic cell, so that a late change finds gates nearby. Each spare
+# flop hangs on a spare clock gate whose enable is tied low, sixteen flops to a gate.
+set tile(spare_pitch) 140.0
+set tile(spare_reach) 100.0
+set tile(spare_flops) 2
+set tile(spare_gate_size) 16
+set tile(spare_tie_fanout) 8
+set tile(spare_block_width) 30.0
+set tile(spare_flop) sg13g2_dfrbp_1
+set tile(spare_clock_gate) sg13g2_lgcp_1
+set tile(spare_mix) {
+  sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1  sg13g2_antennanp 2
+}
 
 # Trees of the scan enable and the reset
 # The kit's fanout limit of 8 sets the group size, so each level has about an eighth of the buffers below it.

@@ -100,6 +100,9 @@ proc clock_sinks {clock} {
   foreach pin [all_registers -rise_clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
     set master [[$inst getMaster] getName]
+    if {[is_spare [$inst getName]]} {
+      continue
+    }
     if {$master eq $top(tile)} {
       dict lappend sinks tiles [get_full_name $pin]
     } elseif {$master in [list $top(fifo_memory) $top(histogram_memory)]} {

@@ -110,7 +110,7 @@ proc group_spans {scene corner} {
   set spans {}
   foreach pin [all_registers -rise_clock clk -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] getName] eq $top(tile)} {
+    if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] getName] eq $top(tile) || [is_spare [$inst getName]]} {
       continue
     }
     set group [tap_of [$inst findITerm [get_property $pin lib_pin_name]]]

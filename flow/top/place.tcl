@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/net_tree.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/scan.tcl
@@ -51,6 +52,11 @@ dict for {clock numbers} $top(scan_chains) {
   stitch_clock_chains $clock $numbers $top(scan_band) $top(scan_not_last)
 }
 save_stage global_place
+
+# Add the spare groups, after the chains so that they stay off them
+# Compute-side spare flops take the compute reset behind its bypass, and bus-side ones the fabric reset.
+insert_spares top [dict create clk [[[$bypass findITerm X] getNet] getName] hclk $top(fabric_reset_port)]
+save_stage spares
 
 # Buffer the ports
 estimate_parasitics -placement

@@ -66,6 +66,24 @@ set top(scan_not_last) {*sync_stage1_q*}
 # Placement
 set top(place_density) 0.50
 
+# Spare cells
+# The top's logic is spread thinly along its bands, so a reach of 100 um, as in the tile, would take 175
+# groups and 5.6% of the cell area. At 110 um it takes about 140, and each holds one flop of each clock and
+# one gate of each kind. Groups among cells of both clocks, as at the bus slave and the control, get flops
+# of both.
+set top(spare_pitch) 140.0
+set top(spare_reach) 110.0
+set top(spare_flops) 1
+set top(spare_gate_size) 16
+set top(spare_tie_fanout) 8
+set top(spare_block_width) 25.0
+set top(spare_flop) sg13g2_dfrbp_1
+set top(spare_clock_gate) sg13g2_lgcp_1
+set top(spare_mix) {
+  sg13g2_inv_1 1  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1  sg13g2_antennanp 1
+}
+
 # Trees of the scan enable and the compute reset
 # The kit's fanout limit of 8 sets the group size. The reset synchronizer stands at the tree's root, a few um
 # from rst_n, and long branches get a repeater every tree_reach um along the middle of the south band.
