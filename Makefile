@@ -16,6 +16,7 @@ include flow/paths.mk
 include flow/handoff.mk
 include flow/records.mk
 include flow/spares.mk
+include flow/base.mk
 include ci.mk
 
 # Read a key of a design description
