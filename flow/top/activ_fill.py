@@ -21,8 +21,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--keep-out", action="append", default=[],
                         help="CELL_PATTERN:HALO, macros whose outline the fill keeps off")
-    parser.add_argument("--work", required=True, help="folder for the kit script's input and output")
+    parser.add_argument("--work", help="folder for the kit script's input and output")
+    parser.add_argument("--base", help="a signed-off GDS whose Activ and GatPoly fill is kept, as a metal-only ECO must")
     args = parser.parse_args()
+    if not args.work and not args.base:
+        parser.error("give --work for new fill or --base to keep a base's fill")
 
     layout = db.Layout()
     layout.read(args.gds)
@@ -32,6 +35,29 @@ def main():
         return 1
     outline = top.bbox()
     dbu = layout.dbu
+
+    # Copy the base's fill unchanged
+    if args.base:
+        base = db.Layout()
+        base.read(args.base)
+        base_top = base.cell(args.top)
+        if base_top is None or base.dbu != dbu:
+            print(f"-- activ fill: FAIL, {args.base} has no cell {args.top} on the same grid")
+            return 1
+        for layer, datatype in (ACTIV_FILL, GATPOLY_FILL):
+            index = base.find_layer(layer, datatype)
+            if index is None:
+                print(f"-- activ fill: FAIL, {args.base} has no {layer}/{datatype} fill")
+                return 1
+            if not top.shapes(layout.layer(layer, datatype)).is_empty():
+                print(f"-- activ fill: FAIL, {args.gds} already holds {layer}/{datatype} shapes in {args.top}")
+                return 1
+            top.shapes(layout.layer(layer, datatype)).insert(base_top.shapes(index))
+            print(f"-- activ fill: layer {layer}/{datatype}, {base_top.shapes(index).size()} shapes kept from "
+                  f"{args.base}")
+        layout.write(args.out)
+        print(f"-- activ fill: wrote {args.out}")
+        return 0
 
     # Write the kit script's input: the top without its macros, which get no-fill marks instead
     # The kit's script fills only inside a seal ring, so a ring just outside the outline marks the area.
