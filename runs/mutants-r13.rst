@@ -219,3 +219,166 @@ Open items
   the tracker and the configuration link.
 - The mutant check was not rerun after this change, since the RTL and testbench are unchanged and the draw
   depends only on them. ``tests/run_bench.sh`` was not run, because the bench check ran the same twelve runs.
+
+Second round
+============
+
+The second round proved top 23 with a miter of the lane, tried the same for tile 21 without a result, and
+looked again for a port test in the ``registers`` run for top 30, 90, 98 and 100. No test was found, so the
+testbench is unchanged and the counts of the draw stay as they were.
+
+Residual lattice
+----------------
+
+Both scoring proofs rest on one property of the fit. The shared terms are the halved residual matrix times the
+positions, and the slopes are the same matrix times the laterality times the step. The matrix has rank 2, and
+its integer column lattice is spanned by (5, -10, 5, 0) and (4, -7, 2, 1). Every half residual
+``r = shared - 2 * OFFSET * slope`` of every lane therefore lies on that lattice. The shared terms stay within
+64,232 and the slopes within 1,785 (7 times 255), so nothing wraps in the 17-bit and 12-bit buses.
+
+``tests/proofs/lattice_terms.sv`` drives the lanes from free lattice coordinates, limited to what fits the
+buses, so a proof over it covers every vector that the fit can give. A formal proof of the lattice property on
+``tarpon_tile_fit`` itself did not finish: PDR ran into its 900 s limit and k-induction at depth 4 into 300 s,
+and without the modulo-5 relation the base case was still open after a minute. The property rests on the
+matrix identity alone.
+
+Top 23
+------
+
+``lane_saturation`` compares the lane of hypothesis 2 (``OFFSET`` -2) with its mutant, both fed from the
+lattice, and proves their scores equal in every cycle. On the lattice a half residual of -128 in layer 3 gives
+``r = (5x - 512, 896 - 10x, 5x - 256, -128)``. For x up to 76 layers 0 and 1 saturate, and from 77 on layer 2
+saturates and layers 0 and 1 add far more than the 510 that the saturated sum needs, so the score is 65535
+either way. The ``bad`` task sets bit 3 of layer 3's positive half magnitude, which the solver refutes at the
+first candidate.
+
+.. code-block:: text
+
+   lane_saturation proof   PASS  302 s (PDR, in make proofs; 196 s in a first run)
+   lane_saturation bad     FAIL    0 s (assertion fails at step 4, as it must)
+
+``tests/proofs/score_edits.py`` writes the mutant with the edits of ``mutate.py`` and limits the change to
+layer 3, as the sign-off mutant does.
+
+Tile 21
+-------
+
+On the lattice, every inner product of two vectors is a multiple of 10 (the basis gives 150, 100 and 70), so an
+unsaturated score ``4 r.r`` is a multiple of 40, and two unsaturated scores never differ by 1 to 32. A score of
+65520 would need ``15x^2 + 20xy + 7y^2 = 1638``, which has no solution modulo 8, and a score with one
+saturated layer is always 65535. The first pair's comparison therefore never depends on bit 5.
+
+Two proofs were written and neither finished within 900 s:
+
+- a miter of ``tarpon_tile_best`` and its mutant, fed by the lanes of hypotheses 0 and 1 on the lattice and six
+  free scores (PDR 900 s, k-induction over 4 minutes in its base case),
+- a lemma that an unsaturated score of either lane is a multiple of 40 other than 65520 (PDR 900 s).
+
+Both ``bad`` tasks failed as they must: bit 5 stuck at 1 turns a tie towards hypothesis 1 (step 3), and bit 3
+set in layer 3's positive half magnitude gives a score that is no multiple of 40 (step 4). Neither proof was
+kept in ``tests/proofs``, and tile 21 stays a survivor with the arithmetic argument above. A scratch
+enumeration of every lattice point with ``|x|, |y| <= 400`` found no unsaturated score off a multiple of 40, no
+score of 65520 and no saturated layer in a score below 65535.
+
+Top 30, 90, 98 and 100
+----------------------
+
+The ``registers`` run loads no case, so it has no counts in any histogram and no segments to compare. Each
+mutant was checked against what the interface specification states for that stimulus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What a port shows
+     - Why no test in ``registers`` fails it
+   * - 30
+     - A ``HIST`` read of a bin that was not counted, or that was just written, waits for a read slot.
+     - The count is the same. The wait stays within the 257-cycle slot bound of Histogram reads, which the
+       specification gives for every read, and no shorter latency is stated for an uncounted bin.
+   * - 90
+     - Lane 2 lands the same transfer again every other cycle while the request is up.
+     - Every repeat carries the same holding register and load flag, so it loads T, the history and the
+       segment count with the values they already hold. The repeats end about two cycles after the request
+       falls, and a candidate offered after ``BUSY`` reads 0 (Apply) changes none of them before stage 8.
+   * - 98
+     - Lane 2 issues a read or ``CLEAR`` again while the request is up.
+     - With idle lanes a repeat returns the same count, a repeated clear empties an empty histogram, and each
+       round takes a few cycles. Under traffic that keeps the read port busy, each repeat can wait for a slot
+       again, which could push a read past the 300-cycle bound. That needs lane 2 at full rate with
+       histogram updates, which the ``registers`` run cannot produce without candidate vectors.
+   * - 100
+     - A ``CLEAR`` cut by ``hresetn`` after the ``clk`` side took the request is carried out instead of
+       becoming a read of bin 0.
+     - The ``registers`` run has only empty histograms, so the clear changes no count. Fabric reset alone does
+       not say whether a cut ``CLEAR`` takes effect, so neither outcome can be failed.
+
+Commands and results
+--------------------
+
+.. code-block:: text
+
+   signoff run signoff/tarpon_tile.toml --only mutants -j 4 --out OUT/tile
+   signoff run signoff/tarpon_sf.toml --only mutants -j 4 --out OUT/top
+   signoff run signoff/tarpon_sf.toml --only lock,design,bench,coverage -j 4 --out OUT/func-top
+   signoff run signoff/tarpon_tile.toml --only lock,design,bench,coverage -j 4 --out OUT/func-tile
+   make proofs proofs-bad PROOFS_OUT=OUT/proofs
+
+Both mutant checks passed their bars with the same survivors as the first round, since the RTL and the
+testbench are unchanged (tile in 79 s, top in 310 s). The function checks passed at both levels, with the
+workload run at ``FIGURE cycles 7377``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 26 s
+   PASS  coverage     9 of 9 items passed, 27 s
+   figures: bench_candidates_per_cycle=4 bench_cycles=7377
+   proofs: all 7 passed
+   proofs: all 6 broken variants rejected
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - tile
+     - 28 of 30
+     - 28 of 30
+     - 18 of 20
+     - 18 of 20
+   * - top
+     - 27 of 30
+     - 27 of 30
+     - 17 of 20
+     - 17 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Closed by, after the second round
+   * - tile
+     - 21
+     - none, arithmetic argument and enumeration; two proofs undecided in 900 s
+   * - top
+     - 23
+     - proof ``lane_saturation``, with the fit's lattice taken from the matrix identity
+   * - top
+     - 30, 90, 98, 100
+     - none, see the table above
+
+Still open
+----------
+
+- The lattice property of ``tarpon_tile_fit`` has no formal proof. ``lane_saturation`` takes it as its input
+  domain.
+- Tile 21 has no proof. A proof will need either more time than the 10-minute budget or a split that hands
+  the solver the lattice coordinates of both lanes' scores.
+- Top 98 can probably be killed by a read of lane 2 under traffic that keeps its read port busy, checked
+  against the 300-cycle bound. That needs histogram updates in a run without a case, with segments that the
+  testbench either compares between two lanes fed the same candidates or leaves unchecked. It was not tried.
+- The sign-off check still counts all survivors, including the proved ones.
