@@ -44,7 +44,7 @@ ci-function-top:
 	signoff run signoff/tarpon_sf.toml --only lock,design,bench,coverage,mutants
 
 # Every CI step, counted
-CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad
+CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad release-table-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

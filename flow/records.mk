@@ -23,3 +23,19 @@ idle-table-bad:
 	else \
 	  echo "== idle table: FAILED, the bad report ended with status $$status"; exit 1; \
 	fi
+
+# Show that a record whose earlier column holds a broken figure is refused
+RELEASE_TABLE_BAD := tests/cases/bad_release_record
+
+.PHONY: release-table-bad
+
+release-table-bad:
+	@echo "== release table: the earlier record's power figure in $(RELEASE_TABLE_BAD) is broken and must be refused"
+	@output=$$(python3 scripts/release_table.py --record $(RELEASE_TABLE_BAD)/record.rst --before before \
+	  --after after --level tarpon_tile=$(RELEASE_TABLE_BAD)/report.json 2>&1); status=$$?; \
+	echo "$$output" | grep FAIL; \
+	if [[ $$status -eq 1 ]] && echo "$$output" | grep -q "row 'power at the workload (mW)' holds no figure"; then \
+	  echo "== release table: the broken record was refused, as it must be"; \
+	else \
+	  echo "== release table: FAILED, the broken record ended with status $$status"; exit 1; \
+	fi
