@@ -21,6 +21,11 @@ tile-gate: tile-place
 	@$(call gate_check,$(TILE_BUILD),place,tests/cases/gate_bad/tarpon_tile.func.sdc,$(TILE_BUILD)/gate_bad.log); \
 	if [[ $$status -ne 0 ]]; then echo "== gate: the bad case was rejected, as it must be"; \
 	else echo "== gate: FAILED, the bad case passed"; exit 1; fi
+	@echo "== gate: registers that lose their clock, not spares, must be rejected"
+	@$(call gate_check,$(TILE_BUILD),place,tests/cases/gate_unclocked/tarpon_tile.func.sdc,$(TILE_BUILD)/gate_unclocked.log); \
+	if [[ $$status -ne 0 ]] && grep -q -- "-- FAIL: every register but the spares clocked" $(TILE_BUILD)/gate_unclocked.log; then \
+	  echo "== gate: the unclocked registers were rejected, as they must be"; \
+	else echo "== gate: FAILED, the unclocked registers were not rejected"; exit 1; fi
 
 ci-model:
 	@echo "== model: unit tests"

@@ -33,10 +33,40 @@ puts "-- gate: constraints end"
 set_kit_wire_values
 estimate_parasitics -placement
 
-# Check unconstrained endpoints and unclocked registers
-set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops]
-gate_result "timing setup (unconstrained endpoints, unclocked registers, ports without delay, loops)" \
+# Check unconstrained endpoints, ports without delay and loops
+set clean [check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -loops]
+gate_result "timing setup (unconstrained endpoints, ports without delay, loops)" \
   [expr {$clean ? 0 : 1}] "problem group, listed above"
+
+# Check unclocked registers, the spare flops aside
+# The spare flops hang behind spare clock gates whose enables are tied low, so the timer finds no clock at
+# them. Every other unclocked register pin fails, and a count that the list does not match fails too.
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+set listed 0
+set expected 0
+set spares 0
+set others {}
+foreach line [split $unclocked "\n"] {
+  if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> expected]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+/\S+)\s*$} $line -> pin]} {
+    incr listed
+    if {[is_spare $pin]} {
+      incr spares
+    } else {
+      lappend others $pin
+    }
+  } elseif {[string trim $line] ne ""} {
+    puts $line
+  }
+}
+if {$listed != $expected} {
+  gate_result "unclocked registers read" 1 "of $expected listed pins not parsed ($listed read)"
+}
+progress "gate: $spares spare flops behind their held gates, no clock by design"
+gate_result "every register but the spares clocked" [llength $others] \
+  "unclocked register pins: [lrange $others 0 4]"
 
 # Check each macro: placed, inside the core, on the grid, without overlap
 set grid [expr {int(round(0.005 * [$block getDbUnitsPerMicron]))}]
