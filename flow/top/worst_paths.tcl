@@ -114,8 +114,8 @@ if {$level eq "flat"} {
 progress "worst paths: $level, $mode mode, $scene, $sdc"
 
 # Check that every driver with a load has its parasitics
-# Drivers of nets without a load have none in the extraction: the memories' unused read ports and the bus bits
-# that the slave leaves unread.
+# Drivers of nets without a load have none in the extraction: the memories' unused read ports, the bus bits
+# that the slave leaves unread, and the spare cells' outputs, which are on no net at all.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] "\n"]
@@ -129,7 +129,9 @@ foreach name [lrange $annotation 1 $count] {
   set name [string trim $name]
   set driver [get_pins -quiet $name]
   set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+  if {[llength $driver] && [$driver net] eq "NULL"} {
+    incr unloaded
+  } elseif {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
     incr unloaded
   } else {
     lappend missing $name
