@@ -6,7 +6,9 @@ one kind of fault through the whole design, namely ordinary operation, then limi
 budgets. A second reading of the plan added cases S1 to S4, and a review of the routed layouts for the hand-off
 added findings C1 to C5, and a reading of release 1.0 as chip integration reads a hard block added findings H1
 to H5. Release 1.2 added the power and clock items P1 to P8, and the reading of its plan against its budgets
-added V1 to V5. Each row gives the failing case, its severity, the fix
+added V1 to V5. Release 1.3 added the spare cells and the metal-only change (E1, E2), the open findings of
+release 1.2 (Q1 to Q4), and a reading of its plan for failures at its budgets, at mode changes and at the next
+release's metal-only change (W1 to W5). Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -288,3 +290,71 @@ the testbench guide.
      - P1 counts each group's load condition from the RTL's enables and the gates' clock activity, and leaves
        synchronizers, T and the SRAM read flops ungated by rule.
      - run ``power-01``
+   * - E1
+     - A change after the base layers are made needs a full re-spin, since neither level has spare cells.
+     - high
+     - Groups of spare flops, logic, mux, xor, buffer, hold delay and diodes within 100 um of every tile cell and
+       110 um of every top cell, inputs on tie cells of at most eight inputs, flops clocked behind spare clock
+       gates held off and reset by their region's tree (specification, Spare cells).
+     - ``release-1.3`` (Spare cells)
+   * - E2
+     - A metal-only change could move a cell or change a base layer unseen, and a rebuilt base could differ from
+       the signed-off one.
+     - high
+     - A scripted ECO stage that keeps every cell, refills the metal and keeps the base's Activ and GatPoly fill,
+       judged by sign-off's ``frozen`` check and compared with committed digests of the signed-off base layers.
+     - run ``eco-01-rehearsal``; ``release-1.3`` (Base-layer digests)
+   * - Q1
+     - The ``scan_en`` tree went unplanned at the top (30 levels, 8.46 ns), because synthesis put an inverter on
+       the port.
+     - medium
+     - The planner gives the inverted sinks a tree of their own below one inverter at the root.
+     - ``release-1.3`` (flat timing, ``scan_en``)
+   * - Q2
+     - Mutants of the new draw survived, three of them not analysed.
+     - medium
+     - Proofs for the five that no port sees, reasons for the five that stay.
+     - run ``mutants-r13``
+   * - Q3
+     - A substitution broke two cells of a release record's table, and nothing caught it.
+     - low
+     - Generators for the record's tables that stop on an unparsed or unexpanded field, each with a bad case.
+     - ``make idle-table-bad``, ``make release-table-bad``
+   * - Q4
+     - The planned trunk spread 0.112 and 0.115 ns on global routes over four pairings.
+     - low
+     - Measured again on this release's placement: 0.024 and 0.049 ns.
+     - run ``top-10-trunk-stability``
+   * - W1
+     - Spare flops with a tied clock are unclocked registers, while a clock load for each group would cost about
+       1.4 mW against a margin of 0.40 mW.
+     - high
+     - Spare flops behind a few spare clock gates held off: 22 gates (3 in each tile, 10 at the top), 42 uW of the spares'
+       own power.
+     - ``release-1.3`` (Spare cells, power)
+   * - W2
+     - Spare scan flops off the chains fail the scan checks, and spares inserted before the stitching join the
+       chains.
+     - medium
+     - Chains stitched first, spares as plain flops, and scan and gate checks that know them by name, with bad
+       cases.
+     - ``make tile-check``, ``make tile-gate``, ``make spare-scan-check-bad``
+   * - W3
+     - The runs stand at the design check's limit, and the bench may not reach inside the design.
+     - medium
+     - New tests only in the run that reads no locked case, proofs under ``tests/proofs`` where no port can see.
+     - run ``mutants-r13``
+   * - W4
+     - Tree leaves and tie cells at their fanout limit leave no load for a change, and a rehearsal of an inverter
+       pair connects no clock or reset.
+     - medium
+     - Spare flops wired to clock and reset already, tie cells at eight inputs, a rehearsal of the control-bit
+       case.
+     - run ``eco-01-rehearsal``
+   * - W5
+     - Comparing an ECO's GDS with a rebuild of the base proves nothing if the rebuild differs from the
+       signed-off base.
+     - medium
+     - Committed digests of the signed-off base layers, checked before and after the ECO, with bad cases on
+       cells, fill and wells.
+     - ``make base-check-bad``; run ``eco-01-rehearsal``

@@ -56,4 +56,4 @@ eco-check: eco-gds
 # Judge the ECO'd top: cells and base layers frozen, electrical rules, DRC and LVS
 eco-signoff: eco-gds
 	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
-	  --only frozen,electrical,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	  --only frozen,electrical,slack,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)

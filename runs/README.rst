@@ -310,3 +310,50 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 585,984
      - 29,376
+   * - ``top-10-trunk-stability``
+     - 2026-12-22
+     - top
+     - clock tree stage on the four pairings of the release-1.2 and release-1.3 placements and tile views:
+       insertion within 0.024 ns and skew within 0.049 ns on global routes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``mutants-r13``
+     - 2026-12-22
+     - both
+     - the sign-off draw of mutants again, proofs for five survivors, reasons for five that stay
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.3``
+     - 2026-12-22
+     - both
+     - clean build of a05197e with spare cells: SIGNOFF PASS at both levels with the power goal (74.74 mW);
+       two project checks fixed for the spares (2dc8291, f0d587d), then every project check passed
+     - +1.000 (+0.931 with fill)
+     - 0
+     - +0.053 (+0.072 with fill)
+     - 0
+     - 0
+     - 619,567
+     - 31,519
+   * - ``eco-01-rehearsal``
+     - 2026-12-22
+     - top
+     - metal-only ECO of the control-bit change on the ``release-1.3`` top: frozen, electrical, DRC and LVS passed,
+       base layers equal to the committed digest before and after, three bad copies rejected
+     -
+     -
+     -
+     -
+     - 0
+     - 619,567
+     - 31,519

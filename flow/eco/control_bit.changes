@@ -13,12 +13,17 @@ disconnect spare_clock_gate_clk0 GATE
 connect spare_clock_gate_clk0 GATE eco_clk_on
 
 # Buffer the bus bit into the new hclk flop, which hresetn already resets
+# The spare flop's clock comes late through its gate's planned tree, so the group's delay cell holds the bit.
 disconnect spare_g02_buf_0 A
 connect spare_g02_buf_0 A ahb_hwdata[16]
 net eco_bit
 connect spare_g02_buf_0 X eco_bit
+disconnect spare_g02_dlygate4sd3_0 A
+connect spare_g02_dlygate4sd3_0 A eco_bit
+net eco_bit_held
+connect spare_g02_dlygate4sd3_0 X eco_bit_held
 disconnect spare_g02_hclk_flop0 D
-connect spare_g02_hclk_flop0 D eco_bit
+connect spare_g02_hclk_flop0 D eco_bit_held
 
 # Synchronize it into clk, both stages on the compute reset already
 net eco_bit_stage1
