@@ -96,7 +96,18 @@ The comparison was then shown to fail on three bad copies of the ECO'd GDS, each
 
 .. code-block:: text
 
-BAD_CASES
+   -- base: moved sg13g2_decap_8 from 1654.08,812.7 to 1657.08,812.7
+   -- base: FAIL 1/0 Activ.drawing: pieces 820227 -> 820225, area 1975822.008100 -> 1975818.174100, polygons differ
+   -- base: FAIL 5/0 GatPoly.drawing: pieces 1621762 -> 1621759, area 1231718.821375 -> 1231715.857925, polygons differ
+   -- base: FAIL 6/0 Cont.drawing: area 266424.883200 -> 266425.152000, polygons differ
+   -- base: FAIL 14/0 pSD.drawing: area 2385686.560225 -> 2385681.040225, polygons differ
+   -- base: FAIL 31/0 NWell.drawing: area 2423293.888550 -> 2423288.968550, polygons differ
+   -- base: removed the Activ fill shape (1625.8,992.5;1629.2,995.9) from tarpon_sf
+   -- base: FAIL 1/22 Activ.filler: shapes 443 -> 442, pieces 447 -> 445, area 5121.080000 -> 5109.520000, polygons differ
+   -- base: grew an NWell polygon of sg13g2_decap_8 at 1654.08,812.7 by 0.1 um: (1653.74,814.35;1657.78,816.97)
+   -- base: FAIL 31/0 NWell.drawing: shapes 701824 -> 701825, area 2423293.888550 -> 2423294.544550, polygons differ
+
+Each comparison ended with status 1, and named the grid part of the die that changed (left out above).
 
 What failed or was not checked
 ------------------------------
