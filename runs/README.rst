@@ -357,3 +357,15 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 619,567
      - 31,519
+   * - ``release-1.3b`` (in ``release-1.3``)
+     - 2026-12-22
+     - both
+     - clean build of f0d587d in one go: SIGNOFF PASS at both levels with the power goal (74.74 mW), every project
+       check passed, the base layers equal to the committed digests; the same figures as ``release-1.3``
+     - +1.000 (+0.931 with fill)
+     - 0
+     - +0.053 (+0.072 with fill)
+     - 0
+     - 0
+     - 619,567
+     - 31,519

@@ -455,3 +455,28 @@ Open and not checked
 - Sign-off's extraction leaves the metal fill out; Activ and GatPoly fill is bounded, not extracted. The stricter
   antenna deck was not run on this release's GDS.
 - make idle-power was not run on this release.
+
+Whole clean build of the release
+--------------------------------
+
+Run ``release-1.3b``: commit f0d587d cloned afresh beside the locked limits, ``build/`` linked to an empty folder,
+an empty home folder, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, started at 20:52 and ended with exit 0
+at 22:04 (72 minutes). Both sign-offs passed and every project check of ``make signoff`` passed, each bad case
+rejected, the base-layer check among them:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarpon_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  power        4 of 4 items passed, 181 s
+   PASS  lvs          12 of 12 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 2194 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tarpon_sf: 31 passed; not applicable: frozen, faults, record
+   == base: every base layer matches its digest
+
+``--record`` rewrote ``runs/signoff.csv`` unchanged, so the figures equal those of ``release-1.3``, and the worst
+paths and the clock report gave the same lines. Tag ``v1.3`` is on the commit that records this run. Its build
+inputs are those of f0d587d; the commits between change only documents, run records, the notes of the check
+cases and the ECO's change list and targets, which ``make signoff`` does not read.
+
