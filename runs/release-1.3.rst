@@ -53,7 +53,7 @@ Spare cells
 The plan is in the specification's implementation section (Spare cells) and the integration guide (Spare
 cells). The stage runs after global placement and the scan stitching (flow/common/spares.tcl, sites from
 scripts/spare_sites.py). Figures are from the final DEFs of this run, counted by scripts/spare_picture.py,
-which also drew the pictures (spare groups red, spare clock gates blue).
+which also drew the pictures (spare groups red, spare clock gates and the tree buffers behind them blue).
 
 .. list-table::
    :header-rows: 1
