@@ -5,22 +5,29 @@
 
 ECO_BASE_BUILD ?= $(TOP_BUILD)
 ECO_BUILD ?= build/eco/$(TOP)
-ECO_CHANGES ?= flow/eco/control_bit.changes
+ECO_CHANGES ?= flow/eco/lane_mask.changes
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP).eco
-ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top \
+ECO_SDC := constraints/$(TOP).eco.func.sdc
+ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_SDC=$(ECO_SDC) \
   ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT)
 
 .PHONY: eco-base-check eco-route eco-fill eco-gds eco-check eco-signoff
 
 # Compare the base with the committed digest of the signed-off release before the change
+# The comparison is a stage of its own, so that it runs again only when the base's GDS or the digest changes.
 eco-base-check:
 	@echo "== eco: base layers of $(ECO_BASE_BUILD)/final.gds against $(BASE_DIGESTS)/$(TOP).base.txt"
-	@$(BASE_LAYERS) compare $(ECO_BASE_BUILD)/final.gds --top $(TOP) --digest $(BASE_DIGESTS)/$(TOP).base.txt
+	@$(STAGE) base_check build/eco \
+	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.gds $(BASE_DIGESTS)/$(TOP).base.txt scripts/base_layers.py) \
+	  -o build/eco/base_check.txt -- \
+	  bash -c 'set -o pipefail; $(BASE_LAYERS) compare $(ECO_BASE_BUILD)/final.gds --top $(TOP) \
+	    --digest $(BASE_DIGESTS)/$(TOP).base.txt | tee build/eco/base_check.txt'
+	@grep -- '-- base: \(PASS\|FAIL\)' build/eco/base_check.txt
 
 # Reconnect the spares and route the touched nets again, every cell held where it stands
 eco-route: eco-base-check
 	@$(STAGE) eco $(ECO_BUILD) \
-	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.odb $(ECO_CHANGES) $(TOP_SDC) $(TOP_COMMON) flow/common/metal_eco.tcl) \
+	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.odb $(ECO_CHANGES) $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/metal_eco.tcl) \
 	  -o $(ECO_BUILD)/routed.odb -o $(ECO_BUILD)/routed.def -o $(ECO_BUILD)/final.v -- \
 	  $(ECO_LAYOUT_RUN) flow/common/metal_eco.tcl
 
@@ -53,7 +60,54 @@ eco-check: eco-gds
 	@echo "== eco: base layers of $(ECO_BUILD)/final.gds against $(BASE_DIGESTS)/$(TOP).base.txt"
 	@$(BASE_LAYERS) compare $(ECO_BUILD)/final.gds --top $(TOP) --digest $(BASE_DIGESTS)/$(TOP).base.txt
 
-# Judge the ECO'd top: cells and base layers frozen, electrical rules, DRC and LVS
-eco-signoff: eco-gds
-	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
-	  --only frozen,electrical,slack,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+# Sign off the ECO'd top, with its cells and base layers frozen against the base
+eco-signoff: eco-gds eco-handoff eco-synth
+	@echo "== signoff: whole run of $(TOP).eco, waiting for $(SIGNOFF_LOCK)"
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) \
+	  -D tile=$(TILE_BUILD) -D synth=$(ECO_SYNTH) -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
+	  $(SIGNOFF_FLAGS)
+
+# The connected netlist before detailed routing, whose power at the workload is measured first
+ECO_CONNECT_BUILD ?= build/eco/connect
+ECO_POWER_OUT ?= build/signoff/$(TOP).eco.connect
+
+.PHONY: eco-connect eco-power-connect
+
+eco-connect: eco-base-check
+	@$(STAGE) eco $(ECO_CONNECT_BUILD) \
+	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.odb $(ECO_CHANGES) $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/metal_eco.tcl) \
+	  -o $(ECO_CONNECT_BUILD)/final.def -o $(ECO_CONNECT_BUILD)/final.v -- \
+	  env FLOW_BUILD=$(ECO_CONNECT_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_STOP=connect ECO_SDC=$(ECO_SDC) \
+	  ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT) flow/common/metal_eco.tcl
+
+eco-power-connect: eco-connect eco-sources
+	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_CONNECT_BUILD) -D tile=$(TILE_BUILD) \
+	  --only power --out $(ECO_POWER_OUT) -j $(THREADS)
+
+# Hand-off views of the changed part
+# The top's hand-off runs on the ECO'd layout into a folder of its own. The abstract and timing models are
+# committed under views/eco/, and the netlist and parasitics, which are not committed, are held by a digest.
+ECO_HANDOFF ?= build/eco/handoff
+ECO_VIEWS := views/eco
+ECO_DIGESTED := $(TOP).v $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).spef)
+
+.PHONY: eco-handoff eco-handoff-copy
+
+eco-handoff: eco-gds
+	@$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) TOP_BUILD=$(ECO_BUILD) HANDOFF_LAYOUT=
+	@cd $(ECO_HANDOFF) && sha256sum $(ECO_DIGESTED) > $(TOP).digests.txt
+	@echo "== eco: digests of the netlist and parasitics in $(ECO_HANDOFF)/$(TOP).digests.txt"
+
+# Copy the changed part's views into the repository, to be committed after a passing sign-off
+eco-handoff-copy:
+	@$(MAKE) --no-print-directory handoff-copy HANDOFF=$(ECO_HANDOFF) HANDOFF_COMMITTED=$(ECO_VIEWS)
+	@cp $(ECO_HANDOFF)/$(TOP).digests.txt $(ECO_VIEWS)/
+	@echo "== eco: copied $(TOP).digests.txt into $(ECO_VIEWS)/"
+
+# Time the paths of the change on the filled ECO'd top
+.PHONY: eco-paths
+eco-paths: eco-fill
+	@$(STAGE) eco_paths $(ECO_BUILD) \
+	  $(addprefix -i ,$(ECO_BUILD)/final.odb $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/eco_paths.tcl) \
+	  -o $(ECO_BUILD)/reports/eco_paths.rpt -- \
+	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_SDC=$(ECO_SDC) $(TOP_LAYOUT) flow/common/eco_paths.tcl

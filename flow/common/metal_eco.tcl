@@ -48,7 +48,8 @@ foreach fill [$block getFills] {
 progress "eco: $fills metal fill shapes taken out"
 
 # Apply the change list
-# Each line is one of: disconnect INSTANCE PIN, connect INSTANCE PIN NET, net NAME (a new signal net).
+# Each line is one of: disconnect INSTANCE PIN, connect INSTANCE PIN NET, net NAME (a new signal net), rename
+# INSTANCE NAME (a spare that takes the name of the register it becomes, so that the proofs pair them).
 # Every net that loses or gains a pin is routed again. The spares and their tie nets are held against the
 # repairs, so each change lifts the hold for its own pin only.
 foreach {layer adjustment} $settings(layer_adjustments) {
@@ -56,6 +57,7 @@ foreach {layer adjustment} $settings(layer_adjustments) {
 }
 global_route -start_incremental
 set touched {}
+set renamed {}
 set changes 0
 set handle [open $::env(ECO_CHANGES)]
 set number 0
@@ -112,6 +114,16 @@ while {[gets $handle line] >= 0} {
       }
       incr changes
     }
+    rename {
+      lassign $words action name new_name
+      set inst [$block findInst $name]
+      if {[llength $words] != 3 || $inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
+        error "eco: line $number: rename needs a cell and a name that is not taken: $line"
+      }
+      $inst rename $new_name
+      dict set renamed $new_name $name
+      incr changes
+    }
     default {
       error "eco: line $number: unknown change: $line"
     }
@@ -120,6 +132,14 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {$changes == 0} {
   error "eco: $::env(ECO_CHANGES) holds no change"
+}
+
+# Read the change's own constraints, which name its new registers
+if {[info exists ::env(ECO_SDC)]} {
+  foreach extra $::env(ECO_SDC) {
+    read_sdc $extra
+    progress "eco: read $extra"
+  }
 }
 
 # Take up the wires of every touched net
@@ -137,6 +157,14 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 progress "eco: $changes pin changes, $rewired nets to route again"
 
+# Stop before detailed routing when only the connected netlist is wanted, for power before routing
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "connect"} {
+  write_def $build/final.def
+  write_verilog $build/final.v
+  progress "eco: connected, not routed: wrote $build/final.def and $build/final.v"
+  exit
+}
+
 # Route them in detail
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
 set violations [count_violations $reports/eco.drc.rpt]
@@ -145,8 +173,14 @@ if {$violations} {
   error "eco: the router left $violations violations"
 }
 
-# Stop if any cell was added, removed, moved, flipped or resized
-set after [cell_states]
+# Stop if any cell was added, removed, moved, flipped or resized, with renamed cells under their old names
+set after {}
+dict for {name state} [cell_states] {
+  if {[dict exists $renamed $name]} {
+    set name [dict get $renamed $name]
+  }
+  dict set after $name $state
+}
 set changed {}
 dict for {name state} $before {
   if {![dict exists $after $name]} {
@@ -163,7 +197,7 @@ dict for {name state} $after {
 if {[llength $changed]} {
   error "eco: [llength $changed] cells changed, which a metal-only change must not do: [lrange $changed 0 4]"
 }
-progress "eco: every cell where it stood"
+progress "eco: every cell where it stood, [dict size $renamed] renamed"
 
 # Check the antenna rules, since a metal-only change can add no diode
 set antennas [check_antennas -report_file $reports/eco.antenna.rpt]
