@@ -2,6 +2,7 @@
 """Tarpon-SF test vector generator."""
 
 import argparse
+import copy
 import itertools
 import math
 import random
@@ -14,6 +15,11 @@ import tarpon_model as tm  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_OUT = REPOSITORY / "tests" / "cases"
+
+# Line slot, bits 71:68 of cand.hex: the segment of a lane's lines between two mask changes, or a neutral line,
+# and whether the block discarded the line at a masked lane
+SLOT_NEUTRAL = 7
+SLOT_DISCARDED = 8
 
 
 # Case container
@@ -47,7 +53,7 @@ class Case:
 
     def add(self, lane, word):
         decision = self.lanes[lane].decide(word)
-        self.lines.append((self.phase, lane, word, decision))
+        self.lines.append((self.phase, lane, word, decision, 0))
         return decision
 
     def hypothesis_time(self, lane, h):
@@ -61,12 +67,14 @@ class Case:
 
     def stats(self, lane=None):
         chosen = [line for line in self.lines if lane is None or line[1] == lane]
-        accepted = sum(line[3].accept for line in chosen)
-        barred = sum(line[3].barred for line in chosen)
+        decisions = [line[3] for line in chosen if line[3] is not None]
+        accepted = sum(decision.accept for decision in decisions)
+        barred = sum(decision.barred for decision in decisions)
         return len(chosen), accepted, barred
 
     def bins_used(self, lane):
-        return len({line[3].bin for line in self.lines if line[1] == lane and line[3].hist_valid})
+        return len({line[3].bin for line in self.lines
+                    if line[1] == lane and line[3] is not None and line[3].hist_valid})
 
     def summary(self):
         count, accepted, barred = self.stats()
@@ -85,12 +93,50 @@ class Case:
         meta = [f"{len(self.configs):08x}", f"{len(self.lines):08x}"]
         cfg = [f"{tm.pack_config(config, load):016x}"
                for phase in self.configs for config, load in phase]
-        cand = [f"{(phase << 72) | (lane << 64) | word:020x}"
-                for phase, lane, word, _ in self.lines]
-        exp = [f"{decision.expected_word():018x}" for _, _, _, decision in self.lines]
+        cand = [f"{(phase << 72) | (slot << 68) | (lane << 64) | word:020x}"
+                for phase, lane, word, _, slot in self.lines]
+        exp = [f"{0 if decision is None else decision.expected_word():018x}" for _, _, _, decision, _ in self.lines]
 
         for name, lines in (("meta", meta), ("cfg", cfg), ("cand", cand), ("exp", exp)):
             (folder / f"{name}.hex").write_text("\n".join([header] + lines) + "\n")
+
+
+class BlockCase(Case):
+    """A case run through the block's registers, so that the lane mask and the resets act on its lanes."""
+
+    def __init__(self, name, seed, purpose, hypotheses):
+        super().__init__(name, seed, purpose, hypotheses)
+        self.block = tm.Tarpon(hypotheses)
+        self.lanes = self.block.lanes
+
+    def stage(self, configs):
+        for lane, lane_config in enumerate(configs):
+            for name in tm.STAGING_FIELDS:
+                self.block.write(tm.staging_address(lane, name), getattr(lane_config, name))
+
+    def open_phase(self, configs):
+        if self.block.holding != list(configs):
+            raise AssertionError(f"{self.name}: the lanes do not hold the phase's configuration")
+        self.phase += 1
+        self.configs.append([(lane_config, True) for lane_config in configs])
+
+    def apply_phase(self, configs):
+        self.stage(configs)
+        for lane in range(tm.LANES):
+            self.block.write(tm.control_address(lane), tm.CONTROL_APPLY | tm.CONTROL_LOAD_T)
+        self.open_phase(configs)
+
+    def add(self, lane, word, segment=0, neutral=False):
+        decision = self.block.candidate(lane, word)
+        slot = SLOT_NEUTRAL if neutral else segment
+        if decision is None:
+            slot |= SLOT_DISCARDED
+        self.lines.append((self.phase, lane, word, decision, slot))
+        return decision
+
+    def write_mask(self, value):
+        if self.block.write(tm.MASK, value).error:
+            raise AssertionError(f"{self.name}: MASK write answered ERROR")
 
 
 # Candidate builders
@@ -199,6 +245,39 @@ def realistic(case, lane, t_center, sigma=1.0, jitter=1.5, noise_rate=0.2, wrong
 
 def config(window=64, score_limit=4096, step=16, shift=3, t_init=0, hist_shift=4):
     return tm.LaneConfig(window, score_limit, step, shift, t_init, hist_shift)
+
+
+def lane_state(lane):
+    return lane.t, list(lane.history), lane.seq
+
+
+def steady(case, lane, segment):
+    """A candidate that would leave the lane's T where it is, so that its history stays uniform."""
+    rng = case.rng
+    state = case.lanes[lane]
+    while True:
+        if rng.random() < 0.7:
+            h = rng.randrange(case.middle, case.hypotheses)
+            word = exact(rng, case.hypothesis_time(lane, h), rng.randrange(4096))
+        else:
+            word = noise(rng, case.hypothesis_time(lane, case.middle), rng.randrange(4096))
+        if copy.deepcopy(state).decide(word).t_new == state.t:
+            return case.add(lane, word, segment=segment)
+
+
+def neutral(case, lane, count):
+    """Barred candidates that leave the lane exactly as it was, taken or discarded."""
+    rng = case.rng
+    state = case.lanes[lane]
+    before = lane_state(state)
+    if len(set(before[1])) != 1 or before[1][0] != before[0]:
+        raise AssertionError(f"{case.name}: lane {lane} history is not uniform where neutral lines go")
+    for _ in range(count):
+        t_true = case.hypothesis_time(lane, case.middle)
+        word = exact(rng, t_true, rng.randrange(4096), lat=rng.choice(tm.BARRED), barred=True)
+        decision = case.add(lane, word, neutral=True)
+        if decision is None or decision.accept or decision.hist_valid or lane_state(state) != before:
+            raise AssertionError(f"{case.name}: a neutral line changed lane {lane}")
 
 
 # Cases
@@ -607,6 +686,89 @@ def case_load_t(hypotheses):
     return case
 
 
+MASK_LANE = 2
+MASK_SEGMENT_LINES = 32
+MASK_OTHER_LINES = 48
+MASK_NEUTRAL_LINES = 12
+ROUND_MASKS = (0x1, 0x2, 0x4, 0x8, 0xF)
+KEPT_MASK = 0xA
+ROUND_LINES = 24
+
+
+def case_lane_mask(hypotheses):
+    case = BlockCase("lane_mask", 909, "Lane mask. In phase 0, lane 2 runs at full rate and is masked, cleared, "
+                     "masked again and unmasked by a fabric reset, while the other lanes run unmasked. Each later "
+                     "phase follows a compute reset with one mask value: each bit alone, all four, then 0xA kept "
+                     "through the reset.", hypotheses)
+    case.note = ("Lane 2 keeps T constant in phase 0, so the neutral lines (barred candidates) around each change "
+                 "leave no trace whether they are taken or discarded.")
+    rng = case.rng
+    bit = 1 << MASK_LANE
+
+    # Full rate with the mask changing on one lane
+    full_rate = [
+        config(window=12, score_limit=5000, step=3, shift=3, t_init=16 * 1300 + 5, hist_shift=4),
+        config(window=18, score_limit=7000, step=2, shift=2, t_init=16 * 1302, hist_shift=5),
+        config(window=18, score_limit=6000, step=3, shift=2, t_init=16 * 1297 + 9, hist_shift=3),
+        config(window=9, score_limit=4096, step=2, shift=1, t_init=16 * 1298 + 12, hist_shift=3),
+    ]
+    full_rate[MASK_LANE] = config(window=3, score_limit=0, step=1, shift=7, t_init=16 * 1300, hist_shift=2)
+    case.apply_phase(full_rate)
+
+    total = 5 * MASK_OTHER_LINES
+    for segment in range(5):
+        for n in range(MASK_OTHER_LINES):
+            t_center = chamber_time(1300.0, segment * MASK_OTHER_LINES + n, total, 6.0, 4.0)
+            for lane in range(tm.LANES):
+                if lane != MASK_LANE:
+                    realistic(case, lane, t_center)
+                elif n < MASK_SEGMENT_LINES:
+                    steady(case, lane, segment)
+
+        # Change the mask so that every neutral line meets the lane unmasked
+        if segment in (0, 2):
+            neutral(case, MASK_LANE, MASK_NEUTRAL_LINES)
+            case.write_mask(0xFFFFFFF0 | bit)
+        elif segment == 1:
+            case.write_mask(0)
+            neutral(case, MASK_LANE, MASK_NEUTRAL_LINES)
+        elif segment == 3:
+            case.block.fabric_reset()
+            neutral(case, MASK_LANE, MASK_NEUTRAL_LINES)
+
+    masked = [line for line in case.lines if line[1] == MASK_LANE and line[4] & SLOT_DISCARDED]
+    if len(masked) != 2 * MASK_SEGMENT_LINES or case.lanes[MASK_LANE].t != full_rate[MASK_LANE].t_init:
+        raise AssertionError(f"lane_mask: {len(masked)} lines discarded, T ends at {case.lanes[MASK_LANE].t}")
+
+    # Compute resets, the mask written while the lanes wait for their configuration
+    for value in ROUND_MASKS + (KEPT_MASK,):
+        if value == KEPT_MASK:
+            case.write_mask(value)
+        case.block.compute_reset()
+        t_base = 800.0 + 300.0 * len(case.configs)
+        configs = [config(window=rng.randrange(10, 30), score_limit=rng.randrange(4000, 9000),
+                          step=rng.randrange(2, 5), shift=rng.randrange(0, 6),
+                          t_init=round(16 * t_base) + rng.randrange(-24, 24), hist_shift=rng.randrange(2, 6))
+                   for _ in range(tm.LANES)]
+        case.stage(configs)
+        if value != KEPT_MASK:
+            case.write_mask(value)
+        case.block.compute_release()
+        case.open_phase(configs)
+
+        shadows = [copy.deepcopy(lane) for lane in case.lanes]
+        accepts = [0] * tm.LANES
+        for n in range(ROUND_LINES):
+            t_center = chamber_time(t_base, n, ROUND_LINES, 3.0, 2.0)
+            for lane in range(tm.LANES):
+                realistic(case, lane, t_center, noise_rate=0.1)
+                accepts[lane] += shadows[lane].decide(case.lines[-1][2]).accept
+        for lane in range(tm.LANES):
+            if (value >> lane) & 1 and accepts[lane] < ROUND_LINES // 2:
+                raise AssertionError(f"lane_mask: masked lane {lane} would give only {accepts[lane]} segments")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -616,6 +778,7 @@ CASES = {
     "applies": case_applies,
     "resets": case_resets,
     "load_t": case_load_t,
+    "lane_mask": case_lane_mask,
 }
 
 

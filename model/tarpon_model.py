@@ -294,6 +294,8 @@ class Histogram:
 CONTROL = 0x18
 STATUS = 0x1C
 ACTIVE = 0x20
+MASK = 0x038
+MASK_BITS = (1 << LANES) - 1
 PAGE_SIZE = 0x040
 HIST_BASE = 0x1000
 HIST_PAGE = 0x400
@@ -359,6 +361,7 @@ class Tarpon:
         self.histograms = [Histogram() for _ in range(LANES)]
         self.staging = [LaneConfig() for _ in range(LANES)]
         self.holding = [None] * LANES
+        self.mask = 0
         self.in_reset = False
         self.compute_reset()
         self.compute_release()
@@ -378,6 +381,7 @@ class Tarpon:
 
     def fabric_reset(self):
         self.staging = [LaneConfig() for _ in range(LANES)]
+        self.mask = 0
 
     def _transfer(self, index, load_t):
         self.holding[index] = self.staging[index]
@@ -385,7 +389,15 @@ class Tarpon:
 
     # Candidate stream
 
+    def masked(self, index):
+        return bool((self.mask >> index) & 1)
+
     def candidate(self, index, word):
+        """Take a candidate at a lane's port. A masked lane discards it, and None is returned."""
+        if not self.lanes[index].configured:
+            raise RuntimeError("candidate offered to a lane without configuration")
+        if self.masked(index):
+            return None
         decision = self.lanes[index].decide(word)
         if decision.hist_valid:
             self.histograms[index].update(decision.bin)
@@ -415,6 +427,13 @@ class Tarpon:
             if self.in_reset:
                 return ERROR
             return Response(False, self.histograms[index].read((address >> 2) & 0xFF))
+
+        # Lane mask, on lane page 0 only
+        if address == MASK:
+            if write:
+                self.mask = data & MASK_BITS
+                return OKAY
+            return Response(False, self.mask)
 
         # Configuration pages
         if address >= LANES * PAGE_SIZE:

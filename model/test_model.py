@@ -15,6 +15,7 @@ import tarpon_model as tm  # noqa: E402
 MODEL = Path(__file__).resolve().parent
 CASES = MODEL.parent / "tests" / "cases"
 CASE_NAMES = ("workload", "gaps", "same_bin", "distinct_bins", "corners", "applies", "resets", "load_t")
+MASK_CASE = "lane_mask"
 
 
 def straight(rng, t_true, lat=None, cell=0):
@@ -373,7 +374,7 @@ class Registers(unittest.TestCase):
     def snapshot(self, block):
         return (list(block.staging), list(block.holding),
                 [(lane.t, list(lane.history), lane.seq, lane.config) for lane in block.lanes],
-                [list(histogram.counts) for histogram in block.histograms], block.in_reset)
+                [list(histogram.counts) for histogram in block.histograms], block.in_reset, block.mask)
 
     def test_defaults_after_power_up(self):
         block = tm.Tarpon()
@@ -409,7 +410,8 @@ class Registers(unittest.TestCase):
         accesses = [
             (0x002, False, 2), (0x001, True, 2), (0x1002, False, 2),
             (0x000, False, 0), (0x000, True, 1), (0x1000, False, 1), (0x018, True, 0),
-            (0x038, False, 2), (0x03C, True, 2), (0x0F8, False, 2), (0x0FC, False, 2),
+            (0x078, False, 2), (0x0B8, True, 2), (0x03C, True, 2), (0x0F8, False, 2), (0x0FC, False, 2),
+            (0x038, True, 0), (0x03A, True, 1), (0x039, False, 2), (0x038, False, 3),
             (0x100, False, 2), (0x104, True, 2), (0x800, False, 2), (0xFFC, False, 2),
             (0x01C, True, 2), (0x05C, True, 2), (0x020, True, 2), (0x0F4, True, 2),
             (0x1000, True, 2), (0x1FFC, True, 2),
@@ -496,6 +498,84 @@ class Registers(unittest.TestCase):
         self.assertEqual(block.read(tm.active_address(0, "step")).data, 9)
         self.assertEqual(block.read(tm.status_address(0)).data, tm.STATUS_CONFIGURED)
         self.assertEqual((block.lanes[0].t, list(block.lanes[0].history), block.lanes[0].seq), lane_state)
+
+
+class LaneMask(unittest.TestCase):
+    def stream(self, seed, count):
+        rng = random.Random(seed)
+        return [straight(rng, rng.randrange(-6, 7), cell=rng.randrange(4096)).pack() for _ in range(count)]
+
+    def test_register(self):
+        block = tm.Tarpon()
+        self.assertEqual(block.read(tm.MASK), tm.Response(False, 0))
+        self.assertEqual(block.write(tm.MASK, 0xFFFFFFFF), tm.OKAY)
+        self.assertEqual(block.read(tm.MASK), tm.Response(False, 0xF))
+        self.assertEqual(block.write(tm.MASK, 0x12345675), tm.OKAY)
+        self.assertEqual(block.read(tm.MASK).data, 0x5)
+        self.assertEqual(block.read(tm.status_address(0)).data, tm.STATUS_CONFIGURED)
+        self.assertEqual(block.read(tm.active_address(0, "window")).data, 64)
+        self.assertEqual(block.read(tm.staging_address(0, "window")).data, 64)
+
+    def test_masked_lane_discards_and_others_run(self):
+        words = self.stream(30, 40)
+        block = tm.Tarpon()
+        block.write(tm.MASK, 1 << 2)
+        results = [[] for _ in range(tm.LANES)]
+        for n, word in enumerate(words):
+            if n == 10:
+                block.write(tm.MASK, 0)
+            if n == 20:
+                block.write(tm.MASK, 0xF)
+            if n == 30:
+                block.write(tm.MASK, 1 << 2)
+            for lane in range(tm.LANES):
+                results[lane].append(block.candidate(lane, word))
+
+        # Compare with a block that was offered only the candidates kept
+        plain = tm.Tarpon()
+        for lane in range(tm.LANES):
+            kept = range(10, 20) if lane == 2 else list(range(20)) + list(range(30, 40))
+            expected = [None] * len(words)
+            for n in kept:
+                expected[n] = plain.candidate(lane, words[n])
+            self.assertEqual(results[lane], expected)
+            self.assertEqual(block.histograms[lane].counts, plain.histograms[lane].counts)
+            self.assertEqual(block.lanes[lane].seq, plain.lanes[lane].seq)
+
+    def test_discarded_candidates_leave_no_trace(self):
+        words = self.stream(31, 12)
+        block = tm.Tarpon()
+        block.candidate(1, words[0])
+        before = (block.lanes[1].t, list(block.lanes[1].history), block.lanes[1].seq,
+                  list(block.histograms[1].counts))
+        block.write(tm.MASK, 0x2)
+        self.assertTrue(all(block.candidate(1, word) is None for word in words[1:]))
+        self.assertEqual((block.lanes[1].t, list(block.lanes[1].history), block.lanes[1].seq,
+                          list(block.histograms[1].counts)), before)
+
+    def test_fabric_reset_clears_the_mask(self):
+        words = self.stream(32, 2)
+        block = tm.Tarpon()
+        block.write(tm.MASK, 0x9)
+        block.fabric_reset()
+        self.assertEqual(block.read(tm.MASK).data, 0)
+        self.assertIsNotNone(block.candidate(0, words[0]))
+        self.assertIsNotNone(block.candidate(3, words[1]))
+
+    def test_compute_reset_keeps_the_mask(self):
+        words = self.stream(33, 2)
+        block = tm.Tarpon()
+        block.write(tm.MASK, 0x8)
+        block.compute_reset()
+        self.assertEqual(block.read(tm.MASK), tm.Response(False, 0x8))
+        with self.assertRaises(RuntimeError):
+            block.candidate(3, words[0])
+        self.assertEqual(block.write(tm.MASK, 0xC), tm.OKAY)
+        block.compute_release()
+        self.assertEqual(block.read(tm.MASK).data, 0xC)
+        self.assertIsNone(block.candidate(3, words[0]))
+        self.assertIsNone(block.candidate(2, words[0]))
+        self.assertIsNotNone(block.candidate(1, words[1]))
 
 
 class Vectors(unittest.TestCase):
@@ -619,12 +699,57 @@ class Vectors(unittest.TestCase):
         for lane in range(tm.LANES):
             self.assertGreater(sum(d.accept for _, k, d in workload if k == lane), 128)
 
+    def test_lane_mask_case_replays(self):
+        files = {part: read_hex(CASES / MASK_CASE / f"{part}.hex")[1] for part in ("meta", "cfg", "cand", "exp")}
+        phases, count = files["meta"]
+        self.assertEqual((len(files["cfg"]), len(files["cand"]), len(files["exp"])), (4 * phases, count, count))
+
+        # Every phase loads T: phase 0 with APPLY and LOAD_T, the others with the pull after a compute reset
+        lanes = [tm.Lane(case_hypotheses(MASK_CASE)) for _ in range(tm.LANES)]
+        phase = -1
+        discarded = {}
+        segments = {}
+        for line, expected in zip(files["cand"], files["exp"]):
+            line_phase, slot, lane = line >> 72, (line >> 68) & 0xF, (line >> 64) & 0xF
+            if line_phase != phase:
+                self.assertEqual(line_phase, phase + 1)
+                phase = line_phase
+                for index in range(tm.LANES):
+                    config, load_t = tm.unpack_config(files["cfg"][4 * phase + index])
+                    self.assertTrue(load_t)
+                    lanes[index].configure(config, True)
+            if slot & 8:
+                self.assertEqual(expected, 0)
+                discarded.setdefault(phase, set()).add(lane)
+                segments.setdefault((phase, lane), set()).add(slot)
+                continue
+            before = (lanes[lane].t, list(lanes[lane].history), lanes[lane].seq)
+            decision = lanes[lane].decide(line & ((1 << 64) - 1))
+            self.assertEqual(decision.expected_word(), expected)
+            segments.setdefault((phase, lane), set()).add(slot)
+            if slot == 7:
+                self.assertFalse(decision.accept or decision.hist_valid)
+                self.assertEqual((lanes[lane].t, list(lanes[lane].history), lanes[lane].seq), before)
+            if phase == 0 and lane == 2:
+                self.assertEqual(lanes[lane].t, lanes[lane].config.t_init)
+        self.assertEqual(phase, phases - 1)
+
+        # Lane 2 alone changes in phase 0, and each later phase masks whole lanes
+        self.assertEqual(segments[(0, 2)], {0, 2, 4, 7, 9, 11})
+        for lane in (0, 1, 3):
+            self.assertEqual(segments[(0, lane)], {0})
+        masks = [sum(1 << lane for lane in discarded.get(p, ())) for p in range(1, phases)]
+        self.assertEqual(masks, [0x1, 0x2, 0x4, 0x8, 0xF, 0xA])
+        for p in range(1, phases):
+            for lane in range(tm.LANES):
+                self.assertEqual(segments[(p, lane)], {8} if (masks[p - 1] >> lane) & 1 else {0})
+
     def test_generator_rewrites_identical_files(self):
         with tempfile.TemporaryDirectory() as folder:
             hypotheses = str(case_hypotheses("corners"))
             subprocess.run([sys.executable, str(MODEL / "gen_cases.py"), "--out", folder, "--hypotheses", hypotheses],
                            check=True, stdout=subprocess.DEVNULL)
-            for name in CASE_NAMES:
+            for name in CASE_NAMES + (MASK_CASE,):
                 for part in ("meta", "cfg", "cand", "exp"):
                     fresh = (Path(folder) / name / f"{part}.hex").read_text()
                     committed = (CASES / name / f"{part}.hex").read_text()
