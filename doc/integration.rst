@@ -666,13 +666,43 @@ A change list holds one change a line::
     net eco_bit
     disconnect spare_g03_hclk_flop0 D
     connect spare_g03_hclk_flop0 D eco_bit
+    # a spare flop takes the name of the register it becomes
+    rename spare_g03_hclk_flop0 u_control.u_ahb_slave.mask_q\[0\]$_DFFE_PN0P_
 
-``make eco-signoff`` judges the result with the sign-off command's ``frozen`` check (cells, pins, outline and
-base layers as in the signed-off database), and its electrical, slack, DRC and LVS checks. ``make eco-check``
-compares the new GDS with the committed digests of the base layers (below). A change that adds a clock-domain
-crossing also needs its constraint in ``constraints/`` and its scheme in the sign-off configuration, as the
-block's own crossings have, before the whole sign-off can pass. The rehearsal of the stage is run
-``eco-01-rehearsal``.
+Write the change as gates rather than as pins. ``scripts/eco_map.py`` reads a gate list (``flow/eco/*.gates``)
+and the base's DEF, picks the nearest free spare of each kind for every gate, and writes the change list and a
+table of the cells used, their places and the spares left in each part of the die. ``make eco-map-check``
+holds the committed list and table to the generator's output. A spare flop that becomes a register is renamed
+to that register's name in the changed RTL's synthesis, so that the equivalence proofs pair them. The geometry
+of a renamed cell does not change.
+
+``make eco-signoff`` runs the whole sign-off on the result with ``signoff/tarpon_sf.eco.toml``. That
+configuration names the ECO's own design file, whose RTL and bench are the patched copy, the synthesis of the
+changed RTL as ``files.synth``, and a ``frozen`` table that holds the cells, pins, outline and base layers to the
+signed-off database. ``make eco-check`` compares the new GDS with the committed digests of the base layers
+(below). A change that adds a clock-domain crossing also needs its constraint in ``constraints/`` and its scheme
+in the ECO's configuration. The rehearsal of the stage is run ``eco-01-rehearsal``.
+
+Lane mask
+~~~~~~~~~
+
+Release 1.4 is release 1.3 with the lane mask added in the metal layers of the top (run ``release-1.4``). The
+tile is as released. The register, its behaviour and what each reset does to it are in the interface
+specification (register map and resets). Read 0x038 to tell the parts apart: a release 1.3 part answers ERROR,
+a release 1.4 part answers OKAY with the mask.
+
+- The ECO's RTL and bench are ``eco/lane_mask.patch``. ``make eco-sources`` writes the patched copy to
+  ``build/eco/src``, and ``designs/tarpon_sf.eco.json`` names it. ``make eco-synth`` synthesizes it.
+- The change is ``flow/eco/lane_mask.gates``. It uses spare cells of the bus slave's corner for the register, its
+  write strobe, its read-back and the changed address decode, eight spare ``clk`` flops behind one spare gate for
+  the synchronizers, spare buffers as repeaters on the way north, and one spare multiplexer at each lane's
+  ``cand_valid`` input. ``flow/eco/lane_mask.cells.tsv`` lists every cell with its group and place.
+- One spare gate of each clock is turned on. Each feeds two leaf buffers. The leaf that the change does not use
+  takes its input from a tie-low, and so do the clock pins of the unused flops on the leaf that it does use, to
+  keep the clock power within the goal.
+- The changed part's views are in ``views/eco/``. ``views/`` keeps the base's. The changed part's netlist and
+  parasitics are not committed, and ``views/eco/tarpon_sf.digests.txt`` holds their digests.
+- The four mask flops and eight synchronizer flops are spares, so they are off the scan chains.
 
 Base layers
 ~~~~~~~~~~~

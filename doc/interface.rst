@@ -177,6 +177,11 @@ Lane k has a page of configuration registers at 0x040 * k and a histogram window
      - read
      - as 0x00 .. 0x14
      - not reset
+   * - 0x038
+     - ``MASK`` (release 1.4)
+     - read/write
+     - 3:0, bit k masks lane k
+     - 0
    * - 0x1000 + 0x400k + 4b
      - ``HIST[b]``, b = 0 to 255
      - read
@@ -191,9 +196,13 @@ are:
 - ``BUSY``: a configuration transfer of lane k has started and not yet landed,
 - ``IN_RESET``: the compute side is in reset, as seen in the ``hclk`` domain.
 
+``MASK`` exists in lane page 0 only. It reads back as written in bits 3:0 and takes effect as the specification's
+Lane mask section says. A write needs no ``APPLY`` and takes no wait state, and a read takes one, like the other
+registers. On a release 1.3 part 0x038 answers ERROR, so a read of it tells the parts apart.
+
 Every other access gets an ERROR response and changes nothing: an address outside the table (0x100 to 0xFFF
-included), a write to ``STATUS``, ``ACTIVE_*`` or ``HIST``, a transfer that is not a word, and an unaligned
-address.
+included, and offset 0x38 of lanes 1 to 3), a write to ``STATUS``, ``ACTIVE_*`` or ``HIST``, a transfer that is
+not a word, and an unaligned address.
 
 Apply
 ~~~~~
@@ -269,6 +278,10 @@ after the reset is therefore not taken; it is taken once ``cand_ready`` rises. A
 cycle after the reset either finds ``IN_RESET`` still 1 and completes at once, or finds the pull's transfer busy
 and waits for it; either way the lane ends with the staging registers and T loaded from ``t_init``.
 
+On a release 1.4 part ``MASK`` keeps its value through a compute reset. Its ``clk`` copies are cleared while the
+reset is held and follow ``MASK`` again two ``clk`` edges after the synchronized reset is released, which is before
+the pull's transfer lands, so a masked lane discards its first candidate after the reset too.
+
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
@@ -282,6 +295,9 @@ original load flag, so that ``ACTIVE_*`` always shows what the lane uses. For th
 the release, while the synchronizers refill, accesses to ``STATUS``, ``CONTROL`` and ``HIST`` wait. If the fabric
 reset cut a histogram command, the next read of that lane can first wait for the dropped answer, up to about
 twice the 257-cycle bound.
+
+On a release 1.4 part ``hresetn`` low clears ``MASK`` at once, and its ``clk`` copies follow within the window of
+the specification's Lane mask section, so every lane is unmasked within 4 ``clk`` cycles of the assertion.
 
 Because ``hresetn`` is released synchronously to ``hclk``, the slave takes a transfer in the first cycle after
 the release and answers it normally.

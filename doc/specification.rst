@@ -322,6 +322,38 @@ A transfer lands at a cycle that depends on the clock phase, so configuration is
 candidate in the FIFO or the tile), and the ``BUSY`` status bit shows when the transfer has landed. Histogram reads
 and clears cross through a second handshake for each lane.
 
+Lane mask
+~~~~~~~~~
+
+Release 1.4 adds one mask bit per lane, so that a cosmic or calibration run can leave a noisy or dead quarter of
+the chamber out without stalling the hit-pairing block or filling that lane's histogram. The bits form the
+``MASK`` register at 0x038 (lane page 0, offset 14), in the ``hclk`` domain. Software writes it at any time,
+without ``APPLY``, and reads it back. A release 1.3 part answers ERROR at that address, so a read of it tells the
+two apart.
+
+Each bit reaches ``clk`` through a two-flop synchronizer on the compute reset. While the ``clk`` copy of bit k is
+set, every candidate taken at lane k's ``cand_*`` inputs is discarded before the lane's FIFO: it reaches neither
+the tile nor the histogram. ``cand_ready[k]`` keeps its meaning, so a configured lane never holds its input back
+while masked. Candidates already in the FIFO or the tile go on to their segments and histogram updates. The other
+lanes are untouched, and with every bit at 0 the block behaves cycle for cycle as release 1.3.
+
+A write takes effect within a window. Let t_w be the ``hclk`` edge that ends the write's data phase. A candidate
+taken before the data phase begins is treated by the old value. A candidate taken more than N = 4 ``clk`` cycles
+after t_w is treated by the new value. A candidate taken in between is either kept or discarded whole. In RTL
+simulation the new value applies from the third ``clk`` edge after t_w, and the fourth covers a synchronizer that
+resolves late and the two clock trees' insertion delays.
+
+The resets act on the mask as follows:
+
+- ``hresetn`` alone clears ``MASK`` at once, and the ``clk`` copies follow within the window, so every lane is
+  unmasked within N cycles of the reset's assertion.
+- The compute reset alone clears the ``clk`` copies while it is held and leaves ``MASK`` as written. The copies
+  follow ``MASK`` again two ``clk`` edges after the synchronized reset is released. A compute reset leaves every
+  lane unconfigured, with ``cand_ready`` low until the next transfer lands, so no candidate is taken in between.
+
+The mask is added to the release 1.3 part by a change in its metal layers alone, on the spare cells of the top
+(see Spare cells). The RTL and bench changes are a patch that make applies to a copy of the released sources.
+
 Resets
 ~~~~~~
 
