@@ -111,3 +111,30 @@ eco-paths: eco-fill
 	  $(addprefix -i ,$(ECO_BUILD)/final.odb $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/eco_paths.tcl) \
 	  -o $(ECO_BUILD)/reports/eco_paths.rpt -- \
 	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_SDC=$(ECO_SDC) $(TOP_LAYOUT) flow/common/eco_paths.tcl
+
+# Check that the committed change list and table are what the generator writes from the base's DEF, so that a
+# rebuilt base that differs stops the ECO, and show that a changed gate list is caught
+ECO_GATES ?= flow/eco/lane_mask.gates
+ECO_TABLE ?= flow/eco/lane_mask.cells.tsv
+ECO_MAP = python3 scripts/eco_map.py --def $(ECO_BASE_BUILD)/final.def
+ECO_MAP_OUT := build/eco/map
+
+.PHONY: eco-map-check eco-map-check-bad
+
+eco-map-check:
+	@mkdir -p $(ECO_MAP_OUT)
+	@echo "== eco: $(ECO_CHANGES) and $(ECO_TABLE) against the generator's output from $(ECO_BASE_BUILD)/final.def"
+	@$(ECO_MAP) --gates $(ECO_GATES) --out $(ECO_MAP_OUT)/changes --table $(ECO_MAP_OUT)/table.tsv
+	@diff -q $(ECO_MAP_OUT)/changes $(ECO_CHANGES) && diff -q $(ECO_MAP_OUT)/table.tsv $(ECO_TABLE) \
+	  || { echo "== eco: FAILED, the committed change list or table differs from the generator's output"; exit 1; }
+	@echo "== eco: the committed change list and table match"
+	@$(MAKE) --no-print-directory eco-map-check-bad
+
+eco-map-check-bad:
+	@echo "== eco: a gate list whose mask flop of lane 0 moves to another group must give another change list"
+	@sed 's/^gate mask0 flop near=568,206 /gate mask0 flop near=1027,211 /' $(ECO_GATES) > $(ECO_MAP_OUT)/bad.gates
+	@! cmp -s $(ECO_GATES) $(ECO_MAP_OUT)/bad.gates || { echo "== eco: FAILED, the bad gate list was not made"; exit 1; }
+	@$(ECO_MAP) --gates $(ECO_MAP_OUT)/bad.gates --out $(ECO_MAP_OUT)/bad.changes --table $(ECO_MAP_OUT)/bad.tsv > /dev/null
+	@if diff -q $(ECO_MAP_OUT)/bad.changes $(ECO_CHANGES) > /dev/null; then \
+	  echo "== eco: FAILED, the changed gate list gave the committed change list"; exit 1; \
+	else echo "== eco: the changed gate list was caught, as it must be"; fi
