@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed tile.
+"""Floorplan and scan check of a placed tile, and scan check of the top.
 
-Usage: check_floorplan.py --settings SETTINGS.tcl [--floorplan FLOORPLAN.def] [--lef CELLS.lef] PLACED.def
+Usage: check_floorplan.py --settings SETTINGS.tcl [--floorplan FLOORPLAN.def] [--lef CELLS.lef]
+       [--macro-lef MACRO.lef ...] [--scan-only] [--used-spares CELLS.tsv] PLACED.def
 
 Holds the placed DEF, and the floorplan DEF for the starting utilization, to the targets in the
-layout settings. Exits with 1 if any check fails and with 2 if the inputs cannot be read.
+layout settings. The top's settings carry scan targets only, so the top is checked with --scan-only.
+Exits with 1 if any check fails and with 2 if the inputs cannot be read.
 """
 import argparse
 import os
@@ -29,7 +31,7 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+tile\((\w+)\)\s+(.*?)\s*$", line)
+            match = re.match(r"\s*set\s+(?:tile|top)\((\w+)\)\s+(.*?)\s*$", line)
             if match:
                 value = match.group(2)
                 if value.startswith("{") and value.endswith("}"):
@@ -37,6 +39,39 @@ def read_settings(path):
                 else:
                     settings[match.group(1)] = value
     return settings
+
+
+def read_used_spares(path):
+    """Return (old name, new name) of each flop row of an ECO's cell table."""
+    flops = []
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or (header is None and not line.strip()):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields[:2] != ["role", "kind"] or "cell" not in fields or "new_name" not in fields:
+                    raise ValueError(f"{path}:{number}: no cell table header")
+                header = fields
+                continue
+
+            # The cell table ends at the first blank line, and the spare counts by region follow
+            if not line.strip():
+                break
+            if len(fields) != len(header):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
+            row = dict(zip(header, fields))
+            if row["kind"] == "flop":
+                if not row["cell"] and not row["new_name"]:
+                    raise ValueError(f"{path}:{number}: a flop row without a cell name")
+                flops.append((row["cell"], row["new_name"]))
+    if header is None:
+        raise ValueError(f"{path}: no cell table")
+    if not flops:
+        raise ValueError(f"{path}: no flop rows")
+    return flops
 
 
 def read_lef(path):
@@ -274,10 +309,12 @@ def check_keep_outs(check, settings, design, macros, sites):
 class Netlist:
     """Pin-level connectivity of a DEF."""
 
-    def __init__(self, design, macros, spares=()):
+    def __init__(self, design, macros, spares=(), scan_ports=("scan_in", "scan_out")):
         self.design = design
         self.macros = macros
         self.spares = set(spares)
+        self.macro_scan_in = re.compile(rf"^{re.escape(scan_ports[0])}\[(\d+)\]$")
+        self.macro_scan_out = scan_ports[1]
         self.net_of = {}
         self.loads = defaultdict(list)
         self.driver = {}
@@ -306,8 +343,17 @@ class Netlist:
                 return pins
         return None
 
+    def macro_chain_end(self, inst, pin):
+        """Return the scan output of a macro's chain whose scan input is this pin, or None."""
+        match = self.macro_scan_in.match(pin)
+        if not match:
+            return None
+        end = f"{self.macro_scan_out}[{match.group(1)}]"
+        return end if end in self.macros[self.master(inst)][2] else None
+
     def forward(self, net):
-        """Return the SCD pins, spare flop pins and output ports that a net reaches through buffers and inverters."""
+        """Return the SCD pins, spare flop pins, macro scan inputs and output ports that a net reaches through
+        buffers and inverters."""
         found = []
         pending = [net]
         seen = set()
@@ -319,7 +365,7 @@ class Netlist:
             for inst, pin in self.loads[net]:
                 if inst == "PIN" or inst in self.spares:
                     found.append((inst, pin))
-                elif pin == "SCD":
+                elif pin == "SCD" or self.macro_chain_end(inst, pin):
                     found.append((inst, pin))
                 else:
                     pins = self.through(inst, TREE_CELLS)
@@ -347,42 +393,114 @@ def is_flop(master, macros):
     return master.startswith(("sg13g2_dfr", "sg13g2_dll")) or "SCD" in macros[master][2]
 
 
-def check_scan(check, settings, design, macros):
+def chain_clocks(settings, design):
+    """Return {chain: clock}, with None for a chain that passes straight through a macro's chain.
+
+    The tile gives a count of chains on one clock, the top the chain numbers of each clock.
+    """
+    chains = settings["scan_chains"]
+    if isinstance(chains, str):
+        return {chain: settings["scan_clock"] for chain in range(int(chains))}
+    clocks = {}
+    for clock, numbers in re.findall(r"(\S+)\s+\{([^{}]*)\}", " ".join(chains)):
+        clocks.update((int(number), clock) for number in numbers.split())
+    if not clocks:
+        raise KeyError("scan_chains")
+    start = re.compile(rf"^{re.escape(settings['scan_in'])}\[(\d+)\]$")
+    numbers = [int(match.group(1)) for match in map(start.match, design["pins"]) if match]
+    return {chain: clocks.get(chain) for chain in range(max(numbers + list(clocks)) + 1)}
+
+
+def find_used_spares(design, macros, used):
+    """Return {name: spare name} of the flops of the ECO's table, each found by its new name or else its old
+    one, and the rows that are found by neither or by both."""
+    found = {}
+    problems = []
+    for old, new in used:
+        names = [name for name in (new, old) if name in design["components"]
+                 and is_flop(design["components"][name][0], macros)]
+        if names:
+            found[names[0]] = old
+        if not names:
+            problems.append("no flop " + " or ".join(name for name in (new, old) if name))
+
+        # A spare still beside its new name means that the layout was built from another table
+        elif len(names) == 2 and new != old:
+            problems.append(f"{old} beside {new}")
+    return found, problems
+
+
+def join_numbers(numbers):
+    """Write a sorted list of chain numbers with runs as ranges (16-22)."""
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(str(low) if low == high else f"{low}-{high}" for low, high in runs)
+
+
+def check_scan(check, settings, design, macros, used=None):
     # Spare flops are inserted after stitching and must stay off every chain
     spares = {name for name, (master, _) in design["components"].items()
               if name.startswith(SPARE_PREFIX) and is_flop(master, macros)}
-    netlist = Netlist(design, macros, spares)
-    count = int(settings["scan_chains"])
+
+    # The ECO's flops are spares put to use, so they keep the spares' rules under their new names
+    eco_flops = {}
+    if used is not None:
+        eco_flops, problems = find_used_spares(design, macros, used)
+        check.result(not problems, f"every flop of the ECO found once ({len(used) - len(problems)} of {len(used)})"
+                                   f"{': ' + ', '.join(problems) if problems else ''}")
+    off_chain = spares | set(eco_flops)
+    netlist = Netlist(design, macros, off_chain, (settings["scan_in"], settings["scan_out"]))
+    planned = chain_clocks(settings, design)
+    count = len(planned)
     flops = {name for name, (master, _) in design["components"].items()
-             if "SCD" in macros[master][2] and name not in spares}
+             if "SCD" in macros[master][2] and name not in off_chain}
     plain = [name for name, (master, _) in design["components"].items()
-             if (master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll")) and name not in spares]
+             if (master.startswith("sg13g2_dfr") or master.startswith("sg13g2_dll")) and name not in off_chain]
     check.result(not plain, f"every flop a scan flop{': ' + ', '.join(plain[:5]) if plain else ''}")
 
-    lengths = []
+    lengths = {}
     chained = set()
     spares_chained = {}
+    passed = set()
     faults = []
     clocks = []
-    for chain in range(count):
+    for chain, clock in planned.items():
         start = f"{settings['scan_in']}[{chain}]"
         end = f"{settings['scan_out']}[{chain}]"
         net = design["pins"].get(start, {}).get("net")
         members = []
+        through = []
         while True:
             reached = netlist.forward(net) if net else []
-            met = sorted({inst for inst, _ in reached if inst in spares})
-            scan_pins = [inst for inst, pin in reached if pin == "SCD" and inst not in spares]
+            met = sorted({inst for inst, _ in reached if inst in off_chain})
+            scan_pins = [inst for inst, pin in reached if pin == "SCD" and inst not in off_chain]
+            macro_pins = [(inst, pin) for inst, pin in reached
+                          if inst != "PIN" and inst not in off_chain and pin != "SCD"]
             if any(spare in spares_chained for spare in met):
                 faults.append(f"chain {chain} meets {met[0]} twice")
                 break
             spares_chained.update((spare, chain) for spare in met)
-            if ("PIN", end) in reached and not scan_pins:
+            if ("PIN", end) in reached and not scan_pins and not macro_pins:
                 break
 
             # Step over a spare that sits alone in the chain, so that the rest of the chain is still traced
-            if len(met) == 1 and not scan_pins:
+            if len(met) == 1 and not scan_pins and not macro_pins:
                 net = netlist.net_of.get((met[0], "Q"))
+                continue
+
+            # Step through a hard macro's chain, whose flops the macro's own check counts
+            if len(macro_pins) == 1 and not scan_pins:
+                inst, pin = macro_pins[0]
+                if (inst, pin) in passed:
+                    faults.append(f"chain {chain} meets {inst}/{pin} twice")
+                    break
+                passed.add((inst, pin))
+                through.append(f"{inst}/{pin}")
+                net = netlist.net_of.get((inst, netlist.macro_chain_end(inst, pin)))
                 continue
             if len(scan_pins) != 1:
                 faults.append(f"chain {chain} breaks after {len(members)} flops ({len(scan_pins)} next flops)")
@@ -394,20 +512,54 @@ def check_scan(check, settings, design, macros):
             members.append(flop)
             chained.add(flop)
             net = netlist.net_of.get((flop, "Q"))
-        lengths.append(len(members))
+        if clock is None:
+            if len(through) != 1 or members:
+                faults.append(f"chain {chain} passes {len(through)} macro chains and {len(members)} flops, "
+                              f"not one macro chain alone")
+            continue
+        if through:
+            faults.append(f"chain {chain} passes through {', '.join(through)}")
+        lengths[chain] = len(members)
         roots = {netlist.clock_root(flop) for flop in members}
-        clocks.append(roots)
-        if roots != {settings["scan_clock"]}:
+        clocks.append((roots, clock))
+        if roots != {clock}:
             faults.append(f"chain {chain} has the clocks {sorted(str(root) for root in roots)}")
 
-    check.result(not faults and len(lengths) == count, f"{count} chains traced{': ' + '; '.join(faults[:4]) if faults else ''}")
+    check.result(not faults and len(lengths) + len(passed) == count,
+                 f"{count} chains traced{': ' + '; '.join(faults[:4]) if faults else ''}")
     check.result(chained == flops, f"every scan flop on a chain ({len(chained)} of {len(flops)})")
-    on_chain = [f"{spare} on chain {chain}" for spare, chain in sorted(spares_chained.items())]
+    on_chain = [f"{spare} on chain {chain}" for spare, chain in sorted(spares_chained.items()) if spare in spares]
     check.result(not on_chain, f"every spare flop off the chains ({len(spares) - len(on_chain)} of {len(spares)})"
                                f"{': ' + ', '.join(on_chain[:5]) if on_chain else ''}")
-    check.result(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chains balanced: {', '.join(map(str, lengths))} flops")
-    check.result(all(roots == {settings['scan_clock']} for roots in clocks),
-                 f"one clock ({settings['scan_clock']}) on each chain")
+    if used is not None:
+        eco_on_chain = [f"{flop} on chain {chain}" for flop, chain in sorted(spares_chained.items())
+                        if flop in eco_flops]
+        check.result(not eco_on_chain,
+                     f"every flop of the ECO off the chains ({len(eco_flops) - len(eco_on_chain)} of {len(eco_flops)})"
+                     f"{': ' + ', '.join(eco_on_chain) if eco_on_chain else ''}")
+        print(f"-- flops of the ECO, not scanned ({len(eco_flops)}):")
+        for name, old in sorted(eco_flops.items()):
+            print(f"--   {name}{f' (was {old})' if old and old != name else ''}")
+
+    # Chains are balanced among the chains of each clock
+    groups = defaultdict(list)
+    for chain, length in lengths.items():
+        groups[planned[chain]].append(length)
+    balanced = bool(lengths) and all(max(group) - min(group) <= 1 for group in groups.values())
+    if len(groups) <= 1:
+        check.result(balanced, f"chains balanced: {', '.join(map(str, lengths.values()))} flops")
+        check.result(all(roots == {clock} for roots, clock in clocks),
+                     f"one clock ({next(iter(groups), None)}) on each chain")
+    else:
+        check.result(balanced, "chains balanced: " + "; ".join(
+            f"{clock} {', '.join(map(str, group))}" for clock, group in groups.items()) + " flops")
+        check.result(all(roots == {clock} for roots, clock in clocks), "one clock on each chain (" + ", ".join(
+            f"{clock} on {join_numbers([chain for chain in lengths if planned[chain] == clock])}"
+            for clock in groups) + ")")
+    if passed:
+        straight = [chain for chain, clock in planned.items() if clock is None]
+        check.result(len(passed) == len(straight),
+                     f"chains {join_numbers(straight)} each pass one macro's chain ({len(passed)} of {len(straight)})")
 
 
 def main():
@@ -418,6 +570,9 @@ def main():
                                                       "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--macro-lef", action="append", default=[], help="views of the hard macros")
+    parser.add_argument("--scan-only", action="store_true", help="run the scan checks alone")
+    parser.add_argument("--used-spares", help="cell table of an ECO, whose flop rows name the spare flops it uses")
     parser.add_argument("placed")
     args = parser.parse_args()
 
@@ -425,20 +580,28 @@ def main():
         settings = read_settings(args.settings)
         macros, sites = read_lef(args.lef)
         sites.update(read_lef(args.tech_lef)[1])
+        for path in args.macro_lef:
+            macros.update(read_lef(path)[0])
+        used = read_used_spares(args.used_spares) if args.used_spares else None
         placed = read_def(args.placed)
         floorplan = read_def(args.floorplan) if args.floorplan else placed
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
     print(f"-- checking {args.placed} against {args.settings}")
+    if args.used_spares:
+        print(f"-- flops of the ECO from {args.used_spares}")
 
     check = Check()
     try:
-        check_outline(check, settings, floorplan, placed, macros, sites)
-        check_pins(check, settings, placed)
-        check_layers(check, settings, placed)
-        check_keep_outs(check, settings, placed, macros, sites)
-        check_scan(check, settings, placed, macros)
+        if args.scan_only:
+            print("-- scan checks only")
+        else:
+            check_outline(check, settings, floorplan, placed, macros, sites)
+            check_pins(check, settings, placed)
+            check_layers(check, settings, placed)
+            check_keep_outs(check, settings, placed, macros, sites)
+        check_scan(check, settings, placed, macros, used)
     except KeyError as error:
         print(f"check_floorplan: missing setting or cell {error}")
         return 2

@@ -136,6 +136,41 @@ def bus_widths(pins):
     return widths
 
 
+# Return (old name, new name) of each flop row of an ECO's cell table, as the netlist spells them
+def read_used_spares(path):
+    flops = []
+    header = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or (header is None and not line.strip()):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields[:2] != ["role", "kind"] or "cell" not in fields or "new_name" not in fields:
+                    raise CheckError(f"{path}:{number}: no cell table header")
+                header = fields
+                continue
+
+            # The cell table ends at the first blank line, and the spare counts by region follow
+            if not line.strip():
+                break
+            if len(fields) != len(header):
+                raise CheckError(f"{path}:{number}: {len(fields)} fields, the header has {len(header)}")
+            row = dict(zip(header, fields))
+            if row["kind"] == "flop":
+                if not row["cell"] and not row["new_name"]:
+                    raise CheckError(f"{path}:{number}: a flop row without a cell name")
+
+                # The table gives DEF names, whose brackets are escaped
+                flops.append(tuple(re.sub(r"\\(.)", r"\1", row[key]) for key in ("cell", "new_name")))
+    if header is None:
+        raise CheckError(f"{path}: no cell table")
+    if not flops:
+        raise CheckError(f"{path}: no flop rows")
+    return flops
+
+
 # Netlist
 
 TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*|\d+|[()\[\]{}.,;:=#]")
@@ -278,7 +313,7 @@ class Netlist:
 # Drivers of every net bit, and the pins that stop or pass a trace
 class Graph:
 
-    def __init__(self, netlist, cells, macros):
+    def __init__(self, netlist, cells, macros, used=()):
         self.netlist = netlist
         self.cells = cells
         self.macros = macros
@@ -308,6 +343,19 @@ class Graph:
                     if directions.get(pin_bit) == "output":
                         self.drivers[net] = ("pin", name, pin_bit)
 
+        # Find the ECO's flops by their new names, or else by their spare names
+        # A spare still beside its new name means that the layout was built from another table.
+        self.eco_flops = {}
+        self.eco_problems = []
+        for old, new in used:
+            names = [name for name in (new, old) if name in netlist.instances and self.is_flop(name)]
+            if names:
+                self.eco_flops[names[0]] = old
+            if not names:
+                self.eco_problems.append("matches no instance: " + " or ".join(name for name in (new, old) if name))
+            elif len(names) == 2 and new != old:
+                self.eco_problems.append(f"found twice: {old} beside {new}")
+
     def directions(self, cell):
         if cell in self.cells:
             view = self.cells[cell]
@@ -328,8 +376,12 @@ class Graph:
         return cell in self.cells and any("IQ" in function for function in self.cells[cell]["outputs"].values())
 
     # Spare flops are inserted after stitching, so they are never shifted and must stay off the chains
+    # The flops of an ECO are spares put to use, and keep that rule under their new names.
     def is_spare_flop(self, instance):
-        return instance.startswith(SPARE_PREFIX) and self.is_flop(instance)
+        return (instance.startswith(SPARE_PREFIX) or instance in self.eco_flops) and self.is_flop(instance)
+
+    def is_eco_flop(self, instance):
+        return instance in self.eco_flops
 
     def must_shift(self, instance):
         return self.is_scan_flop(instance) and not self.is_spare_flop(instance)
@@ -400,7 +452,8 @@ def trace_chains(graph, chains, tiles):
             # Trace on through a spare flop so that the rest of the chain is still checked
             if end[0] == "spare":
                 result["spares"].append(flop)
-                result["problems"].append(f"spare flop {flop} is on the chain")
+                kind = "flop of the ECO" if graph.is_eco_flop(flop) else "spare flop"
+                result["problems"].append(f"{kind} {flop} is on the chain")
                 end = graph.trace(graph.net(flop, "SCD" if graph.is_scan_flop(flop) else "D"))
                 continue
             result["flops"].append(flop)
@@ -541,6 +594,45 @@ def add_spare_to_chain(netlist, graph, chains, out):
     return copy
 
 
+# Copy the netlist with the first renamed flop of the ECO put between the middle flop of one chain and the flop
+# before it
+def add_eco_flop_to_chain(netlist, graph, chains, out):
+    renamed = sorted(name for name, old in graph.eco_flops.items() if name != old)
+    if not renamed:
+        raise CheckError("no renamed flop of the ECO to put into a chain")
+    eco_flop = renamed[0]
+    chain = next((result for result in chains if result["flops"]), None)
+    if chain is None:
+        raise CheckError("no chain holds a flop to put the flop of the ECO before")
+    flop = chain["flops"][len(chain["flops"]) // 2]
+    text = netlist.read_text()
+
+    # Return the match of an instance and of one of its pins
+    def find(name, pin):
+        escaped = re.escape(f"\\{name} " if not re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) else name)
+        instance = re.search(r"\s" + escaped + r"\s*\(((?:[^;])*?)\);", text, re.S)
+        connection = re.search(rf"\.{pin}\(([^)]*)\)", instance.group(1)) if instance else None
+        if not connection or not connection.group(1).strip():
+            raise CheckError(f"could not find the net on {name}/{pin} in {netlist}")
+        return instance, connection
+
+    def reconnect(name, pin, net):
+        nonlocal text
+        instance, connection = find(name, pin)
+        ports = instance.group(1)[:connection.start()] + f".{pin}({net})" + instance.group(1)[connection.end():]
+        text = text[:instance.start(1)] + ports + text[instance.end(1):]
+
+    # Feed the ECO's flop from the chain, and the chain's next flop from the ECO's flop
+    scan_net = find(flop, "SCD")[1].group(1)
+    output_net = find(eco_flop, "Q")[1].group(1)
+    reconnect(eco_flop, "D", scan_net)
+    reconnect(flop, "SCD", output_net)
+    copy = out / f"{netlist.stem}_eco_chained.v"
+    copy.write_text(text)
+    say(f"put {eco_flop} into chain {chain['chain']} before {flop} in {copy.relative_to(ROOT)}")
+    return copy
+
+
 # Bench
 
 # A stand-in for the hard tile that only wires each scan_in bit to its scan_out bit
@@ -630,7 +722,9 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pseudo-random pattern through every scan chain of a layout.")
     parser.add_argument("--level", default="tarpon_tile", choices=sorted(LEVELS))
     parser.add_argument("--stage", default="place", help="layout stage whose DEF is read (build/LEVEL/STAGE.def)")
+    parser.add_argument("--build", help="folder of the layout stages (build/LEVEL)")
     parser.add_argument("--def", dest="def_path", help="DEF to read instead of the stage's")
+    parser.add_argument("--used-spares", help="cell table of an ECO, whose flop rows name the spare flops it uses")
     parser.add_argument("--out", help="work folder (build/checks/scan_shift_LEVEL)")
     parser.add_argument("--margin", type=int, default=100, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
@@ -640,6 +734,8 @@ def main():
                         help="leave the scan input of one flop open in a copy of the netlist, to show that the check fails")
     faults.add_argument("--spare-in-chain", action="store_true",
                         help="put a spare flop into one chain of a copy of the netlist, to show that the check fails")
+    faults.add_argument("--used-spare-in-chain", action="store_true",
+                        help="put a flop of the ECO into one chain of a copy of the netlist, to show that the check fails")
     arguments = parser.parse_args()
 
     # Exit with 1 when a chain fails and with 2 when the check could not run
@@ -663,7 +759,12 @@ def run(arguments):
     config = LEVELS[level]
     out = Path(arguments.out) if arguments.out else ROOT / "build" / "checks" / f"scan_shift_{level}"
     out = out if out.is_absolute() else ROOT / out
-    def_path = Path(arguments.def_path) if arguments.def_path else ROOT / "build" / level / f"{arguments.stage}.def"
+    build = Path(arguments.build) if arguments.build else Path("build") / level
+    build = build if build.is_absolute() else ROOT / build
+    def_path = Path(arguments.def_path) if arguments.def_path else build / f"{arguments.stage}.def"
+    if arguments.used_spare_in_chain and not arguments.used_spares:
+        raise CheckError("--used-spare-in-chain needs --used-spares")
+    used = read_used_spares(arguments.used_spares) if arguments.used_spares else []
     simulate = os.environ.get("SIMULATE")
     if not simulate:
         raise CheckError("SIMULATE is not set (run the check through make)")
@@ -693,7 +794,7 @@ def run(arguments):
     cells = read_liberty_cells(CELL_LIBERTY)
     macros = read_lef_macros(config["lefs"])
     netlist = Netlist(netlist_path)
-    graph = Graph(netlist, cells, macros)
+    graph = Graph(netlist, cells, macros, used)
     say(f"wrote {netlist_path.name} ({len(netlist.instances)} instances) and the cell models in {time.time() - step:.1f} s")
     settings["held_high"] = [port for port in settings["held_high"] if port in netlist.ports]
     missing = [port for port in settings["clocks"] + ["scan_en"] if port not in netlist.ports]
@@ -719,25 +820,39 @@ def run(arguments):
 
     # Trace the chains
     traced, chained = trace_chains(graph, chains, tiles)
-    if arguments.break_chain or arguments.spare_in_chain:
-        edit = break_chain if arguments.break_chain else add_spare_to_chain
+    if arguments.break_chain or arguments.spare_in_chain or arguments.used_spare_in_chain:
+        edit = break_chain if arguments.break_chain else \
+            add_spare_to_chain if arguments.spare_in_chain else add_eco_flop_to_chain
         netlist_path = edit(netlist_path, graph, traced, out)
         netlist = Netlist(netlist_path)
-        graph = Graph(netlist, cells, macros)
+        graph = Graph(netlist, cells, macros, used)
         traced, chained = trace_chains(graph, chains, tiles)
     flops = [name for name in netlist.instances if graph.must_shift(name)]
-    spares = [name for name in netlist.instances if graph.is_spare_flop(name)]
+    spares = [name for name in netlist.instances if name.startswith(SPARE_PREFIX) and graph.is_flop(name)]
     unchained = [name for name in flops if name not in chained]
-    spares_chained = [(name, result["chain"]) for result in traced for name in result["spares"]]
+    all_chained = [(name, result["chain"]) for result in traced for name in result["spares"]]
+    spares_chained = [(name, chain) for name, chain in all_chained if name.startswith(SPARE_PREFIX)]
+    eco_chained = [(name, chain) for name, chain in all_chained if graph.is_eco_flop(name)]
     wrong_enables = check_enables(graph)
     say(f"traced {chains} chains: {len(flops) - len(unchained)} of {len(flops)} scan flops are on a chain")
     say(f"spares: {len(spares) - len(spares_chained)} of {len(spares)} spare flops are off the chains")
+    if arguments.used_spares:
+        say(f"ECO: {len(graph.eco_flops) - len(eco_chained)} of {len(graph.eco_flops)} flops of the ECO are off "
+            f"the chains, {len(used)} listed in {arguments.used_spares}")
     say(f"scan enable: {len(flops) - len(wrong_enables)} of {len(flops)} scan flops take SCE from scan_en")
-    structure_ok = not unchained and not wrong_enables and not spares_chained
+    structure_ok = not unchained and not wrong_enables and not all_chained and not graph.eco_problems
     for name in unchained[:5]:
         say(f"  not on a chain: {name}")
     for name, chain in spares_chained[:5]:
         say(f"  spare on chain {chain}: {name}")
+    for name, chain in eco_chained:
+        say(f"  flop of the ECO on chain {chain}: {name}")
+    for problem in graph.eco_problems:
+        say(f"  flop of the ECO {problem}")
+    if graph.eco_flops:
+        say(f"flops of the ECO, not scanned ({len(graph.eco_flops)}):")
+        for name, old in sorted(graph.eco_flops.items()):
+            say(f"  {name}{f' (was {old})' if old and old != name else ''}")
     for name, source in wrong_enables[:5]:
         say(f"  SCE of {name} comes from {source}")
 
