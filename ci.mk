@@ -81,9 +81,9 @@ signoff:
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-route top-gds handoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory eco-sources eco-synth eco-gds eco-handoff
+	$(MAKE) --no-print-directory eco-sources eco-synth eco-power-connect eco-gds eco-handoff
 	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco-check eco-map-check eco-paths eco-picture eco-scan-check eco-scan-check-bad
+	$(MAKE) --no-print-directory eco-check eco-map-check eco-paths eco-picture eco-masks eco-scan-check eco-scan-check-bad
 	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
 	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling tile-sources-check worst-paths

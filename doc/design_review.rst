@@ -8,7 +8,8 @@ added findings C1 to C5, and a reading of release 1.0 as chip integration reads 
 to H5. Release 1.2 added the power and clock items P1 to P8, and the reading of its plan against its budgets
 added V1 to V5. Release 1.3 added the spare cells and the metal-only change (E1, E2), the open findings of
 release 1.2 (Q1 to Q4), and a reading of its plan for failures at its budgets, at mode changes and at the next
-release's metal-only change (W1 to W5). Each row gives the failing case, its severity, the fix
+release's metal-only change (W1 to W5). Release 1.4 added the lane mask by a metal-only change (F1 to F5) and
+the findings of its plan's reading (K1 to K5). Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -358,3 +359,67 @@ the testbench guide.
      - Committed digests of the signed-off base layers, checked before and after the ECO, with bad cases on
        cells, fill and wells.
      - ``make base-check-bad``; run ``eco-01-rehearsal``
+   * - F1
+     - Software cannot leave a noisy or dead quarter of the chamber out without stalling the hit-pairing block or
+       filling that lane's histogram.
+     - medium
+     - ``MASK`` at 0x038 in ``hclk``, each bit synchronized into ``clk`` on the compute reset, a masked lane's
+       candidates discarded before its FIFO with ``cand_ready`` unchanged, a stated window of 4 ``clk`` cycles and
+       each reset's effect.
+     - bench run ``registers`` of the patched copy; ``release-1.4`` (bench, equiv, rtl)
+   * - F2
+     - A change asked for as an ECO could be judged against the base's RTL and bench, or leave its crossing,
+       views and scan state unchecked.
+     - high
+     - A patch applied to a copy, a design file and configuration of the ECO's own, the changed RTL synthesized
+       as ``files.synth``, spares renamed to their registers, the crossing constrained and listed, views under
+       ``views/eco/``, scan checks that know the spares used.
+     - ``release-1.4`` (sign-off of ``tarpon_sf.eco``, ``make eco-scan-check``)
+   * - F3
+     - Turning spare clock gates on could spend the power goal's margin, and long nets to the lanes could break
+       slew or antenna rules.
+     - high
+     - One gate of each clock in the slave's corner, unused leaves and flops stopped, power measured on the
+       connected netlist before routing, repeaters on the way north, the layers touched listed.
+     - ``release-1.4`` (power, ``make eco-masks``); ``make eco-power-connect``
+   * - F4
+     - The mask could be untested inside the bench's twelve runs, or break the locked cases.
+     - medium
+     - Tests in ``registers`` with a generated case of its own, mutants and coverage on the patched RTL, gate
+       simulation on both netlists, the ECO's function checks in CI.
+     - ``release-1.4`` (bench, coverage, mutants, gatesim); CI step ``ci-function-eco``
+   * - F5
+     - The top's ``clk`` skew rose in release 1.3 with no cause found, and the stricter antenna deck and the idle
+       power were not run on it.
+     - low
+     - The cause traced to the spare gates counted as tree sinks and to the recovery stage's downsized leaves in
+       front of clock gates.
+     - run ``top-11-skew-trace``; ``release-1.4`` (antenna, idle power)
+   * - K1
+     - Mask bits in the unused bits of a staging register would be written at random by the locked ``applies``
+       case.
+     - high
+     - A new address with its error decode.
+     - bench run ``registers`` of the patched copy
+   * - K2
+     - The ECO's configuration named the base's design file, so ``rtl`` would fail and the bench would not see
+       the mask.
+     - high
+     - A design file of the ECO naming the patched copy, which make writes first.
+     - ``release-1.4`` (design, rtl)
+   * - K3
+     - A full FIFO cannot be reached at the ports, and the bench stands at twelve runs.
+     - medium
+     - Tests at full rate and after a compute reset, in ``registers``.
+     - bench run ``registers`` of the patched copy
+   * - K4
+     - One set of committed views cannot hold both parts without failing one configuration's ``rebuilt`` check.
+     - medium
+     - The changed part's views under ``views/eco/``.
+     - ``release-1.4`` (rebuilt of both configurations)
+   * - K5
+     - Synchronizers near each FIFO would turn on up to four ``clk`` spare gates, over the power goal.
+     - high
+     - The register and synchronizers behind one gate of each clock in the slave's corner, measured before
+       routing.
+     - ``make eco-power-connect``; ``release-1.4`` (power)

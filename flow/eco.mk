@@ -138,3 +138,18 @@ eco-map-check-bad:
 	@if diff -q $(ECO_MAP_OUT)/bad.changes $(ECO_CHANGES) > /dev/null; then \
 	  echo "== eco: FAILED, the changed gate list gave the committed change list"; exit 1; \
 	else echo "== eco: the changed gate list was caught, as it must be"; fi
+
+# A picture of the change's cells and nets on the ECO'd top
+.PHONY: eco-picture
+eco-picture: eco-route
+	@cd scripts && python3 eco_picture.py --def ../$(ECO_BUILD)/routed.def \
+	  --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ../,$(filter build/%,$(TOP_MACRO_LEFS))) \
+	  $(addprefix --lef ,$(filter-out build/%,$(TOP_MACRO_LEFS))) \
+	  --changes ../$(ECO_CHANGES) --table ../$(ECO_TABLE) --png ../build/$(TOP)_eco.png
+
+# List the GDS layers, and so the masks, that the change touched
+.PHONY: eco-masks
+eco-masks: eco-gds
+	@echo "== eco: layers of $(ECO_BUILD)/final.gds against $(ECO_BASE_BUILD)/final.gds"
+	@cd scripts && $(or $(PYTHON_EXE),python3) masks_touched.py ../$(ECO_BASE_BUILD)/final.gds ../$(ECO_BUILD)/final.gds \
+	  --top $(TOP) --out ../build/eco/masks_touched.tsv

@@ -140,6 +140,7 @@ def main():
 
     used = {}
     chosen = {}
+    names_now = {}
     changes = []
 
     # Loads on each spare tie-low net, which the kit's fanout limit caps
@@ -208,6 +209,7 @@ def main():
                 pins.append(f"{pin}={signal}")
             if rename:
                 changes.append(f"rename {spare} {rename}")
+                names_now[spare] = rename
             rows.append((role, kind, spare, group, x, y, " ".join(pins), rename or ""))
         elif action == "rewire":
             # rewire CELL/PIN SIGNAL: move an existing input onto another signal
@@ -248,6 +250,22 @@ def main():
                 low, distance = tie_low(flop, "CLK", cells[flop][1:])
                 used[flop] = f"unclocked from {net}"
                 rows.append((f"unclocked", "flop", flop, spares[flop][1], cells[flop][1], cells[flop][2], f"CLK={low}", ""))
+        elif action == "move_clock":
+            # move_clock NET TO_NET: the change's flops on a clock net move to another net of the same tree
+            net, target = words[1], words[2]
+            if net not in net_pins or target not in net_pins:
+                fail(f"line {number}: no net {net if net not in net_pins else target}")
+            flops = [inst for inst, pin in net_pins[net] if pin == "CLK" and inst in spares and inst in used
+                     and not used[inst].startswith("unclocked")]
+            if not flops:
+                fail(f"line {number}: no flop of the change on {net}")
+            for flop in flops:
+                name = names_now.get(flop, flop)
+                changes.append(f"# {used[flop]}: {name} takes its clock from {target} instead of {net}")
+                changes.append(f"disconnect {name} CLK")
+                changes.append(f"connect {name} CLK {target}")
+                rows.append(("clock moved", "flop", flop, spares[flop][1], cells[flop][1], cells[flop][2],
+                             f"CLK={target}", ""))
         elif action == "stop":
             # stop BUFFER: a clock tree buffer that serves no flop of the change takes its input from a tie-low
             inst = words[1]

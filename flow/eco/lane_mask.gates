@@ -100,6 +100,10 @@ rewire _18791_/A eco_fifo_valid3
 # Each gate feeds two leaf buffers of eight and seven flops. The change uses flops of one leaf of each gate, so the
 # other leaf buffer takes its input from a tie-low, and the unused flops of the used hclk leaf stop as well.
 unclock spare_clock_gate_hclk0_clock_tree_0_0_net
-unclock spare_clock_gate_clk1_clock_tree_0_0_net
 stop spare_clock_gate_hclk0_clock_tree_0_1
 stop spare_clock_gate_clk1_clock_tree_0_1
+
+# The clk leaf buffer gave its eight flops a 154 ps clock slew at the typical corner, over the limit of 150 ps, so
+# the flops take their clock from the gate's root buffer and the leaf buffer stops too
+move_clock spare_clock_gate_clk1_clock_tree_0_0_net spare_clock_gate_clk1_clock
+stop spare_clock_gate_clk1_clock_tree_0_0
