@@ -1,3 +1,3 @@
-ba4f217cb8b0d29a06f4f3f3659f1e4553fb21f424ae4441d5723826ea5aff69  tarpon_sf.v
-80a37ba9be2fc79011076579ea276a4c9eba39d0673a282ab74255625f09c419  tarpon_sf_slow_1p08V_125C.spef
-70f3bf5e177ef3aa07afa5e334557c937f1450a322ff7c5597264cb10520f29d  tarpon_sf_fast_1p32V_m40C.spef
+36de313bc8b5f702b310b5bae2edae45f5598c448747439b9d93d28fb988e22a  tarpon_sf.v
+14d9cccdbd1f48c8634054e1d9c83848977818618caf743e733cb0444c410d30  tarpon_sf_slow_1p08V_125C.spef
+31e3e2134b6a4ac4d28d7355bcae05b011214da9b0dbd44c1907053505e8c600  tarpon_sf_fast_1p32V_m40C.spef
