@@ -8,15 +8,17 @@ POWER_IDLE_CYCLES ?= 4000
 POWER_RUNS ?= workload idle gaps
 POWER_SEED ?= 1
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-POWER_TOP_PARASITICS ?= build/tarpon_sf/parasitics/typ_1p20V_25C.spef
-POWER_TILE_PARASITICS ?= build/tarpon_tile/parasitics/typ_1p20V_25C.spef
+POWER_TOP_BUILD ?= build/tarpon_sf
+POWER_TILE_BUILD ?= build/tarpon_tile
+POWER_TOP_PARASITICS ?= $(POWER_TOP_BUILD)/parasitics/typ_1p20V_25C.spef
+POWER_TILE_PARASITICS ?= $(POWER_TILE_BUILD)/parasitics/typ_1p20V_25C.spef
 
 POWER_SIMULATE = poppy sim -f $(POWER_BUILD)/files.f --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
   -initreg random:$(POWER_SEED) --seed $(POWER_SEED) --threads 1 --build-threads $(POWER_THREADS) \
   --cache $(POWER_BUILD)/cache
 POWER_NETLISTS := $(POWER_BUILD)/tarpon_tile/final.v $(POWER_BUILD)/tarpon_sf/final.v
 
-.PHONY: idle-power
+.PHONY: idle-power idle-power-eco
 
 idle-power: override THREADS = $(POWER_THREADS)
 idle-power: $(POWER_NETLISTS) $(POWER_BUILD)/files.f
@@ -26,14 +28,31 @@ idle-power: $(POWER_NETLISTS) $(POWER_BUILD)/files.f
 	  sed -n '/^summary/,/^$$/p' $(POWER_BUILD)/reports/power_$$run.rpt | sed "s/^summary/== power $$run:/"; \
 	done
 
+# The same runs on the ECO'd top, with the base's tile, into a folder of their own
+# The ECO's netlist holds the renamed spare flops of the lane mask, and the benches leave the mask at its
+# reset value of 0, so every lane runs as in the base.
+ECO_POWER_BUILD ?= build/power/eco
+
+idle-power-eco:
+	@$(MAKE) --no-print-directory idle-power POWER_BUILD=$(ECO_POWER_BUILD) POWER_TOP_BUILD=$(ECO_BUILD) \
+	  POWER_TOP_PARASITICS=$(ECO_BUILD)/parasitics/typ_1p20V_25C.spef
+
 # Write each level's netlist from its final database, fill and decap cells included
-$(POWER_BUILD)/%/final.v: override THREADS = $(POWER_THREADS)
-$(POWER_BUILD)/%/final.v: build/%/final.odb flow/common/write_netlist.tcl
-	@mkdir -p $(@D)
-	@ln -sf $(abspath $<) $(@D)/final.odb
-	@env FLOW_BUILD=$(@D) NETLIST_STAGE=final $(LAYOUT) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
-	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
-	@echo "== power: netlist $@"
+define power_netlist
+@mkdir -p $(@D)
+@ln -sf $(abspath $<) $(@D)/final.odb
+@env FLOW_BUILD=$(@D) NETLIST_STAGE=final $(LAYOUT) flow/common/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+@echo "== power: netlist $@ from $<"
+endef
+
+$(POWER_NETLISTS): override THREADS = $(POWER_THREADS)
+
+$(POWER_BUILD)/tarpon_tile/final.v: $(POWER_TILE_BUILD)/final.odb flow/common/write_netlist.tcl
+	$(power_netlist)
+
+$(POWER_BUILD)/tarpon_sf/final.v: $(POWER_TOP_BUILD)/final.odb flow/common/write_netlist.tcl
+	$(power_netlist)
 
 # List the models and the netlists
 # The kit's clock gate model relies on timing checks that -nospecify drops, so the model in scripts/scan_shift
