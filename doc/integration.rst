@@ -725,8 +725,8 @@ Open items and weaknesses
 
 - The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
   that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of
-  ``release-1.1`` (27 minutes) nor on that of ``release-1.2b`` (31 minutes), each run by hand with KLayout,
-  not a make target.
+  ``release-1.1`` and ``release-1.2b``, run by hand, nor on the ECO'd top of release 1.4 (``make eco-antenna``,
+  run ``release-1.4``).
 - The GatPoly and Activ fill is in the GDS only, so extraction does not see it. Its effect is bounded, not
   extracted (Fill and density).
 - Five mutants of the sign-off draw survive (tile 21, top 30, 90, 98 and 100), each with its reason in run
@@ -747,6 +747,12 @@ Open items and weaknesses
 - The top's spare cells take 4.7% of its cell area, for a reach of 110 um. The flow's timer sees the spare flops
   as unclocked, since their gates are held off, while sign-off's ``constrained`` check finds them on the clock
   network.
+- The lane mask's four register flops and eight synchronizer flops are spares and are not scanned. Four spare
+  ``hclk`` flops that the change leaves unclocked, and the spares behind the two stopped leaf buffers, can be
+  clocked again only by moving their clock pins back.
+- The top's ``clk`` skew of 0.481 ns comes from the spare clock gates, which the tree builder took as sinks, and
+  from the recovery stage's smaller leaves in front of clock gates (run ``top-11-skew-trace``). The ECO keeps
+  that tree.
 - The top's own registers are clocked every cycle where the RTL loads them every cycle: the histogram pipelines
   and the FIFO counters, about 3 mW of clock-pin power at the workload. Gating them needs new load conditions
   in the RTL. With the lanes idle they make the top's clock the largest part of the 14.0 mW.

@@ -264,8 +264,8 @@ def main():
                 changes.append(f"# {used[flop]}: {name} takes its clock from {target} instead of {net}")
                 changes.append(f"disconnect {name} CLK")
                 changes.append(f"connect {name} CLK {target}")
-                rows.append(("clock moved", "flop", flop, spares[flop][1], cells[flop][1], cells[flop][2],
-                             f"CLK={target}", ""))
+                rows.append(("clock moved", "clock pin", flop, spares[flop][1], cells[flop][1], cells[flop][2],
+                             f"CLK={target}", names_now.get(flop, "")))
         elif action == "stop":
             # stop BUFFER: a clock tree buffer that serves no flop of the change takes its input from a tie-low
             inst = words[1]

@@ -52,8 +52,10 @@ def main():
         fields = line.rstrip("\n").split("\t")
         if len(fields) < 8 or fields[0] in ("role",) or line.startswith("#"):
             continue
-        role, kind, cell = fields[0], fields[1], fields[2].replace("\\", "")
-        roles[renamed.get(cell, cell)] = (role, kind)
+        role, kind, cell = fields[0], fields[1], fields[2]
+        if role == "clock moved":
+            continue
+        roles[renamed.get(cell, cell).replace("\\", "")] = (role, kind)
     missing = [cell for cell in roles if cell not in places]
     if missing:
         print(f"eco_picture: FAIL, {len(missing)} cells of the table are not in the DEF: {missing[:3]}")
