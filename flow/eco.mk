@@ -153,3 +153,12 @@ eco-masks: eco-gds
 	@echo "== eco: layers of $(ECO_BUILD)/final.gds against $(ECO_BASE_BUILD)/final.gds"
 	@cd scripts && $(or $(PYTHON_EXE),python3) masks_touched.py ../$(ECO_BASE_BUILD)/final.gds ../$(ECO_BUILD)/final.gds \
 	  --top $(TOP) --out ../build/eco/masks_touched.tsv
+
+# Worst paths of the ECO'd top for the release record, from its sign-off's netlist and parasitics
+ECO_PATHS_SIGNOFF := build/eco/paths_signoff
+
+.PHONY: eco-worst-paths
+eco-worst-paths:
+	@test -f $(ECO_SIGNOFF_OUT)/report.json || { echo "== eco: no sign-off of the ECO'd top in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	@mkdir -p $(ECO_PATHS_SIGNOFF) && ln -sfn $(abspath $(ECO_SIGNOFF_OUT)) $(ECO_PATHS_SIGNOFF)/$(TOP)
+	@$(MAKE) --no-print-directory worst-paths PATHS_LEVELS=top PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) PATHS_DIR=build/eco/paths
