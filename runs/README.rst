@@ -369,3 +369,29 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 619,567
      - 31,519
+   * - ``top-11-skew-trace``
+     - 2026-12-22
+     - top
+     - release 1.2 and 1.3 rebuilt to the fill, then 1.3 without its spare gates and without any spare: the clk
+       skew rise (0.406 to 0.481 ns) comes from the spare gates taken as tree sinks and the recovery's smaller
+       leaves in front of clock gates
+     -
+     -
+     -
+     -
+     -
+     - 619,567
+     - 31,519
+   * - ``release-1.4``
+     - 2026-12-23
+     - both
+     - clean build of 42874d9: tile, release 1.3 top and the lane-mask ECO on it, SIGNOFF PASS at ``tarpon_tile``,
+       ``tarpon_sf`` and ``tarpon_sf.eco`` with the power goal (74.88 mW), base layers equal to the digests
+       before and after the change, every project check passed
+     - +1.000 (+0.931 with fill)
+     - 0
+     - +0.053 (+0.072 with fill)
+     - 0
+     - 0
+     - 619,567
+     - 31,519
