@@ -32,7 +32,9 @@ module tarpon_ahb_slave (
   input  logic [3:0]   hist_done,
   input  logic [127:0] hist_count,
 
-  input  logic         compute_in_reset
+  input  logic         compute_in_reset,
+
+  output logic [3:0]   lane_mask
 );
 
   typedef enum logic [3:0] {
@@ -77,6 +79,7 @@ module tarpon_ahb_slave (
   logic       hist_space;
   logic       page_space;
   logic [3:0] offset;
+  logic       mask_space;
   logic       readable;
   logic       writable;
   logic       access_error;
@@ -89,14 +92,21 @@ module tarpon_ahb_slave (
   logic [31:0] status;
   logic        unused_bus_bits;
 
+  // Lane mask
+  logic [3:0]  mask_q;
+  logic        mask_write;
+  logic        mask_clk;
+
   // Decode the address phase
   assign take = ahb_hsel & ahb_htrans[1] & ahb_hready & (state_q == IDLE);
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
   assign hist_space = ahb_haddr[12];
   assign page_space = ~ahb_haddr[12] & (ahb_haddr[11:8] == 4'd0);
   assign offset = ahb_haddr[5:2];
-  assign readable = hist_space | (page_space & (offset <= 4'd13));
-  assign writable = page_space & (offset <= 4'd6);
+  // The lane mask is offset 14 of lane page 0; the other pages' offset 14 stays unmapped
+  assign mask_space = (ahb_haddr[7:6] == 2'd0) & (offset == 4'd14);
+  assign readable = hist_space | (page_space & ((offset <= 4'd13) | mask_space));
+  assign writable = page_space & ((offset <= 4'd6) | mask_space);
   assign access_error = ~word_access | (ahb_hwrite ? ~writable : ~readable);
   assign lane = hist_space ? ahb_haddr[11:10] : ahb_haddr[7:6];
 
@@ -134,6 +144,7 @@ module tarpon_ahb_slave (
       4'd11: register_data = {29'd0, lane_active[36:34]};
       4'd12: register_data = {16'd0, lane_active[52:37]};
       4'd13: register_data = {28'd0, lane_active[56:53]};
+      4'd14: register_data = {28'd0, mask_q};
       default: register_data = 32'd0;
     endcase
   end
@@ -318,6 +329,27 @@ module tarpon_ahb_slave (
     assign t_init[index] = t_init_q;
     assign hist_shift[index] = hist_shift_q;
   end
+
+  // Write the lane mask in the data phase, at any time and without APPLY. Only lane page 0 decodes offset 14,
+  // so a write with offset 14 in the data phase is a write to the mask.
+  assign mask_write = write_q & (offset_q == 4'd14);
+
+  tarpon_clock_gate u_mask_gate (
+    .clk       (hclk),
+    .enable    (mask_write),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      mask_q <= 4'd0;
+    end else begin
+      mask_q <= ahb_hwdata[3:0];
+    end
+  end
+
+  assign lane_mask = mask_q;
 
   // Pack the staging registers for the holding registers
   always_comb begin

@@ -31,7 +31,9 @@ module tarpon_control (
   output logic [3:0]   hist_cmd_clear,
   output logic [31:0]  hist_cmd_bin,
   input  logic [3:0]   hist_rsp_valid,
-  input  logic [127:0] hist_rsp_data
+  input  logic [127:0] hist_rsp_data,
+
+  output logic [3:0]   lane_mask
 );
 
   logic [2:0]   compute_up_q;
@@ -50,6 +52,7 @@ module tarpon_control (
   logic [7:0]   hist_bin;
   logic [3:0]   hist_idle;
   logic [3:0]   hist_done;
+  logic [3:0]   mask;
 
   // Report a compute reset to hclk
   // The flag stays low three cycles after the reset ends, so even the
@@ -99,7 +102,8 @@ module tarpon_control (
     .hist_idle        (hist_idle),
     .hist_done        (hist_done),
     .hist_count       (hist_rsp_data),
-    .compute_in_reset (compute_in_reset)
+    .compute_in_reset (compute_in_reset),
+    .lane_mask        (mask)
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -149,6 +153,14 @@ module tarpon_control (
       .cmd_clear        (hist_cmd_clear[lane]),
       .cmd_bin          (hist_cmd_bin[8 * lane +: 8]),
       .rsp_valid        (hist_rsp_valid[lane])
+    );
+
+    // Carry the lane's mask bit into clk, on the compute reset
+    tarpon_sync u_mask_sync (
+      .clk   (clk),
+      .rst_n (clk_rst_n),
+      .d     (mask[lane]),
+      .q     (lane_mask[lane])
     );
   end
 

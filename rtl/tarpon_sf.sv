@@ -58,6 +58,9 @@ module tarpon_sf (
   logic [31:0]  tile_hist_bin;
   logic [3:0]   tile_hist_valid;
 
+  logic [3:0]   lane_mask;
+  logic [3:0]   fifo_valid;
+
   // Synchronize the compute reset
   tarpon_reset_sync u_reset_sync (
     .clk       (clk),
@@ -95,8 +98,12 @@ module tarpon_sf (
     .hist_cmd_clear       (hist_cmd_clear),
     .hist_cmd_bin         (hist_cmd_bin),
     .hist_rsp_valid       (hist_rsp_valid),
-    .hist_rsp_data        (hist_rsp_data)
+    .hist_rsp_data        (hist_rsp_data),
+    .lane_mask            (lane_mask)
   );
+
+  // Discard every candidate taken at a masked lane before its FIFO; cand_ready keeps its meaning
+  assign fifo_valid = cand_valid & ~lane_mask;
 
   // Lane 0
   tarpon_fifo u_fifo0 (
@@ -104,7 +111,7 @@ module tarpon_sf (
     .rst_n           (clk_rst_n),
     .scan_en         (scan_en),
     .cand_data       (cand_data[63:0]),
-    .cand_valid      (cand_valid[0]),
+    .cand_valid      (fifo_valid[0]),
     .cand_ready      (cand_ready[0]),
     .lane_configured (lane_cfg_valid[0]),
     .feed_data       (feed_data[63:0]),
@@ -164,7 +171,7 @@ module tarpon_sf (
     .rst_n           (clk_rst_n),
     .scan_en         (scan_en),
     .cand_data       (cand_data[127:64]),
-    .cand_valid      (cand_valid[1]),
+    .cand_valid      (fifo_valid[1]),
     .cand_ready      (cand_ready[1]),
     .lane_configured (lane_cfg_valid[1]),
     .feed_data       (feed_data[127:64]),
@@ -224,7 +231,7 @@ module tarpon_sf (
     .rst_n           (clk_rst_n),
     .scan_en         (scan_en),
     .cand_data       (cand_data[191:128]),
-    .cand_valid      (cand_valid[2]),
+    .cand_valid      (fifo_valid[2]),
     .cand_ready      (cand_ready[2]),
     .lane_configured (lane_cfg_valid[2]),
     .feed_data       (feed_data[191:128]),
@@ -284,7 +291,7 @@ module tarpon_sf (
     .rst_n           (clk_rst_n),
     .scan_en         (scan_en),
     .cand_data       (cand_data[255:192]),
-    .cand_valid      (cand_valid[3]),
+    .cand_valid      (fifo_valid[3]),
     .cand_ready      (cand_ready[3]),
     .lane_configured (lane_cfg_valid[3]),
     .feed_data       (feed_data[255:192]),
