@@ -16,8 +16,9 @@ import tarpon_model as tm  # noqa: E402
 REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_OUT = REPOSITORY / "tests" / "cases"
 
-# Line slot, bits 71:68 of cand.hex: the segment of a lane's lines between two mask changes, or a neutral line,
-# and whether the block discarded the line at a masked lane
+# Line slot, bits 71:68 of cand.hex: the segment of a lane's lines between two mask changes, a probe or a
+# neutral line, and whether the block discarded the line at a masked lane
+SLOT_PROBE = 6
 SLOT_NEUTRAL = 7
 SLOT_DISCARDED = 8
 
@@ -108,6 +109,7 @@ class BlockCase(Case):
         super().__init__(name, seed, purpose, hypotheses)
         self.block = tm.Tarpon(hypotheses)
         self.lanes = self.block.lanes
+        self.shadow = None
 
     def stage(self, configs):
         for lane, lane_config in enumerate(configs):
@@ -126,17 +128,46 @@ class BlockCase(Case):
             self.block.write(tm.control_address(lane), tm.CONTROL_APPLY | tm.CONTROL_LOAD_T)
         self.open_phase(configs)
 
-    def add(self, lane, word, segment=0, neutral=False):
+    def add(self, lane, word, segment=0, neutral=False, probe=False):
+        if segment >= SLOT_PROBE:
+            raise ValueError(f"{self.name}: segment {segment} collides with the probe and neutral slots")
         decision = self.block.candidate(lane, word)
-        slot = SLOT_NEUTRAL if neutral else segment
+        if self.shadow is not None and not probe:
+            self.compare(lane, decision, self.shadow.candidate(lane, word))
+        slot = SLOT_PROBE if probe else SLOT_NEUTRAL if neutral else segment
         if decision is None:
             slot |= SLOT_DISCARDED
         self.lines.append((self.phase, lane, word, decision, slot))
         return decision
 
     def write_mask(self, value):
-        if self.block.write(tm.MASK, value).error:
-            raise AssertionError(f"{self.name}: MASK write answered ERROR")
+        for block in (self.block, self.shadow):
+            if block is not None and block.write(tm.MASK, value).error:
+                raise AssertionError(f"{self.name}: MASK write answered ERROR")
+
+    # Both outcomes of a probe
+
+    def fork(self):
+        """Run a copy of the block beside it that discards the next line, the probe, while the block keeps it."""
+        if self.shadow is not None:
+            raise AssertionError(f"{self.name}: a probe is already open")
+        self.shadow = copy.deepcopy(self.block)
+
+    def compare(self, lane, kept, discarded):
+        line = len(self.lines)
+        if (kept is None) != (discarded is None):
+            raise AssertionError(f"{self.name}: line {line} is taken after one outcome of the probe only")
+        if kept is None:
+            return
+        if (kept.accept, kept.hist_valid, kept.bin) != (discarded.accept, discarded.hist_valid, discarded.bin) \
+                or (kept.accept and kept.segment != discarded.segment):
+            raise AssertionError(f"{self.name}: line {line} of lane {lane} depends on the probe's outcome")
+
+    def join(self):
+        for kept, discarded in zip(self.block.lanes, self.shadow.lanes):
+            if (kept.t, list(kept.history)) != (discarded.t, list(discarded.history)):
+                raise AssertionError(f"{self.name}: the probe's outcome moves a lane's T")
+        self.shadow = None
 
 
 # Candidate builders
@@ -278,6 +309,31 @@ def neutral(case, lane, count):
         decision = case.add(lane, word, neutral=True)
         if decision is None or decision.accept or decision.hist_valid or lane_state(state) != before:
             raise AssertionError(f"{case.name}: a neutral line changed lane {lane}")
+
+
+def probe(case, lane):
+    """A candidate that gives a segment and a histogram update and leaves T where it is."""
+    rng = case.rng
+    state = case.lanes[lane]
+    while True:
+        word = exact(rng, case.hypothesis_time(lane, case.middle), rng.randrange(4096))
+        decision = copy.deepcopy(state).decide(word)
+        if decision.accept and decision.hist_valid and decision.t_new == state.t:
+            break
+    case.fork()
+    if case.add(lane, word, probe=True) is None:
+        raise AssertionError(f"{case.name}: the probe met lane {lane} masked")
+
+
+def counted(case, lane, segment):
+    """A candidate that the lane counts in its histogram without accepting it, so that it carries no count."""
+    rng = case.rng
+    state = case.lanes[lane]
+    while True:
+        word = noise(rng, case.hypothesis_time(lane, case.middle), rng.randrange(4096))
+        decision = copy.deepcopy(state).decide(word)
+        if not decision.accept and decision.hist_valid:
+            return case.add(lane, word, segment=segment)
 
 
 # Cases
@@ -693,15 +749,20 @@ MASK_NEUTRAL_LINES = 12
 ROUND_MASKS = (0x1, 0x2, 0x4, 0x8, 0xF)
 KEPT_MASK = 0xA
 ROUND_LINES = 24
+PROBE_CHANGES = ("set", "clear") * 5 + ("clear",) * 4
+PROBE_LINES = 24
 
 
 def case_lane_mask(hypotheses):
     case = BlockCase("lane_mask", 909, "Lane mask. In phase 0, lane 2 runs at full rate and is masked, cleared, "
-                     "masked again and unmasked by a fabric reset, while the other lanes run unmasked. Each later "
-                     "phase follows a compute reset with one mask value: each bit alone, all four, then 0xA kept "
-                     "through the reset.", hypotheses)
-    case.note = ("Lane 2 keeps T constant in phase 0, so the neutral lines (barred candidates) around each change "
-                 "leave no trace whether they are taken or discarded.")
+                     "masked again and unmasked by a fabric reset, while the other lanes run unmasked. Phases 1 to 6 "
+                     "each follow a compute reset with one mask value, each bit alone, all four, then 0xA kept "
+                     "through the reset. In phases 7 to 20 one lane at a time has its bit set or cleared in traffic, "
+                     "with a probe inside the window, which gives a segment and a histogram update if it is kept "
+                     "and nothing if it is discarded.", hypotheses)
+    case.note = ("The masked lanes keep T constant in phase 0 and in phases 7 to 20, so the neutral lines (barred "
+                 "candidates) around each change leave no trace whether they are taken or discarded. After a probe "
+                 "the lane sends only candidates whose results are the same for both of its outcomes.")
     rng = case.rng
     bit = 1 << MASK_LANE
 
@@ -766,6 +827,33 @@ def case_lane_mask(hypotheses):
         for lane in range(tm.LANES):
             if (value >> lane) & 1 and accepts[lane] < ROUND_LINES // 2:
                 raise AssertionError(f"lane_mask: masked lane {lane} would give only {accepts[lane]} segments")
+
+    # Probes in mask windows
+    # After a clear's probe the lane sends only candidates that it counts and does not accept, since an accept
+    # would carry the segment count that the probe's outcome moves.
+    for index, change in enumerate(PROBE_CHANGES):
+        lane = index % tm.LANES
+        bit = 1 << lane
+        case.write_mask(0 if change == "set" else bit)
+        case.apply_phase([config(window=3, score_limit=0, step=1, shift=7, t_init=16 * (900 + 40 * index + 8 * k),
+                                 hist_shift=2) for k in range(tm.LANES)])
+        for _ in range(PROBE_LINES):
+            steady(case, lane, 0)
+        if change == "set":
+            neutral(case, lane, MASK_NEUTRAL_LINES)
+            probe(case, lane)
+            case.write_mask(0xFFFFFFF0 | bit)
+            for _ in range(PROBE_LINES):
+                steady(case, lane, 1)
+        else:
+            case.write_mask(0)
+            probe(case, lane)
+            neutral(case, lane, MASK_NEUTRAL_LINES)
+            for _ in range(PROBE_LINES):
+                counted(case, lane, 1)
+        case.join()
+        if case.lanes[lane].t != 16 * (900 + 40 * index + 8 * lane):
+            raise AssertionError(f"lane_mask: probe phase {index} moves lane {lane}'s T")
     return case
 
 

@@ -699,50 +699,99 @@ class Vectors(unittest.TestCase):
         for lane in range(tm.LANES):
             self.assertGreater(sum(d.accept for _, k, d in workload if k == lane), 128)
 
-    def test_lane_mask_case_replays(self):
+    def mask_case(self):
         files = {part: read_hex(CASES / MASK_CASE / f"{part}.hex")[1] for part in ("meta", "cfg", "cand", "exp")}
         phases, count = files["meta"]
         self.assertEqual((len(files["cfg"]), len(files["cand"]), len(files["exp"])), (4 * phases, count, count))
+        lines = [(line >> 72, (line >> 68) & 0xF, (line >> 64) & 0xF, line & ((1 << 64) - 1), expected)
+                 for line, expected in zip(files["cand"], files["exp"])]
+        return phases, files["cfg"], lines
 
-        # Every phase loads T: phase 0 with APPLY and LOAD_T, the others with the pull after a compute reset
+    def test_lane_mask_case_replays(self):
+        phases, cfg, lines = self.mask_case()
+
+        # Every phase loads T: phase 0 and the probe phases with APPLY and LOAD_T, the others with the pull after
+        # a compute reset
         lanes = [tm.Lane(case_hypotheses(MASK_CASE)) for _ in range(tm.LANES)]
         phase = -1
         discarded = {}
         segments = {}
-        for line, expected in zip(files["cand"], files["exp"]):
-            line_phase, slot, lane = line >> 72, (line >> 68) & 0xF, (line >> 64) & 0xF
+        for line_phase, slot, lane, word, expected in lines:
             if line_phase != phase:
                 self.assertEqual(line_phase, phase + 1)
                 phase = line_phase
                 for index in range(tm.LANES):
-                    config, load_t = tm.unpack_config(files["cfg"][4 * phase + index])
+                    config, load_t = tm.unpack_config(cfg[4 * phase + index])
                     self.assertTrue(load_t)
                     lanes[index].configure(config, True)
+            segments.setdefault((phase, lane), set()).add(slot)
             if slot & 8:
                 self.assertEqual(expected, 0)
                 discarded.setdefault(phase, set()).add(lane)
-                segments.setdefault((phase, lane), set()).add(slot)
                 continue
             before = (lanes[lane].t, list(lanes[lane].history), lanes[lane].seq)
-            decision = lanes[lane].decide(line & ((1 << 64) - 1))
+            decision = lanes[lane].decide(word)
             self.assertEqual(decision.expected_word(), expected)
-            segments.setdefault((phase, lane), set()).add(slot)
             if slot == 7:
                 self.assertFalse(decision.accept or decision.hist_valid)
                 self.assertEqual((lanes[lane].t, list(lanes[lane].history), lanes[lane].seq), before)
-            if phase == 0 and lane == 2:
+            if slot == 6:
+                self.assertTrue(decision.accept and decision.hist_valid)
+            if phase == 0 and lane == 2 or slot in (6, 7):
                 self.assertEqual(lanes[lane].t, lanes[lane].config.t_init)
         self.assertEqual(phase, phases - 1)
 
-        # Lane 2 alone changes in phase 0, and each later phase masks whole lanes
+        # Lane 2 alone changes in phase 0, and each compute reset's phase masks whole lanes
         self.assertEqual(segments[(0, 2)], {0, 2, 4, 7, 9, 11})
         for lane in (0, 1, 3):
             self.assertEqual(segments[(0, lane)], {0})
-        masks = [sum(1 << lane for lane in discarded.get(p, ())) for p in range(1, phases)]
+        rounds = [p for p in range(1, phases) if all(slot & 7 == 0 for (q, _), slots in segments.items()
+                                                      if q == p for slot in slots)]
+        self.assertEqual(rounds, list(range(1, 7)))
+        masks = [sum(1 << lane for lane in discarded.get(p, ())) for p in rounds]
         self.assertEqual(masks, [0x1, 0x2, 0x4, 0x8, 0xF, 0xA])
-        for p in range(1, phases):
+        for p, mask in zip(rounds, masks):
             for lane in range(tm.LANES):
-                self.assertEqual(segments[(p, lane)], {8} if (masks[p - 1] >> lane) & 1 else {0})
+                self.assertEqual(segments[(p, lane)], {8} if (mask >> lane) & 1 else {0})
+
+        # Each probe phase sets or clears one lane's bit around its probe, the lanes in turn
+        changes = []
+        for p in range(7, phases):
+            sending = [lane for lane in range(tm.LANES) if (p, lane) in segments]
+            self.assertEqual(sending, [(p - 7) % tm.LANES])
+            changes.append("set" if segments[(p, sending[0])] == {0, 6, 7, 9} else "clear")
+            self.assertIn(segments[(p, sending[0])], ({0, 6, 7, 9}, {1, 6, 7, 8}))
+        self.assertEqual(changes, ["set", "clear"] * 5 + ["clear"] * 4)
+
+    def test_lane_mask_probes_either_way(self):
+        # Replay each probe phase with the probe kept and with it discarded: only the probe's own segment and
+        # update may differ
+        phases, cfg, lines = self.mask_case()
+        for p in range(7, phases):
+            phase_lines = [line for line in lines if line[0] == p]
+            outcomes = []
+            for keep in (True, False):
+                lane_models = [tm.Lane(case_hypotheses(MASK_CASE)) for _ in range(tm.LANES)]
+                for index in range(tm.LANES):
+                    lane_models[index].configure(tm.unpack_config(cfg[4 * p + index])[0], True)
+                results = []
+                for _, slot, lane, word, _ in phase_lines:
+                    if slot & 8 or (slot == 6 and not keep):
+                        results.append(None)
+                        continue
+                    decision = lane_models[lane].decide(word)
+                    results.append((slot, decision.accept, decision.hist_valid, decision.bin,
+                                    decision.segment if decision.accept else None))
+                outcomes.append(results)
+            kept, dropped = outcomes
+            probes = [n for n, line in enumerate(phase_lines) if line[1] == 6]
+            with self.subTest(phase=p):
+                self.assertEqual(len(probes), 1)
+                self.assertTrue(kept[probes[0]][1] and kept[probes[0]][2])
+                self.assertIsNone(dropped[probes[0]])
+                for n in range(len(phase_lines)):
+                    if n != probes[0]:
+                        self.assertEqual(kept[n], dropped[n], f"line {n} of phase {p}")
 
     def test_generator_rewrites_identical_files(self):
         with tempfile.TemporaryDirectory() as folder:

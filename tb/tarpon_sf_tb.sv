@@ -18,7 +18,9 @@ module tarpon_sf_tb;
   localparam int STEADY_MARGIN = 64;
   localparam int MASK_CYCLES = 4;
   localparam real WINDOW_MARGIN = 0.2;
+  localparam int SEGMENT_PROBE = 6;
   localparam int SEGMENT_NEUTRAL = 7;
+  localparam int PROBE_EDGES = 5;
 
   // register map
   localparam logic [12:0] REG_CONTROL = 13'h018;
@@ -457,7 +459,8 @@ module tarpon_sf_tb;
     compute_reset_fell = 1;
 
   // Mask windows. A lane with a plan sends its lines in segments: segment s after window s-1 has closed and
-  // before window s opens. Inside a window it sends neutral lines, which leave no trace taken or discarded.
+  // before window s opens. Inside a window it sends neutral lines, which leave no trace taken or discarded, and
+  // the phase's probe if it has one.
   int neutral_list [LANES][$];
   bit plan_on [LANES];
   real window_start [$];
@@ -467,6 +470,48 @@ module tarpon_sf_tb;
   real clk_step = 8.3167;
   real hclk_step = 13.333;
   logic [3:0] mask_expected = '0;
+
+  // Probes
+  // A probe gives a segment and a histogram update if the block keeps it. Its update is counted only once its
+  // segment slot has shown which outcome the block chose.
+  int probe_line [LANES] = '{default: -1};
+  real probe_target [LANES];
+  real probe_reference [LANES];
+  bit probe_judged [MAX_LINES];
+  bit probe_kept [MAX_LINES];
+  int probes_kept = 0;
+  int probes_discarded = 0;
+
+  function automatic void count_probe(int lane, int line);
+    int position;
+    position = update_time[lane].size();
+    while (position > 0 && update_time[lane][position - 1] > line_taken[line])
+      position--;
+    update_bin[lane].insert(position, int'(exp_words[line][65:58]));
+    update_time[lane].insert(position, line_taken[line]);
+    if (position < clear_low[lane])
+      clear_low[lane]++;
+    if (position < clear_high[lane])
+      clear_high[lane]++;
+  endfunction
+
+  // Judge a probe's segment slot: the model's segment with the probe kept, or none with it discarded. A wrong
+  // segment is still counted as kept, so that the histogram checks after it stay on the block's outcome.
+  function automatic void judge_probe(int lane, int line, logic valid, logic [55:0] seen);
+    probe_judged[line] = 1;
+    probe_kept[line] = valid === 1'b1;
+    if (valid === 1'b1) begin
+      probes_kept++;
+      segments_total++;
+      count_probe(lane, line);
+    end else begin
+      probes_discarded++;
+    end
+    if (valid === 1'b1 ? seen !== exp_words[line][55:0] : valid !== 1'b0 || seen !== seg_last[lane])
+      report_error($sformatf("lane %0d: probe line %0d gives seg_valid %b, seg_data 0x%014h at cycle %0d, %s", lane,
+                             line, valid, seen, cycle,
+                             $sformatf("expected its segment 0x%014h or no segment", exp_words[line][55:0])));
+  endfunction
 
   function automatic int line_segment(int line);
     return int'(cand_words[line][70:68]);
@@ -484,6 +529,12 @@ module tarpon_sf_tb;
   function automatic bit plan_offer(int lane, real take);
     if (segment_open(line_segment(lane_list[lane][lane_next[lane]]), take))
       return 1;
+    if (probe_line[lane] >= 0 && take >= probe_target[lane]) begin
+      lane_list[lane].insert(lane_next[lane], probe_line[lane]);
+      lane_limit[lane]++;
+      probe_line[lane] = -1;
+      return 1;
+    end
     if (neutral_list[lane].size() == 0)
       return 0;
     lane_list[lane].insert(lane_next[lane], neutral_list[lane].pop_front());
@@ -548,7 +599,10 @@ module tarpon_sf_tb;
         if (seg_due[k].size() > 0 && seg_due[k][0] <= cycle) begin
           int line;
           line = seg_line[k][0];
-          if (seg_valid[k] !== 1'b1) begin
+          if (line_segment(line) == SEGMENT_PROBE) begin
+            judge_probe(k, line, seg_valid[k], seen);
+            seg_last[k] = seen;
+          end else if (seg_valid[k] !== 1'b1) begin
             report_error($sformatf("lane %0d: no segment at cycle %0d for line %0d taken at cycle %0d (expected %014h)",
                                    k, cycle, line, seg_due[k][0] - LATENCY, exp_words[line][55:0]));
           end else begin
@@ -593,7 +647,7 @@ module tarpon_sf_tb;
             seg_line[k].push_back(line);
             gives_segment = 1;
           end
-          if (exp_words[line][57]) begin
+          if (exp_words[line][57] && line_segment(line) != SEGMENT_PROBE) begin
             update_bin[k].push_back(int'(exp_words[line][65:58]));
             update_time[k].push_back($realtime);
           end
@@ -789,15 +843,22 @@ module tarpon_sf_tb;
         lane_list[k].delete();
         neutral_list[k].delete();
         plan_on[k] = 0;
+        probe_line[k] = -1;
+        probe_target[k] = 1.0e15;
       end
       window_start.delete();
       window_end.delete();
       for (int i = phase_start[phase]; i < phase_start[phase + 1]; i++) begin
         int lane;
         lane = int'(cand_words[i][67:64]);
-        if (line_segment(i) == SEGMENT_NEUTRAL)
+        if (line_segment(i) == SEGMENT_NEUTRAL) begin
           neutral_list[lane].push_back(i);
-        else
+        end else if (line_segment(i) == SEGMENT_PROBE) begin
+          if (probe_line[lane] >= 0)
+            fatal($sformatf("case %s: phase %0d has two probes on lane %0d", case_name, phase, lane));
+          probe_line[lane] = i;
+          probe_judged[i] = 0;
+        end else
           lane_list[lane].push_back(i);
         plan_on[lane] |= line_segment(i) != 0;
       end
@@ -1754,6 +1815,39 @@ module tarpon_sf_tb;
       return mask;
     endfunction
 
+    static function automatic bit phase_planned(int phase);
+      for (int i = phase_start[phase]; i < phase_start[phase + 1]; i++)
+        if (line_segment(i) != 0)
+          return 1;
+      return 0;
+    endfunction
+
+    // Find the mask bits of a probe phase's lines before and after its window
+    static function automatic void probe_masks(int phase, output logic [3:0] masked_before,
+                                               output logic [3:0] masked_after);
+      masked_before = '0;
+      masked_after = '0;
+      for (int i = phase_start[phase]; i < phase_start[phase + 1]; i++)
+        if (cand_words[i][71])
+          case (line_segment(i))
+            0: masked_before[cand_words[i][65:64]] = 1'b1;
+            1: masked_after[cand_words[i][65:64]] = 1'b1;
+            default: ;
+          endcase
+    endfunction
+
+    // Aim the lane's probe at clk edge k after the reference edge, or for k = 0 at the first edge in the window
+    // before it
+    static function automatic void aim_probe(int lane, int target_edge, real reference);
+      if (target_edge < 0 || probe_line[lane] < 0)
+        return;
+      probe_reference[lane] = reference;
+      if (target_edge == 0)
+        probe_target[lane] = window_start[window_start.size() - 1] + WINDOW_MARGIN;
+      else
+        probe_target[lane] = reference + (target_edge - 1) * clk_step + 0.01;
+    endfunction
+
     static function automatic int segment_left(int lane, int segment);
       int left;
       left = 0;
@@ -1785,7 +1879,8 @@ module tarpon_sf_tb;
 
     // Time the MASK write so that its data phase starts just after the lane takes the segment's last line. A
     // transfer submitted just after an hclk edge is driven at the next edge and taken one cycle later.
-    static task automatic mask_write_timed(input int lane, input int segment, input logic [31:0] value);
+    static task automatic mask_write_timed(input int lane, input int segment, input logic [31:0] value,
+                                           input int probe_edge);
       int id;
       int slot;
       real last_take;
@@ -1801,6 +1896,7 @@ module tarpon_sf_tb;
       end
       window_start.push_back(data_start);
       window_end.push_back(data_start + hclk_step + MASK_CYCLES * clk_step);
+      aim_probe(lane, probe_edge, data_start + hclk_step);
       ahb_transfer(id, 1'b1, REG_MASK, value, SIZE_WORD, TRANS_NONSEQ, 1'b1);
       slot = id % SLOTS;
       if (txn_resp[slot] !== 1'b0 || txn_waits[slot] != 0)
@@ -1817,7 +1913,7 @@ module tarpon_sf_tb;
 
     // Assert hresetn alone between two clk edges, just after the lane takes the segment's last line, and read
     // MASK in the first hclk cycle after the release
-    static task automatic fabric_reset_timed(input int lane, input int segment);
+    static task automatic fabric_reset_timed(input int lane, input int segment, input int probe_edge);
       int id;
       int slot;
       real last_take;
@@ -1829,6 +1925,7 @@ module tarpon_sf_tb;
       reset_time = last_take + (0.2 + random_below(600) / 1000.0) * clk_step;
       window_start.push_back(reset_time);
       window_end.push_back(reset_time + MASK_CYCLES * clk_step);
+      aim_probe(lane, probe_edge, reset_time);
       #(reset_time - $realtime);
       hresetn <= 1'b0;
       $display("run %s: hresetn low at cycle %0d with MASK 0x%0h, lane %0d's window %0d from %0.3f to %0.3f ns",
@@ -1886,6 +1983,50 @@ module tarpon_sf_tb;
         $display("run %s: window %0d, last line %0.2f ns before it, first %0.2f ns after it, %0d neutral lines in it",
                  test_name, w, window_start[w] - last_before, first_after - window_end[w], neutral_taken);
       end
+      for (int j = 0; j < lane_next[lane]; j++) begin
+        int line;
+        bit in_window;
+        line = lane_list[lane][j];
+        in_window = 0;
+        foreach (window_start[w])
+          in_window |= line_taken[line] >= window_start[w] && line_taken[line] <= window_end[w];
+        if (line_segment(line) == SEGMENT_PROBE && !in_window)
+          report_error($sformatf("lane %0d: probe line %0d taken at %0.3f ns, outside every window", lane, line,
+                                 line_taken[line]));
+      end
+    endtask
+
+    // Read the probe's bin with the lanes idle. It must hold the probe's update exactly when its segment came.
+    static task automatic check_probe(input int lane, input int line, input string change);
+      logic [31:0] value;
+      longint whole;
+      longint partial;
+      int bin;
+      int taken_edge;
+      if (!probe_judged[line]) begin
+        report_error($sformatf("lane %0d: probe line %0d was not sent or its segment slot not judged", lane, line));
+        return;
+      end
+      bin = int'(exp_words[line][65:58]);
+      whole = 0;
+      for (int i = clear_low[lane]; i < update_bin[lane].size(); i++)
+        whole += update_bin[lane][i] == bin;
+      partial = probe_kept[line] ? whole - 1 : whole + 1;
+      repeat (READ_WINDOW_CYCLES + 8) @(posedge clk);
+      reg_read(hist_reg(lane, bin), value);
+      hist_reads_total++;
+      if (longint'(value) == partial)
+        report_error($sformatf("lane %0d: probe line %0d is split, its segment %s and HIST[%0d] reads %0d %s", lane,
+                               line, probe_kept[line] ? string'("came") : string'("did not come"), bin, value,
+                               probe_kept[line] ? string'("without its update") : string'("with its update")));
+      else if ($isunknown(value) || longint'(value) != whole)
+        report_error($sformatf("lane %0d: probe line %0d, HIST[%0d] reads %0d, expected %0d with the probe %s", lane,
+                               line, bin, value, whole, probe_kept[line] ? string'("kept") : string'("discarded")));
+      taken_edge = line_taken[line] <= probe_reference[lane] ? 0
+             : int'($ceil((line_taken[line] - probe_reference[lane]) / clk_step - 0.001));
+      $display("run %s: probe of lane %0d at clk edge %0d of the %s (%0.2f ns from its reference), %s whole",
+               test_name, lane, taken_edge, change, line_taken[line] - probe_reference[lane],
+               probe_kept[line] ? string'("kept") : string'("discarded"));
     endtask
 
     static task automatic read_mask_lanes(input logic [3:0] mask, input string what);
@@ -1898,6 +2039,9 @@ module tarpon_sf_tb;
     static task automatic run_registers();
       int id;
       int first;
+      int last_round;
+      int sets;
+      int clears;
       logic [31:0] value;
       logic [31:0] written [LANES][6];
       load_case("lane_mask");
@@ -2104,11 +2248,11 @@ module tarpon_sf_tb;
                  lane);
 
         // Mask the lane with candidates in its FIFO and tile, clear it, mask it again, then reset the fabric
-        mask_write_timed(lane, 0, (random32() & 32'hFFFF_FFF0) | 32'(bit_mask));
+        mask_write_timed(lane, 0, (random32() & 32'hFFFF_FFF0) | 32'(bit_mask), -1);
         reg_expect(REG_MASK, 32'(bit_mask), "MASK with one lane masked");
-        mask_write_timed(lane, 1, 32'd0);
-        mask_write_timed(lane, 2, 32'(bit_mask));
-        fabric_reset_timed(lane, 3);
+        mask_write_timed(lane, 1, 32'd0, -1);
+        mask_write_timed(lane, 2, 32'(bit_mask), -1);
+        fabric_reset_timed(lane, 3, -1);
         wait_lanes_idle();
         check_plan(lane);
         check_hist_idle(1'b0);
@@ -2117,12 +2261,18 @@ module tarpon_sf_tb;
 
       // Compute resets, each with MASK written in the first hclk cycle after the release while cand_ready is
       // low. The last keeps the value written before the reset, and MASK is only read after it.
+      last_round = 0;
+      for (int p = 1; p < phase_count; p++)
+        if (!phase_planned(p))
+          last_round = p;
       for (int p = 1; p < phase_count && !finished; p++) begin
         logic [3:0] value;
         bit kept;
         real release_time;
+        if (phase_planned(p))
+          continue;
         value = phase_mask(p);
-        kept = p == phase_count - 1;
+        kept = p == last_round;
         wait_lanes_idle();
         for (int k = 0; k < LANES; k++)
           write_staging(k, p);
@@ -2158,6 +2308,59 @@ module tarpon_sf_tb;
         check_hist_idle(1'b0);
         read_mask_lanes(value, "read of a masked lane");
       end
+      $display("run %s: compute resets with masks checked", test_name);
+
+      // Probes. Each phase sets or clears one lane's bit while the lane runs at full rate, with the probe at a
+      // chosen clk edge of the window. Sets sweep the probe over edges 0 to 4 of a MASK write, and clears over
+      // edges 0 to 4 of a write of 0, then 1 to 4 after hresetn, which leaves the lane as a write of 0 does.
+      deadline = $realtime + 2.0e5;
+      sets = 0;
+      clears = 0;
+      for (int p = 1; p < phase_count && !finished; p++) begin
+        int lane;
+        int line;
+        int target_edge;
+        logic [3:0] masked_before;
+        logic [3:0] masked_after;
+        string change;
+        if (!phase_planned(p))
+          continue;
+        wait_lanes_idle();
+        probe_masks(p, masked_before, masked_after);
+        mask_write((random32() & 32'hFFFF_FFF0) | 32'(masked_before), "before a probe phase");
+        configure_lanes(p, 32'd0);
+        start_phase(p, MODE_FULL, 0);
+        lane = -1;
+        for (int k = 0; k < LANES; k++)
+          if (plan_on[k])
+            lane = k;
+        if (lane < 0 || (masked_before ^ masked_after) != 4'(1 << lane) || probe_line[lane] < 0
+            || neutral_list[lane].size() == 0)
+          fatal($sformatf("case %s: phase %0d has no lane with one change, a probe and neutral lines", case_name, p));
+        line = probe_line[lane];
+        if (masked_after != 0) begin
+          target_edge = sets % PROBE_EDGES;
+          change = "MASK write that sets its bit";
+          sets++;
+          mask_write_timed(lane, 0, (random32() & 32'hFFFF_FFF0) | 32'(masked_after), target_edge);
+        end else if (clears % (2 * PROBE_EDGES - 1) < PROBE_EDGES) begin
+          target_edge = clears % (2 * PROBE_EDGES - 1);
+          change = "MASK write that clears its bit";
+          clears++;
+          mask_write_timed(lane, 0, random32() & 32'hFFFF_FFF0, target_edge);
+        end else begin
+          target_edge = clears % (2 * PROBE_EDGES - 1) - PROBE_EDGES + 1;
+          change = "hresetn fall";
+          clears++;
+          fabric_reset_timed(lane, 0, target_edge);
+        end
+        wait_lanes_idle();
+        check_plan(lane);
+        check_probe(lane, line, change);
+      end
+      check_hist_idle(1'b0);
+      $display("run %s: %0d probes, %0d kept whole and %0d discarded whole", test_name, probes_kept + probes_discarded,
+               probes_kept, probes_discarded);
       reg_expect(REG_MASK, {28'd0, mask_expected}, "MASK at the end");
       $display("run %s: lane mask checked", test_name);
     endtask
