@@ -300,6 +300,12 @@ the taps bring each group to the latest one, with each tile counted at its clock
 that the tiles' clock pins are reached earlier than the top's registers by about the tiles' own insertion at
 every corner. ``hclk`` has a tree of its own from the tree builder.
 
+From release 2.0 the spare clock gates are not sinks of the tree builder. Once the tree is built, each is hung on
+the nearest branch of its clock through a feed buffer of its own (see Spare cells). The power recovery, which
+steps the tree's leaves down where the slew allows, judges a leaf in front of clock gates by the slew at the
+gates' clock pins as well as at the registers behind them, because a slow edge there delays every register of
+the gate.
+
 .. list-table::
    :header-rows: 1
 
@@ -403,7 +409,7 @@ on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
    * - Chains
      - Clock
      - Flops
-     - Length
+     - Length (``release-1.4``)
    * - 0 to 15 (tile k, chain j is chain 4k + j)
      - ``clk``
      - the tiles' flops
@@ -416,6 +422,10 @@ on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
      - ``hclk``
      - the top's fabric flops
      - 632
+
+In release 2.0 the lane mask's four register flops are scan flops on chain 23 and its eight synchronizer flops
+are on the top's ``clk`` chains, so the top's chains are longer than in the table. The release record gives
+their lengths.
 
 Supply
 ------
@@ -625,24 +635,74 @@ top, whose layout changed with the fill, +0.894 ns and +0.058 ns. The timing mod
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole die, so the fill lies inside its
 obstructions, and the supply pins on the TopMetal straps are unchanged by it.
 
+Parts and releases
+------------------
+
+Read 0x038 to tell the parts apart. A release 1.3 part has no lane mask and answers ERROR there. Parts of release
+1.4 and 2.0 answer OKAY with ``MASK`` and behave alike at every port and register, with the same window and the
+same effect of every reset, so software written for a 1.4 part runs unchanged on 2.0. No register tells a 1.4
+part from a 2.0 part, so take the views of the part that you place. The parts are built as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Base layers
+     - Lane mask
+     - Views
+   * - 1.3
+     - its own
+     - none
+     - its own, with the base-layer digests of its GDS
+   * - 1.4
+     - those of release 1.3, with a change in the metal layers alone (run ``release-1.4``)
+     - logic on the top's spare cells, its register and synchronizer flops spares off the scan chains, the
+       synchronizer flops clocked from a spare clock gate's root buffer
+     - its own abstract and timing models, kept with the release's tag, and release 1.3's base-layer digests
+   * - 2.0
+     - a new base, the top laid out again on the tile as released
+     - in the RTL, its register and synchronizer flops scan flops on the top's chains
+     - new views in ``views/`` and new base-layer digests of the top, the tile's as before
+
+A 2.0 part's scan chains hold the mask's twelve flops and a 1.4 part's do not, so the scan patterns of one part do
+not fit the other.
+
 Spare cells
 -----------
 
-Both levels hold spare cells for changes in the metal layers alone. The specification's implementation section
-(Spare cells) gives the changes that they are sized for and the mix of a group. Every spare cell's name begins
-with ``spare_``: the groups are ``spare_gNN_*`` (``spare_g07_nand2_0``, ``spare_g07_clk_flop0``), their tie
-cells ``spare_gNN_tieloN`` and ``spare_gNN_tiehi0``, and the clock gates ``spare_clock_gate_CLOCKN``. The names
-stand in the hand-off netlist and the DEF, so that you find a group by its place in the layout and its cells by
-their names.
+Both levels hold spare cells for changes in the metal layers alone. The Tarpon-SF specification, section Spare
+cells, gives the changes that they are sized for and the mix of a group. Every spare cell's name begins with
+``spare_``: the groups are ``spare_gNN_*`` (``spare_g07_nand2_0``, ``spare_g07_clk_flop0``), their tie cells
+``spare_gNN_tieloN`` and ``spare_gNN_tiehi0``, the clock gates ``spare_clock_gate_CLOCKN`` and, at the top, each
+gate's feed buffer ``spare_clock_gate_CLOCKN_feed``. The names stand in the hand-off netlist and the DEF, so that
+you find a group by its place in the layout and its cells by their names.
 
+A group of the top holds one ``nand2``, ``nor2``, ``mux2``, ``xor2``, ``buf_2``, delay cell (``dlygate4sd3``) and
+diode (``antennanp``), one flop of each clock that it serves, and its tie cells. These are the kinds that the
+lane mask of release 1.4 took from the spares: 14 multiplexers, 14 buffers, 7 ``nand2``, 7 ``nor2``, 2 ``xor2``
+and the tie-highs of two groups, and no inverter, ``a21oi`` or ``o21ai`` (run ``release-1.4``). The top keeps the
+spare clock gates of release 1.3. The tile is as released and its groups keep every kind.
+
+- An inversion takes a ``nand2`` or ``nor2`` with both inputs joined, and an and-or term takes two two-input
+  gates, since the top's groups have no inverter or and-or cell.
 - A spare flop is clocked behind a spare clock gate whose enable is tied low, so the sign-off timing sees it
   clocked and no clock edge reaches it. Turn a gate on by moving its ``GATE`` pin from its tie-low net to a
   group's ``spare_gNN_tiehi0``. Every flop behind that gate is then clocked, with its ``D`` still tied low
   until you connect it.
+- A gate that is turned on clocks its own planned tree and every flop on it. Stop each leaf buffer of that tree
+  that serves no flop of the change, by moving its input to a tie-low, and move the clock pins of the unused
+  flops on the leaves that stay to a tie-low too, so that the change adds only the clock power of the flops it
+  uses. Release 1.4 did both to stay within the power goal. A stopped leaf or an unclocked flop can be clocked
+  again only by moving its pin back.
+- At the top every spare clock gate hangs on the nearest branch of its clock through its feed buffer, placed
+  after the tree is built. A spare flop's clock therefore arrives earlier than in release 1.3, where the gates
+  stood on the taps as sinks of the tree builder, and the hold of paths into and out of spare flops is not that
+  of the 1.3 rehearsal. Time the change's paths on the changed layout, and put the group's delay cell in front
+  of a spare flop whose input is short for hold.
 - Spare flops are reset by their region's reset tree already: ``rst_n`` in the tile, the compute reset for
   ``clk`` flops and ``hresetn`` for ``hclk`` flops at the top.
 - Cut an input loose from its tie cell before you connect it. A tie cell drives at most eight inputs.
-- The spare diodes (``sg13g2_antennanp``) are for nets that a change lengthens, since a metal-only change
+- Put the group's diode on a net that the change lengthens beyond the antenna rules, since a metal-only change
   cannot add a cell.
 - The spare flops are off the scan chains, so new state added by a change is not scanned.
 
@@ -654,11 +714,12 @@ Metal-only changes
 
 ``make eco-gds`` reconnects spares on a copy of the signed-off top and writes a new GDS, keeping every base
 layer. It reads the routed and signed-off database of the release (``ECO_BASE_BUILD``, by default the top's build
-folder) and a change list (``ECO_CHANGES``), and writes to a folder of its own (``ECO_BUILD``). The stage
-(``flow/common/metal_eco.tcl``) takes out the metal fill, applies the list, takes up the wires of every net that
-lost or gained a pin, routes those again, and stops if any cell was added, removed, moved or resized, if the
-router leaves a violation, or if a net breaks the antenna rules. The metal fill is then computed again from the
-new wires, and the GDS is streamed with the base's Activ and GatPoly fill copied unchanged.
+folder) and a change list (``ECO_CHANGES``), and writes to a folder of its own (``ECO_BUILD``). Constraints that a
+change adds are read after the base's (``ECO_SDC``). The stage (``flow/common/metal_eco.tcl``) takes out the metal
+fill, applies the list, takes up the wires of every net that lost or gained a pin, routes those again, and stops
+if any cell was added, removed, moved or resized, if the router leaves a violation, or if a net breaks the
+antenna rules. The metal fill is then computed again from the new wires, and the GDS is streamed with the base's
+Activ and GatPoly fill copied unchanged.
 
 A change list holds one change a line::
 
@@ -667,42 +728,60 @@ A change list holds one change a line::
     disconnect spare_g03_hclk_flop0 D
     connect spare_g03_hclk_flop0 D eco_bit
     # a spare flop takes the name of the register it becomes
-    rename spare_g03_hclk_flop0 u_control.u_ahb_slave.mask_q\[0\]$_DFFE_PN0P_
+    rename spare_g03_hclk_flop0 u_control.u_ahb_slave.eco_bit_q$_DFF_PN0_
 
 Write the change as gates rather than as pins. ``scripts/eco_map.py`` reads a gate list (``flow/eco/*.gates``)
-and the base's DEF, picks the nearest free spare of each kind for every gate, and writes the change list and a
-table of the cells used, their places and the spares left in each part of the die. ``make eco-map-check``
-holds the committed list and table to the generator's output. A spare flop that becomes a register is renamed
-to that register's name in the changed RTL's synthesis, so that the equivalence proofs pair them. The geometry
-of a renamed cell does not change.
+and the base's DEF, and writes the change list and a table of the cells used, their places and the spares left
+in each part of the die. A gate list holds one action a line:
 
-``make eco-signoff`` runs the whole sign-off on the result with ``signoff/tarpon_sf.eco.toml``. That
-configuration names the ECO's own design file, whose RTL and bench are the patched copy, the synthesis of the
-changed RTL as ``files.synth``, and a ``frozen`` table that holds the cells, pins, outline and base layers to the
-signed-off database. ``make eco-check`` compares the new GDS with the committed digests of the base layers
-(below). A change that adds a clock-domain crossing also needs its constraint in ``constraints/`` and its scheme
-in the ECO's configuration. The rehearsal of the stage is run ``eco-01-rehearsal``.
+.. list-table::
+   :header-rows: 1
 
-Lane mask
-~~~~~~~~~
+   * - Action
+     - Effect
+   * - ``gate ROLE KIND near=PLACE PIN=SIGNAL ...``
+     - takes the nearest free spare of the kind (``clock=GATE`` for a flop behind that gate, ``name=`` for the
+       register it becomes) and connects its pins
+   * - ``rewire CELL/PIN SIGNAL``
+     - moves an input of an existing cell onto another signal
+   * - ``enable GATE``
+     - moves a spare clock gate's enable onto the nearest group's tie-high
+   * - ``unclock NET``
+     - moves the clock pin of every spare flop on that net that the change does not use to a tie-low
+   * - ``stop BUFFER``
+     - moves the input of a clock tree buffer that serves no flop of the change to a tie-low
+   * - ``move_clock NET TO_NET``
+     - moves the change's flops on one net of a tree to another net of the same tree
 
-Release 1.4 is release 1.3 with the lane mask added in the metal layers of the top (run ``release-1.4``). The
-tile is as released. The register, its behaviour and what each reset does to it are in the interface
-specification (register map and resets). Read 0x038 to tell the parts apart: a release 1.3 part answers ERROR,
-a release 1.4 part answers OKAY with the mask.
+``make eco-map-check`` holds the committed change list and table to the generator's output from the base's DEF,
+so that a rebuilt base that differs stops the change, and shows that a changed gate list is caught. A spare flop
+that becomes a register is renamed to that register's name in the changed RTL's synthesis, so that the
+equivalence proofs pair them. The geometry of a renamed cell does not change.
 
-- The ECO's RTL and bench are ``eco/lane_mask.patch``. ``make eco-sources`` writes the patched copy to
-  ``build/eco/src``, and ``designs/tarpon_sf.eco.json`` names it. ``make eco-synth`` synthesizes it.
-- The change is ``flow/eco/lane_mask.gates``. It uses spare cells of the bus slave's corner for the register, its
-  write strobe, its read-back and the changed address decode, eight spare ``clk`` flops behind one spare gate for
-  the synchronizers, spare buffers as repeaters on the way north, and one spare multiplexer at each lane's
-  ``cand_valid`` input. ``flow/eco/lane_mask.cells.tsv`` lists every cell with its group and place.
-- One spare gate of each clock is turned on. Each feeds two leaf buffers. The leaf that the change does not use
-  takes its input from a tie-low, and so do the clock pins of the unused flops on the leaf that it does use, to
-  keep the clock power within the goal.
-- The changed part's views are in ``views/eco/``. ``views/`` keeps the base's. The changed part's netlist and
-  parasitics are not committed, and ``views/eco/tarpon_sf.digests.txt`` holds their digests.
-- The four mask flops and eight synchronizer flops are spares, so they are off the scan chains.
+``make eco-signoff`` judges the changed top with ``signoff/tarpon_sf.eco.toml`` and runs sign-off's
+``frozen``, ``electrical``, ``slack``, ``drc`` and ``lvs`` checks. The configuration is the base's except for the
+changed layout's files and a ``frozen`` table, which holds the cells, pins, outline and base layers to the
+signed-off database. It reads the base's synthesis and writes no hand-off views, because the rehearsed change
+adds state that nothing reads. A change that alters the function also needs its changed RTL and bench, their
+synthesis, its crossings and constraints, a whole sign-off and hand-off views of its own, as release 1.4 had.
+
+``make eco-rehearsal`` rehearses the stage on the signed-off top with release 1.3's control-bit change. Its gate
+list is ``flow/eco/control_bit.gates``, from which ``scripts/eco_map.py`` writes ``flow/eco/control_bit.changes``.
+The change adds an ``hclk`` register bit from ``ahb_hwdata[16]``, through a spare buffer and the group's delay
+cell, and a two-flop synchronizer into ``clk`` whose last stage nothing reads, so the function stays as it is.
+The first rehearsal, on release 1.3, is run ``eco-01-rehearsal``.
+
+.. code-block:: text
+
+   make eco-rehearsal        # every step below, in this order
+   make eco-map-check        # the committed change list and table against the generator's output
+   make eco-power-connect    # power at the workload of the connected netlist, before routing
+   make eco-signoff          # the routed change: frozen, electrical, slack, drc and lvs
+   make eco-check            # the changed GDS against the base-layer digests
+   make eco-masks            # the GDS layers, and so the masks, that the change touched
+   make eco-paths            # the change's paths on the filled changed top
+   make eco-scan-check       # the scan checks with the change's table of used and unclocked flops
+   make eco-picture          # a picture of the change's cells and nets
 
 Base layers
 ~~~~~~~~~~~
@@ -717,8 +796,10 @@ base before it changes anything. A difference names the layer and the part of th
 
 - ``make base-check-bad`` shows the comparison failing on a copy of the top's GDS with one cell moved by 3 um,
   one Activ fill shape removed and one NWell shape grown.
-- The digests are of release 1.3's signed-off GDS. A rebuild of the release from its commit gives the same
-  digests (run ``release-1.3b``), so the base of a later change can be rebuilt and checked.
+- A new base takes new digests of the top. The tile, reused as released, keeps its digest, and ``make signoff``
+  compares the rebuilt tile with it before the top is built on it (``make tile-base-check``).
+- Release 1.3's digests are those of its signed-off GDS, and a rebuild of the release from its commit gave the
+  same digests (run ``release-1.3b``), so the base of a later change can be rebuilt and checked.
 
 Open items and weaknesses
 -------------------------
@@ -744,18 +825,19 @@ Open items and weaknesses
 - The planned ``clk`` trunk keeps its insertion and skew within 0.024 and 0.049 ns on global routes across the
   four pairings of the release-1.2 and release-1.3 placements and tile views. A pad of the trim is a step of
   about 0.12 ns (run ``top-10-trunk-stability``).
-- The top's spare cells take 4.7% of its cell area, for a reach of 110 um. The flow's timer sees the spare flops
-  as unclocked, since their gates are held off, while sign-off's ``constrained`` check finds them on the clock
-  network.
-- The lane mask's four register flops and eight synchronizer flops are spares and are not scanned. Four spare
-  ``hclk`` flops that the change leaves unclocked, and the spares behind the two stopped leaf buffers, can be
-  clocked again only by moving their clock pins back.
-- The top's ``clk`` skew of 0.481 ns comes from the spare clock gates, which the tree builder took as sinks, and
-  from the recovery stage's smaller leaves in front of clock gates (run ``top-11-skew-trace``). The ECO keeps
-  that tree.
+- The top's spare groups are placed for a reach of 110 um. In release 1.3, with three kinds more per group, they
+  took 4.7% of its cell area. The flow's timer sees the spare flops as unclocked, since their gates are held
+  off, while sign-off's ``constrained`` check finds them on the clock network.
 - The top's own registers are clocked every cycle where the RTL loads them every cycle: the histogram pipelines
   and the FIFO counters, about 3 mW of clock-pin power at the workload. Gating them needs new load conditions
   in the RTL. With the lanes idle they make the top's clock the largest part of the 14.0 mW.
 - The top's flow reads the tile's abstract without its TopMetal obstructions, because the grid generator cuts
   every strap across a block that has any on the strap's layer. Sign-off reads the whole abstract, and the
   floorplan stops if a strap misses a tile's lane.
+
+The following stays open on parts of release 1.4. The mask's four register flops and eight synchronizer flops
+are spares and are not scanned. Four spare ``hclk`` flops that the change left unclocked, and the spares behind
+its stopped leaf buffers, can be clocked again only by moving their pins back. The change kept release 1.3's
+clock tree, whose ``clk`` skew of 0.481 ns came from the spare clock gates that the tree builder took as sinks
+and from the recovery stage's smaller leaves in front of clock gates (run ``top-11-skew-trace``). The record of
+run ``release-1.4`` gives the change's other open points.

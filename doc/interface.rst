@@ -178,7 +178,7 @@ Lane k has a page of configuration registers at 0x040 * k and a histogram window
      - as 0x00 .. 0x14
      - not reset
    * - 0x038
-     - ``MASK`` (release 1.4)
+     - ``MASK``
      - read/write
      - 3:0, bit k masks lane k
      - 0
@@ -198,7 +198,8 @@ are:
 
 ``MASK`` exists in lane page 0 only. It reads back as written in bits 3:0 and takes effect as the specification's
 Lane mask section says. A write needs no ``APPLY`` and takes no wait state, and a read takes one, like the other
-registers. On a release 1.3 part 0x038 answers ERROR, so a read of it tells the parts apart.
+registers. Parts of release 1.3 have no ``MASK`` and answer ERROR at 0x038, which the Tarpon-SF integration
+guide, section Parts and releases, uses to tell the parts apart.
 
 Every other access gets an ERROR response and changes nothing: an address outside the table (0x100 to 0xFFF
 included, and offset 0x38 of lanes 1 to 3), a write to ``STATUS``, ``ACTIVE_*`` or ``HIST``, a transfer that is
@@ -278,9 +279,9 @@ after the reset is therefore not taken; it is taken once ``cand_ready`` rises. A
 cycle after the reset either finds ``IN_RESET`` still 1 and completes at once, or finds the pull's transfer busy
 and waits for it; either way the lane ends with the staging registers and T loaded from ``t_init``.
 
-On a release 1.4 part ``MASK`` keeps its value through a compute reset. Its ``clk`` copies are cleared while the
-reset is held and follow ``MASK`` again two ``clk`` edges after the synchronized reset is released, which is before
-the pull's transfer lands, so a masked lane discards its first candidate after the reset too.
+``MASK`` keeps its value through a compute reset. Its ``clk`` copies are cleared while the reset is held and
+follow ``MASK`` again two ``clk`` edges after the synchronized reset is released, which is before the pull's
+transfer lands, so a masked lane discards its first candidate after the reset too.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -296,8 +297,8 @@ the release, while the synchronizers refill, accesses to ``STATUS``, ``CONTROL``
 reset cut a histogram command, the next read of that lane can first wait for the dropped answer, up to about
 twice the 257-cycle bound.
 
-On a release 1.4 part ``hresetn`` low clears ``MASK`` at once, and its ``clk`` copies follow within the window of
-the specification's Lane mask section, so every lane is unmasked within 4 ``clk`` cycles of the assertion.
+``hresetn`` low clears ``MASK`` at once, and its ``clk`` copies follow within the window N of the specification's
+Lane mask section, so every lane is unmasked within N ``clk`` cycles of the assertion.
 
 Because ``hresetn`` is released synchronously to ``hclk``, the slave takes a transfer in the first cycle after
 the release and answers it normally.

@@ -167,7 +167,7 @@ two vectors orthogonal to the constant and the slope, u = (1, -1, -1, 1) and v =
     R = M x,   M = [[6, -8, -2, 4], [-8, 14, -4, -2], [-2, -4, 14, -8], [4, -2, -8, 6]]
 
 are integers, 20 times the true residuals, and need no division. Each R_i is exact (no intermediate
-saturation). Its magnitude is saturated to 8 bits, a_i = min(|R_i|, 255), and the score is
+saturation). Its magnitude is saturated to 8 bits, ``a_i = min(|R_i|, 255)``, and the score is
 
     score_h = min(a_0^2 + a_1^2 + a_2^2 + a_3^2, 65535)
 
@@ -325,17 +325,17 @@ and clears cross through a second handshake for each lane.
 Lane mask
 ~~~~~~~~~
 
-Release 1.4 adds one mask bit per lane, so that a cosmic or calibration run can leave a noisy or dead quarter of
-the chamber out without stalling the hit-pairing block or filling that lane's histogram. The bits form the
-``MASK`` register at 0x038 (lane page 0, offset 14), in the ``hclk`` domain. Software writes it at any time,
-without ``APPLY``, and reads it back. A release 1.3 part answers ERROR at that address, so a read of it tells the
-two apart.
+Each lane has one mask bit, so that a cosmic or calibration run can leave a noisy or dead quarter of the chamber
+out without stalling the hit-pairing block or filling that lane's histogram. The bits form the ``MASK`` register
+at 0x038 (lane page 0, offset 14), in the ``hclk`` domain. Software writes it at any time, without ``APPLY``, and
+reads it back. The register has a clock gate of its own, which passes ``hclk`` only for a write of the mask.
 
 Each bit reaches ``clk`` through a two-flop synchronizer on the compute reset. While the ``clk`` copy of bit k is
-set, every candidate taken at lane k's ``cand_*`` inputs is discarded before the lane's FIFO: it reaches neither
-the tile nor the histogram. ``cand_ready[k]`` keeps its meaning, so a configured lane never holds its input back
-while masked. Candidates already in the FIFO or the tile go on to their segments and histogram updates. The other
-lanes are untouched, and with every bit at 0 the block behaves cycle for cycle as release 1.3.
+set, every candidate taken at lane k's ``cand_*`` inputs is discarded before the lane's FIFO, whose write is
+``cand_valid[k]`` gated by the inverted copy, so the candidate reaches neither the tile nor the histogram.
+``cand_ready[k]`` keeps its meaning, so a configured lane never holds its input back while masked. Candidates
+already in the FIFO or the tile go on to their segments and histogram updates. The other lanes are untouched, and
+with every bit at 0 the block behaves cycle for cycle as one without the mask.
 
 A write takes effect within a window. Let t_w be the ``hclk`` edge that ends the write's data phase. A candidate
 taken before the data phase begins is treated by the old value. A candidate taken more than N = 4 ``clk`` cycles
@@ -351,8 +351,8 @@ The resets act on the mask as follows:
   follow ``MASK`` again two ``clk`` edges after the synchronized reset is released. A compute reset leaves every
   lane unconfigured, with ``cand_ready`` low until the next transfer lands, so no candidate is taken in between.
 
-The mask is added to the release 1.3 part by a change in its metal layers alone, on the spare cells of the top
-(see Spare cells). The RTL and bench changes are a patch that make applies to a copy of the released sources.
+The window and the effect of every reset are the same as in release 1.4, because the register is written at the
+same ``hclk`` edge and the synchronizer has the same two stages.
 
 Resets
 ~~~~~~
@@ -422,7 +422,8 @@ The RTL was frozen at commit d18547e. From then on an RTL change needs a reason 
 failing test. Release 1.2 changed it once, at commit 97d7951, to clock-gate the register groups that its power
 breakdown (run ``power-01``) found clocked while they do not load: the staging registers of each lane, the
 histogram links' command copies on both clocks, the histograms' read bin and the tile's pending and segment
-counts. That commit is the RTL freeze now. The outline is fixed with it:
+counts. Release 2.0 changed it at commit 3b9723c to take the lane mask into the RTL (see Lane mask). That commit
+is the RTL freeze now, and the tile's RTL is as before. The outline is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -477,9 +478,11 @@ layers alone. The groups are sized for the changes that a block of this kind rec
      - any net
      - a delay cell for hold, a buffer for setup
 
-A group holds the cells below. Every input is tied low through the group's own ``sg13g2_tielo`` cells, each
-driving at most eight inputs (the kit's fanout limit), so that an input can be cut loose in the metal layers.
-Outputs are open.
+A group holds the cells below. The top's groups hold the kinds that the lane mask took from the spares when
+release 1.4 added it in the metal layers, with a delay cell for hold and a diode, and no inverter or and-or
+cell, which it did not use. Every input is tied low through the group's own ``sg13g2_tielo`` cells, each driving
+at most eight inputs (the kit's fanout limit), so that an input can be cut loose in the metal layers. Outputs are
+open.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +497,7 @@ Outputs are open.
      - new state, clocked behind a spare clock gate and reset by the region's reset tree
    * - ``sg13g2_inv_1``
      - 2
-     - 1
+     - none
      - inversion
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
@@ -502,7 +505,7 @@ Outputs are open.
      - logic
    * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 1 each
-     - 1 each
+     - none
      - and-or terms, such as the set and clear of a flag or an enable
    * - ``sg13g2_mux2_1``
      - 1
@@ -530,11 +533,17 @@ Outputs are open.
      - a high level: the enable of a spare clock gate, or a set input
 
 Each spare flop takes its clock from a spare clock gate (``sg13g2_lgcp_1``) whose enable is tied low, with at
-most sixteen flops behind a gate. The gate's clock pin is the only load that the spares add to a toggling tree,
-about 4 uW each at the workload, and the flops behind it draw no clock power. A change turns the gate on by
-moving its enable to a ``sg13g2_tiehi``. The flops' resets are on the reset trees: the tile's ``rst_n``, at the
-top the compute reset behind its bypass for ``clk`` flops and ``hresetn`` for ``hclk`` flops. So every group
-has its clock and reset wired already, and a change needs no free load on a tree.
+most sixteen flops behind a gate. The top has ten, and its tree builder does not take them as sinks. Once the
+top's tree is built, each gate is hung on the nearest branch of its clock through a feed buffer of its
+own (``sg13g2_buf_2``, named ``spare_clock_gate_*_feed``), so that the branch carries one more input pin rather
+than the wire to the gate. The gate's clock pin, and at the top its feed buffer, are all that the spares add to a
+toggling tree, and the flops behind a gate draw no clock power.
+
+A change turns a gate on by moving its enable to a ``sg13g2_tiehi``. It then stops the gate's leaf buffers and
+flops that it does not use, by moving their inputs and clock pins to a tie-low, so that only the flops it uses
+draw clock power. The flops' resets are on the reset trees: the tile's ``rst_n``, at the top the compute reset
+behind its bypass for ``clk`` flops and ``hresetn`` for ``hclk`` flops. Every group therefore has its clock and
+reset wired already, and a change needs no free load on a tree.
 
 The groups are inserted after global placement and after the scan chains are stitched, by a scripted stage of
 each level's placement. Their flops are plain flops, off the chains, and the project's scan checks know them
