@@ -17,7 +17,6 @@ include flow/handoff.mk
 include flow/records.mk
 include flow/spares.mk
 include flow/base.mk
-include flow/eco_sources.mk
 include flow/eco.mk
 include flow/antenna.mk
 include ci.mk

@@ -1,6 +1,6 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-vectors tile-gate ci-function-tile ci-function-top ci-function-eco
+.PHONY: ci ci-model ci-vectors tile-gate ci-function-tile ci-function-top
 
 # Run a placement gate check and count the constraint reader's warnings
 # Arguments: level build folder, stage, SDC, log file.
@@ -48,12 +48,8 @@ ci-function-top:
 	@echo "== function: lock, design, bench, coverage and mutants of the top"
 	signoff run signoff/tarpon_sf.toml --only lock,design,bench,coverage,mutants
 
-ci-function-eco: eco-sources
-	@echo "== function: lock, design, bench, coverage and mutants of the ECO'd top, on the patched copy"
-	signoff run signoff/tarpon_sf.eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/tarpon_sf.eco.function
-
 # Every CI step, counted
-CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top ci-function-eco tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad release-table-bad
+CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad release-table-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -76,18 +72,17 @@ top-signoff: top-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off compares the committed views with those that make handoff writes, so the hand-off
-# comes first.
+# comes first. The tile is compared with its base-layer digest before the top is built on it.
 signoff:
 	$(MAKE) --no-print-directory tile-signoff
+	$(MAKE) --no-print-directory tile-base-check
 	$(MAKE) --no-print-directory top-route top-gds handoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory eco-sources eco-synth eco-power-connect eco-gds eco-handoff
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory eco-check eco-map-check eco-paths eco-picture eco-masks eco-scan-check eco-scan-check-bad
+	$(MAKE) --no-print-directory base-check base-check-bad
 	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
 	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling tile-sources-check worst-paths
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift-bad
-	$(MAKE) --no-print-directory base-check-bad idle-table-bad
+	$(MAKE) --no-print-directory idle-table-bad

@@ -22,7 +22,7 @@ define base_same_gds
 	done
 endef
 
-.PHONY: base-digest base-check base-check-bad
+.PHONY: base-digest base-check base-check-bad tile-base-check
 
 base-digest:
 	$(base_same_gds)
@@ -43,6 +43,10 @@ base-check:
 	done; \
 	if [[ $$status -ne 0 ]]; then echo "== base: FAILED, a base layer differs or could not be compared"; exit 1; fi; \
 	echo "== base: every base layer matches its digest"
+
+# Compare the rebuilt tile alone, before the top is built on it
+tile-base-check:
+	@$(MAKE) --no-print-directory base-check BASE_LEVELS=$(TILE):$(BASE_TILE_GDS)
 
 # A bad copy proves nothing unless the untouched GDS passes, so the check runs first.
 base-check-bad: base-check

@@ -1,13 +1,15 @@
 # Metal-only ECO of the signed-off top
 #
 # The ECO starts from the signed-off top in ECO_BASE_BUILD and writes to a folder of its own, so that the
-# base stays as sign-off read it. ECO_CHANGES is the change list that flow/common/metal_eco.tcl applies.
+# base stays as sign-off read it. ECO_CHANGES is the change list that flow/common/metal_eco.tcl applies, by
+# default the control-bit rehearsal, which scripts/eco_map.py writes from its gate list and the base's DEF.
+# ECO_SDC holds constraints that a change adds to the base's, read after them.
 
 ECO_BASE_BUILD ?= $(TOP_BUILD)
 ECO_BUILD ?= build/eco/$(TOP)
-ECO_CHANGES ?= flow/eco/lane_mask.changes
+ECO_CHANGES ?= flow/eco/control_bit.changes
 ECO_SIGNOFF_OUT ?= build/signoff/$(TOP).eco
-ECO_SDC := constraints/$(TOP).eco.func.sdc
+ECO_SDC ?=
 ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_SDC=$(ECO_SDC) \
   ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT)
 
@@ -60,12 +62,10 @@ eco-check: eco-gds
 	@echo "== eco: base layers of $(ECO_BUILD)/final.gds against $(BASE_DIGESTS)/$(TOP).base.txt"
 	@$(BASE_LAYERS) compare $(ECO_BUILD)/final.gds --top $(TOP) --digest $(BASE_DIGESTS)/$(TOP).base.txt
 
-# Sign off the ECO'd top, with its cells and base layers frozen against the base
-eco-signoff: eco-gds eco-handoff eco-synth
-	@echo "== signoff: whole run of $(TOP).eco, waiting for $(SIGNOFF_LOCK)"
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) \
-	  -D tile=$(TILE_BUILD) -D synth=$(ECO_SYNTH) -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
-	  $(SIGNOFF_FLAGS)
+# Judge the ECO'd top: cells and base layers frozen, electrical rules, slack, DRC and LVS
+eco-signoff: eco-gds
+	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
+	  --only frozen,electrical,slack,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # The connected netlist before detailed routing, whose power at the workload is measured first
 ECO_CONNECT_BUILD ?= build/eco/connect
@@ -80,29 +80,9 @@ eco-connect: eco-base-check
 	  env FLOW_BUILD=$(ECO_CONNECT_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_STOP=connect ECO_SDC=$(ECO_SDC) \
 	  ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT) flow/common/metal_eco.tcl
 
-eco-power-connect: eco-connect eco-sources
+eco-power-connect: eco-connect
 	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_CONNECT_BUILD) -D tile=$(TILE_BUILD) \
 	  --only power --out $(ECO_POWER_OUT) -j $(THREADS)
-
-# Hand-off views of the changed part
-# The top's hand-off runs on the ECO'd layout into a folder of its own. The abstract and timing models are
-# committed under views/eco/, and the netlist and parasitics, which are not committed, are held by a digest.
-ECO_HANDOFF ?= build/eco/handoff
-ECO_VIEWS := views/eco
-ECO_DIGESTED := $(TOP).v $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).spef)
-
-.PHONY: eco-handoff eco-handoff-copy
-
-eco-handoff: eco-gds
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) TOP_BUILD=$(ECO_BUILD) HANDOFF_LAYOUT=
-	@cd $(ECO_HANDOFF) && sha256sum $(ECO_DIGESTED) > $(TOP).digests.txt
-	@echo "== eco: digests of the netlist and parasitics in $(ECO_HANDOFF)/$(TOP).digests.txt"
-
-# Copy the changed part's views into the repository, to be committed after a passing sign-off
-eco-handoff-copy:
-	@$(MAKE) --no-print-directory handoff-copy HANDOFF=$(ECO_HANDOFF) HANDOFF_COMMITTED=$(ECO_VIEWS)
-	@cp $(ECO_HANDOFF)/$(TOP).digests.txt $(ECO_VIEWS)/
-	@echo "== eco: copied $(TOP).digests.txt into $(ECO_VIEWS)/"
 
 # Time the paths of the change on the filled ECO'd top
 .PHONY: eco-paths
@@ -114,8 +94,8 @@ eco-paths: eco-fill
 
 # Check that the committed change list and table are what the generator writes from the base's DEF, so that a
 # rebuilt base that differs stops the ECO, and show that a changed gate list is caught
-ECO_GATES ?= flow/eco/lane_mask.gates
-ECO_TABLE ?= flow/eco/lane_mask.cells.tsv
+ECO_GATES ?= flow/eco/control_bit.gates
+ECO_TABLE ?= flow/eco/control_bit.cells.tsv
 ECO_MAP = python3 scripts/eco_map.py --def $(ECO_BASE_BUILD)/final.def
 ECO_MAP_OUT := build/eco/map
 
@@ -131,8 +111,8 @@ eco-map-check:
 	@$(MAKE) --no-print-directory eco-map-check-bad
 
 eco-map-check-bad:
-	@echo "== eco: a gate list whose mask flop of lane 0 moves to another group must give another change list"
-	@sed 's/^gate mask0 flop near=568,206 /gate mask0 flop near=1027,211 /' $(ECO_GATES) > $(ECO_MAP_OUT)/bad.gates
+	@echo "== eco: a gate list whose first synchronizer flop moves to another group must give another change list"
+	@sed 's/^gate sync_stage1 flop near=bit_flop /gate sync_stage1 flop near=1400,300 /' $(ECO_GATES) > $(ECO_MAP_OUT)/bad.gates
 	@! cmp -s $(ECO_GATES) $(ECO_MAP_OUT)/bad.gates || { echo "== eco: FAILED, the bad gate list was not made"; exit 1; }
 	@$(ECO_MAP) --gates $(ECO_MAP_OUT)/bad.gates --out $(ECO_MAP_OUT)/bad.changes --table $(ECO_MAP_OUT)/bad.tsv > /dev/null
 	@if diff -q $(ECO_MAP_OUT)/bad.changes $(ECO_CHANGES) > /dev/null; then \
@@ -154,11 +134,11 @@ eco-masks: eco-gds
 	@cd scripts && $(or $(PYTHON_EXE),python3) masks_touched.py ../$(ECO_BASE_BUILD)/final.gds ../$(ECO_BUILD)/final.gds \
 	  --top $(TOP) --out ../build/eco/masks_touched.tsv
 
-# Worst paths of the ECO'd top for the release record, from its sign-off's netlist and parasitics
-ECO_PATHS_SIGNOFF := build/eco/paths_signoff
-
-.PHONY: eco-worst-paths
-eco-worst-paths:
-	@test -f $(ECO_SIGNOFF_OUT)/report.json || { echo "== eco: no sign-off of the ECO'd top in $(ECO_SIGNOFF_OUT)"; exit 1; }
-	@mkdir -p $(ECO_PATHS_SIGNOFF) && ln -sfn $(abspath $(ECO_SIGNOFF_OUT)) $(ECO_PATHS_SIGNOFF)/$(TOP)
-	@$(MAKE) --no-print-directory worst-paths PATHS_LEVELS=top PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) PATHS_DIR=build/eco/paths
+# Rehearse the ECO stage on the signed-off top: the change list against its generator, power before routing,
+# the routed change with its sign-off, the base layers, the masks touched, the scan checks and a picture
+.PHONY: eco-rehearsal
+eco-rehearsal:
+	$(MAKE) --no-print-directory eco-map-check
+	$(MAKE) --no-print-directory eco-power-connect
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-check eco-masks eco-paths eco-scan-check eco-picture

@@ -65,7 +65,7 @@ spare-scan-check-bad:
 # Scan checks of the ECO'd top
 ECO_SCAN_LEVEL := tarpon_sf
 ECO_SCAN_BUILD ?= build/eco/$(ECO_SCAN_LEVEL)
-ECO_USED_SPARES ?= flow/eco/lane_mask.cells.tsv
+ECO_USED_SPARES ?= $(ECO_TABLE)
 ECO_SCAN_OUT := build/checks/eco_scan
 ECO_SCAN_CASES := tests/cases/eco_used_flops
 ECO_SCAN_SHIFT = env SIMULATE='$(CHECK_SIMULATE)' python3 scripts/scan_shift/scan_shift.py --level $(ECO_SCAN_LEVEL) \

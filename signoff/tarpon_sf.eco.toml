@@ -1,19 +1,17 @@
-# Tarpon-SF top level after the lane-mask ECO of release 1.4
-# Every section but the design, the files, the frozen table, the crossing of the mask and the hand-off views is
-# the base's (signoff/tarpon_sf.toml), because the ECO changes only the metal layers of the same die.
+# Tarpon-SF top level after a metal-only ECO rehearsal
+# Every section but the files, the frozen table and the hand-off views is the base's (signoff/tarpon_sf.toml),
+# because the change reconnects spare cells on the same die and leaves the function as it is.
 include = "signoff/tarpon_sf.limits.toml"
-design = "designs/tarpon_sf.eco.json"
+design = "design.json"
 patience = 3                      # a die of 5.3 mm2 with four hardened tiles and twelve memories
 
 [vars]
 base = "build/tarpon_sf"          # the signed-off top that the ECO starts from
 eco = "build/eco/tarpon_sf"       # the ECO's build folder of make eco-gds
 tile = "build/tarpon_tile"        # the signed-off tile
-synth = "build/eco/synth"         # the changed RTL's synthesis, make eco-synth
-handoff = "build/eco/handoff"     # the changed part's hand-off folder, make eco-handoff
 
 [files]
-synth = "$synth/synth.v"
+synth = "$base/synth/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
@@ -30,7 +28,7 @@ density = true
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/tarpon_sf.func.sdc", "constraints/tarpon_sf.eco.func.sdc"]
+sdc = ["constraints/tarpon_sf.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -68,34 +66,7 @@ lef = "$tile/views/tarpon_tile.lef"
 gds = "$tile/final.gds"
 lib = { slow = "$tile/views/tarpon_tile_slow.lib", typical = "$tile/views/tarpon_tile_typ.lib", fast = "$tile/views/tarpon_tile_fast.lib" }
 
-# Hand-off views of the changed part
-# The committed abstract and timing models under views/eco/ must equal the ones that make eco-handoff writes from
-# the ECO'd layout. views/ keeps the base's.
-[[rebuilt]]
-committed = "views/eco/tarpon_sf.lef"
-built = "$handoff/tarpon_sf.lef"
-
-[[rebuilt]]
-committed = "views/eco/tarpon_sf_slow_1p08V_125C.lib"
-built = "$handoff/tarpon_sf_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/eco/tarpon_sf_fast_1p32V_m40C.lib"
-built = "$handoff/tarpon_sf_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-committed = "views/eco/tarpon_sf_shift_slow_1p08V_125C.lib"
-built = "$handoff/tarpon_sf_shift_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/eco/tarpon_sf_shift_fast_1p32V_m40C.lib"
-built = "$handoff/tarpon_sf_shift_fast_1p32V_m40C.lib"
-
-# The netlist and parasitics are not committed, so their digests stand for them
-[[rebuilt]]
-committed = "views/eco/tarpon_sf.digests.txt"
-built = "$handoff/tarpon_sf.digests.txt"
-
+# The rehearsal writes no hand-off views of its own, so its configuration has no rebuilt views
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -122,6 +122,12 @@ scheme = "qualified"
 from = ["u_hist*.rsp_data_q"]
 reason = "histogram count held in each lane's answer register from its capture until the next command, which the fabric side issues only after it has seen the synchronized acknowledge and taken the count"
 
+# Lane mask into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.mask_q"]
+reason = "each lane's mask bit, a static level written over the bus, enters clk through its own two-flop synchronizer on the compute reset"
+
 # Supply feed points
 # In the chip the block's TopMetal1 and TopMetal2 straps run on into the chip's grid, which joins them where
 # they meet the die's edge. The points stand at both ends of every strap, on all four edges.
@@ -229,4 +235,4 @@ reason = "a count reaches 2^32 - 1 only after 2^32 updates, so the saturation is
 [[coverage.exclude]]
 module = "tarpon_ahb_slave"
 text = ["default: begin", "default: ;"]
-reason = "the state register holds only the named states, and a staging write is only ever taken for offsets 0x00 to 0x14"
+reason = "the state register holds only the named states, and a staging write is only ever taken for offsets 0x00 to 0x14 or for the mask at 0x38, which the staging case ignores"
