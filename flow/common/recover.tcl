@@ -56,15 +56,20 @@ report_tree recover_start $scenes
 set start_hold [sta::worst_slack -min]
 
 # Find the register clock pins behind a net, through tree cells and clock gates
+# With recover_gate_slew set, a clock gate's own clock pin counts as well.
 proc tree_sinks {net} {
-  global kit
+  global kit settings
   set sinks {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
       continue
     }
     set load [$pin getInst]
-    if {[matches_any [[$load getMaster] getName] $kit(tree_cells)] || [$load findITerm GCLK] ne "NULL"} {
+    set gate [expr {[$load findITerm GCLK] ne "NULL"}]
+    if {$gate && [info exists settings(recover_gate_slew)] && $settings(recover_gate_slew)} {
+      lappend sinks "[$load getName]/[[$pin getMTerm] getName]"
+    }
+    if {[matches_any [[$load getMaster] getName] $kit(tree_cells)] || $gate} {
       foreach output [$load getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[tree_sinks [$output getNet]]

@@ -113,6 +113,19 @@ foreach inst [$block getInsts] {
   progress "cts: branch of $name, clock pins and $count read flops under $groups leaf buffers"
 }
 
+# Take the spare clock gates off their clocks until the tree is built
+set spare_gates {}
+if {$top(spare_gates_after_tree)} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_clock_gate_* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+      set pin [$inst findITerm CLK]
+      lappend spare_gates [list $inst [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+  progress "cts: [llength $spare_gates] spare clock gates off the tree builder's sinks"
+}
+
 # Lay the trunk of clk and hang its sinks on the taps
 source flow/top/clock_trunk.tcl
 global_connect
@@ -157,6 +170,55 @@ foreach net_name $tap_nets {
     plan_net_tree $net ${net_name}_split [list $top(tap_split_buffer)] $top(tree_fanout)
     progress "cts: $net_name split, $loads loads in groups of at most $top(tree_fanout)"
   }
+}
+detailed_placement
+
+# Hang each spare clock gate on the nearest branch of its clock
+# A branch is a net of the tree builder's above its leaves, or of a tap's split, that drives only tree buffers
+# and has room under the fanout limit. A small buffer at the branch's nearest pin drives the wire to the gate,
+# so that the branch carries one more input pin and not that wire, which can run some hundred um round a tile.
+foreach entry $spare_gates {
+  lassign $entry inst clock
+  set patterns [expr {$clock eq "clk" ? {clkbuf_*_clk_tap_* clk_tap_*_split_*} : [list clkbuf_*_$clock]}]
+  lassign [pin_centre [$inst findITerm CLK]] gate_x gate_y
+  set best ""
+  set best_distance 0
+  foreach driver [$block getInsts] {
+    if {![matches_any [$driver getName] $patterns] || [string match clkbuf_leaf_* [$driver getName]]} {
+      continue
+    }
+    set net [[$driver findITerm X] getNet]
+    set loads [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : 0}}] 0]
+    if {[llength $loads] >= $top(tree_fanout)} {
+      continue
+    }
+    set branch 1
+    foreach pin $loads {
+      if {![matches_any [[[$pin getInst] getMaster] getName] $kit(tree_cells)]} {
+        set branch 0
+      }
+    }
+    if {!$branch} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      lassign [pin_centre $pin] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+        set best_point [list $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no branch of $clock for [$inst getName]"
+  }
+  set feed_net [odb::dbNet_create $block [$inst getName]_feed_clock]
+  set feed [clock_buffer [$inst getName]_feed $top(spare_gate_feed) $best $feed_net {*}$best_point]
+  $feed setDoNotTouch 1
+  [$inst findITerm CLK] connect $feed_net
+  progress [format "cts: %s fed from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
 }
 detailed_placement
 

@@ -68,9 +68,9 @@ set top(place_density) 0.50
 
 # Spare cells
 # The top's logic is spread thinly along its bands, so a reach of 100 um, as in the tile, would take 175
-# groups and 5.6% of the cell area. At 110 um it takes about 140, and each holds one flop of each clock and
-# one gate of each kind. Groups among cells of both clocks, as at the bus slave and the control, get flops
-# of both.
+# groups and 5.6% of the cell area. At 110 um it takes about 140, and each holds one flop of each clock.
+# Groups among cells of both clocks, as at the bus slave and the control, get flops of both. The gates are
+# the kinds that the lane mask change used, with a delay cell for hold and a diode for a long new route.
 set top(spare_pitch) 140.0
 set top(spare_reach) 110.0
 set top(spare_flops) 1
@@ -80,8 +80,8 @@ set top(spare_block_width) 25.0
 set top(spare_flop) sg13g2_dfrbp_1
 set top(spare_clock_gate) sg13g2_lgcp_1
 set top(spare_mix) {
-  sg13g2_inv_1 1  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1
-  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1  sg13g2_antennanp 1
+  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_mux2_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_dlygate4sd3_1 1
+  sg13g2_antennanp 1
 }
 
 # Trees of the scan enable and the compute reset
@@ -117,6 +117,11 @@ set top(tree_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set top(tree_max_skew) 0.20
 set top(branch_root) sg13g2_buf_8
 set top(branch_leaf) sg13g2_buf_4
+# The spare clock gates' enables are tied low, so the tree builder would take each one's clock pin for a
+# sink with nothing below it and balance its tap against it. They join the tree at their nearest leaf once
+# it is built.
+set top(spare_gates_after_tree) 1
+set top(spare_gate_feed) sg13g2_buf_2
 
 # Trees behind the clock gates
 # The FIFO band's gated registers stand in long rows, and a leaf of sg13g2_buf_4 left up to 167 ps of
@@ -188,3 +193,6 @@ set top(loop_registers) {u_tracker.timing_q*}
 # It is taken at the slow corner on global routes, where slews are about half as large again as those that
 # sign-off holds to 150 ps at the typical corner.
 set top(recover_clock_slew) 0.150
+# A leaf in front of clock gates is judged by the slew at the gates' clock pins as well as at the registers
+# behind them, since a slow edge there delays every register of the gate.
+set top(recover_gate_slew) 1
