@@ -5,7 +5,8 @@ POWER_THREADS := 4
 POWER_PERIOD ?= 8.3167
 POWER_IDLE_FROM_NS ?= 5000
 POWER_IDLE_CYCLES ?= 4000
-POWER_RUNS ?= workload idle gaps
+POWER_RUNS ?= workload idle gaps masked
+POWER_MASK ?= 1
 POWER_SEED ?= 1
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_TOP_BUILD ?= build/tarpon_sf
@@ -29,8 +30,8 @@ idle-power: $(POWER_NETLISTS) $(POWER_BUILD)/files.f
 	done
 
 # The same runs on the ECO'd top, with the base's tile, into a folder of their own
-# The ECO's netlist holds the renamed spare flops of the lane mask, and the benches leave the mask at its
-# reset value of 0, so every lane runs as in the base.
+# The ECO's netlist holds the renamed spare flops of the lane mask. The benches other than the masked run leave
+# the mask at its reset value of 0, so every lane runs as in the base.
 ECO_POWER_BUILD ?= build/power/eco
 
 idle-power-eco:
@@ -70,20 +71,37 @@ $(POWER_BUILD)/files.f: $(POWER_NETLISTS)
 
 # One run: the simulation and its pass line, the activity on the pins, and the power session
 # The idle run counts from POWER_IDLE_FROM_NS on, a whole number of ns (--activity-from takes ps), and the bench
-# runs from the start.
-power_top = $(if $(filter idle,$(1)),idle_tb,tarpon_sf_tb)
-power_pass = $(if $(filter idle,$(1)),IDLE PASS,BENCH PASS)
+# runs from the start. The masked run is the idle stimulus with the lanes of POWER_MASK masked and every lane fed
+# the workload's candidates at full rate; it counts from the start too and ends after as many clk cycles as the
+# workload run, read from that run's log, so that the two average over the same time.
+power_benches = idle masked
+power_top = $(if $(filter $(power_benches),$(1)),idle_tb,tarpon_sf_tb)
+power_pass = $(if $(filter idle,$(1)),IDLE PASS,$(if $(filter masked,$(1)),MASKED PASS,BENCH PASS))
 power_arguments = $(if $(filter idle,$(1)),tests/power/idle_tb.sv --top idle_tb \
   --activity-from $(POWER_IDLE_FROM_NS)000 \
-  +idle_from_ns=$(POWER_IDLE_FROM_NS) +idle_cycles=$(POWER_IDLE_CYCLES),tb/tarpon_sf_tb.sv --top tarpon_sf_tb \
-  +test=$(1)) --activity-scope $(call power_top,$(1)).dut +period_ns=$(POWER_PERIOD)
+  +idle_from_ns=$(POWER_IDLE_FROM_NS) +idle_cycles=$(POWER_IDLE_CYCLES),$(if $(filter masked,$(1)),\
+  tests/power/idle_tb.sv --top idle_tb +run=masked +mask=$(POWER_MASK) +seed=$(POWER_SEED) \
+  +window_cycles=$$window,tb/tarpon_sf_tb.sv --top tarpon_sf_tb \
+  +test=$(1))) --activity-scope $(call power_top,$(1)).dut +period_ns=$(POWER_PERIOD)
+
+# Take the workload run's length in clk cycles from its log, which must hold its pass line
+define power_window
+window=$$(sed -n 's/^FIGURE cycles \([0-9][0-9]*\)$$/\1/p' $(POWER_BUILD)/logs/simulate_workload.log 2>/dev/null \
+  | tail -n 1); \
+if [ -z "$$window" ] || ! grep -qx 'BENCH PASS' $(POWER_BUILD)/logs/simulate_workload.log; then \
+  echo "== power $(1): FAIL, no passed workload run with its cycle count in $(POWER_BUILD)/logs"; \
+  exit 1; \
+fi; \
+echo "== power $(1): window of $$window clk cycles, the workload run's";
+endef
 
 define power_run
 { echo "== power $(1): simulating the final netlists"; \
+  $(if $(filter masked,$(1)),$(call power_window,$(1))) \
   $(POWER_SIMULATE) $(call power_arguments,$(1)) --activity $(POWER_BUILD)/$(1).saif \
     > $(POWER_BUILD)/logs/simulate_$(1).log 2>&1; \
   status=$$?; \
-  grep -E '^(run |idle: |FIGURE )' $(POWER_BUILD)/logs/simulate_$(1).log | tail -n 3; \
+  grep -E '^(run |idle: |masked: |FIGURE )' $(POWER_BUILD)/logs/simulate_$(1).log | tail -n 3; \
   if [ $$status -ne 0 ] || ! grep -qx '$(call power_pass,$(1))' $(POWER_BUILD)/logs/simulate_$(1).log; then \
     echo "== power $(1): FAIL, no '$(call power_pass,$(1))' (status $$status, $(POWER_BUILD)/logs/simulate_$(1).log)"; \
     exit 1; \
