@@ -9,6 +9,7 @@ from decimal import ROUND_HALF_UP, Decimal
 from pathlib import Path
 
 RUNS = ("idle", "gaps", "workload")
+OPTIONAL_RUNS = ("masked",)
 TILES = tuple(f"u_tile{index}" for index in range(4))
 
 # Summary lines in the order flow/top/idle_power.tcl writes them: field, label, value
@@ -109,14 +110,20 @@ def read_summary(path):
 
 
 def report_paths(arguments):
-    # Take one folder, or the three reports by name
+    # Take one folder, or the reports by name
+    # A folder of a build before the masked run has no power_masked.rpt, so that run is read only where it is.
     if len(arguments) == 1 and Path(arguments[0]).is_dir():
-        return {run: Path(arguments[0]) / f"power_{run}.rpt" for run in RUNS}
+        folder = Path(arguments[0])
+        paths = {run: folder / f"power_{run}.rpt" for run in RUNS}
+        paths.update({run: folder / f"power_{run}.rpt" for run in OPTIONAL_RUNS
+                      if (folder / f"power_{run}.rpt").exists()})
+        return paths
     paths = {}
     for argument in arguments:
         match = re.fullmatch(r"power_(\w+)\.rpt", Path(argument).name)
-        if match is None or match.group(1) not in RUNS:
-            raise TableError(f"{argument}: not a power_RUN.rpt report of the runs {', '.join(RUNS)}")
+        if match is None or match.group(1) not in RUNS + OPTIONAL_RUNS:
+            raise TableError(f"{argument}: not a power_RUN.rpt report of the runs "
+                             f"{', '.join(RUNS + OPTIONAL_RUNS)}")
         if match.group(1) in paths:
             raise TableError(f"{argument}: a second report of the {match.group(1)} run")
         paths[match.group(1)] = Path(argument)
@@ -163,13 +170,27 @@ ROWS = (
     ("of it the top's clock tree", "idle", "top clock tree"),
     ("the ``gaps`` run, whole", "gaps", "total"),
     ("the ``workload`` run, for comparison with sign-off", "workload", "total"),
+    ("the ``masked`` run, the workload with one lane masked", "masked", "total"),
+    ("of it the tiles, with their trees", "masked", "tiles"),
 )
+
+
+def table_rows(columns):
+    # Keep the masked rows only when every column has the run
+    runs = set(RUNS)
+    for run in OPTIONAL_RUNS:
+        missing = [name for name, column in columns.items() if run not in column]
+        if missing:
+            say(f"rows of the {run} run left out: no power_{run}.rpt in column(s) {', '.join(missing)}")
+        else:
+            runs.add(run)
+    return [row for row in ROWS if row[1] in runs]
 
 
 def build_table(columns, signoff):
     lines = [".. list-table::", "   :header-rows: 1", "", "   * - Run (mW)"]
     lines += [f"     - ``{name}``" for name in columns]
-    for label, run, field in ROWS:
+    for label, run, field in table_rows(columns):
         lines.append(f"   * - {label}")
         for name, column in columns.items():
             cell = figure(column[run][field])
@@ -204,7 +225,7 @@ def check_output(lines, names):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the idle and gaps power table of a run record.")
-    parser.add_argument("reports", nargs="*", help="a power reports folder, or its three power_RUN.rpt files")
+    parser.add_argument("reports", nargs="*", help="a power reports folder, or its power_RUN.rpt files")
     parser.add_argument("--name", default="build", help="column name of the reports given as arguments")
     parser.add_argument("--column", action="append", default=[], metavar="NAME=DIR",
                         help="a column from a power reports folder, repeated in the order of the columns")
@@ -224,7 +245,7 @@ def main():
                 raise TableError(f"--column {given}: {folder} is not a folder")
             sources.append((name, [folder]))
         if not sources:
-            raise TableError("no reports given (a folder, the three reports, or --column NAME=DIR)")
+            raise TableError("no reports given (a folder, its reports, or --column NAME=DIR)")
         names = [name for name, _ in sources]
         if len(set(names)) != len(names) or any("`" in name for name in names):
             raise TableError(f"column names must differ and hold no backquote: {', '.join(names)}")
