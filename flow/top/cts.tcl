@@ -175,8 +175,9 @@ detailed_placement
 
 # Hang each spare clock gate on the nearest branch of its clock
 # A branch is a net of the tree builder's above its leaves, or of a tap's split, that drives only tree buffers
-# and has room under the fanout limit. A small buffer at the branch's nearest pin drives the wire to the gate,
-# so that the branch carries one more input pin and not that wire, which can run some hundred um round a tile.
+# and has room under the fanout limit. The gate moves, with its tie-low, to the branch's nearest pin, so that
+# the branch carries one more input pin and a short stub. The wire to the gate's own tree, which can run some
+# hundred um round a tile, is then behind the gate and draws no power while the gate is off.
 foreach entry $spare_gates {
   lassign $entry inst clock
   set patterns [expr {$clock eq "clk" ? {clkbuf_*_clk_tap_* clk_tap_*_split_*} : [list clkbuf_*_$clock]}]
@@ -214,11 +215,14 @@ foreach entry $spare_gates {
   if {$best eq ""} {
     error "cts: no branch of $clock for [$inst getName]"
   }
-  set feed_net [odb::dbNet_create $block [$inst getName]_feed_clock]
-  set feed [clock_buffer [$inst getName]_feed $top(spare_gate_feed) $best $feed_net {*}$best_point]
-  $feed setDoNotTouch 1
-  [$inst findITerm CLK] connect $feed_net
-  progress [format "cts: %s fed from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
+  lassign $best_point x y
+  set tie [[[[$inst findITerm GATE] getNet] getFirstOutput] getInst]
+  foreach cell [list $inst $tie] offset {0.0 8.0} {
+    $cell setLocation [expr {round(($x + $offset) * $units)}] [expr {round($y * $units)}]
+    $cell setPlacementStatus PLACED
+  }
+  [$inst findITerm CLK] connect $best
+  progress [format "cts: %s moved %.1f um onto %s" [$inst getName] $best_distance [$best getName]]
 }
 detailed_placement
 

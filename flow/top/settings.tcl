@@ -118,10 +118,9 @@ set top(tree_max_skew) 0.20
 set top(branch_root) sg13g2_buf_8
 set top(branch_leaf) sg13g2_buf_4
 # The spare clock gates' enables are tied low, so the tree builder would take each one's clock pin for a
-# sink with nothing below it and balance its tap against it. They join the tree at their nearest leaf once
+# sink with nothing below it and balance its tap against it. They join the tree at its nearest branch once
 # it is built.
 set top(spare_gates_after_tree) 1
-set top(spare_gate_feed) sg13g2_buf_2
 
 # Trees behind the clock gates
 # The FIFO band's gated registers stand in long rows, and a leaf of sg13g2_buf_4 left up to 167 ps of
