@@ -1197,7 +1197,10 @@ module tarpon_sf_tb;
         @(posedge hclk);
     endtask
 
+    // Let the compute reset synchronizer settle released before rst_n falls, so that the compute reset that
+    // it drives falls too. A simulator resets a flop whose clock is gated off only on that edge.
     static task automatic bring_up();
+      repeat (3) @(posedge clk);
       #1;
       rst_n = 1'b0;
       hresetn <= 1'b0;
