@@ -1197,14 +1197,18 @@ module tarpon_sf_tb;
         @(posedge hclk);
     endtask
 
-    // Let the compute reset synchronizer settle released before rst_n falls, so that the compute reset that
-    // it drives falls too. A simulator resets a flop whose clock is gated off only on that edge.
+    // Release rst_n once for three clk cycles and assert it again, so that the synchronized compute reset has
+    // risen and now falls. A simulator resets a flop whose clock is gated off only on that edge, and the
+    // synchronizer can start low.
     static task automatic bring_up();
-      repeat (3) @(posedge clk);
       #1;
       rst_n = 1'b0;
       hresetn <= 1'b0;
       repeat (4) @(posedge hclk);
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+      #1;
+      rst_n = 1'b0;
       repeat (4) @(posedge clk);
       checks_on = 1;
       release_fabric_reset();
