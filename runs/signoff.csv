@@ -15,22 +15,6 @@ tarpon_sf,setup_slack_ns,0.999869
 tarpon_sf,synth_cells,18408
 tarpon_sf,timed_endpoints,42060
 tarpon_sf,wire_length_um,3.02946e+06
-tarpon_sf.eco,bench_candidates_per_cycle,4
-tarpon_sf.eco,bench_cycles,7377
-tarpon_sf.eco,cell_area_um2,619567
-tarpon_sf.eco,core_area_um2,5.2595e+06
-tarpon_sf.eco,die_area_um2,5.29966e+06
-tarpon_sf.eco,excepted_endpoints,11204
-tarpon_sf.eco,exceptions,17
-tarpon_sf.eco,hold_slack_ns,0.053159
-tarpon_sf.eco,max_delays_ns,8.3
-tarpon_sf.eco,period_ns,8.3167
-tarpon_sf.eco,power_mw,74.8821
-tarpon_sf.eco,power_window_share,0.99992
-tarpon_sf.eco,setup_slack_ns,0.999917
-tarpon_sf.eco,synth_cells,18449
-tarpon_sf.eco,timed_endpoints,42108
-tarpon_sf.eco,wire_length_um,3.04688e+06
 tarpon_tile,bench_candidates_per_cycle,4
 tarpon_tile,bench_cycles,7377
 tarpon_tile,cell_area_um2,243948
