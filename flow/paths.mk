@@ -53,3 +53,14 @@ worst-paths:
 	@$(call flat_inputs_check,worst paths)
 	$(foreach level,$(PATHS_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call paths_session,$(level),$(mode),$(corner))))$(call paths_table,$(level)))
+
+# Worst paths of the lane mask on the filled top, a session for each corner
+.PHONY: mask-paths
+
+mask-paths: top-fill
+	@for corner in slow fast; do \
+	  $(STAGE) mask_paths_$$corner $(TOP_BUILD) \
+	    $(addprefix -i ,$(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_COMMON) flow/top/mask_paths.tcl) \
+	    -o $(TOP_BUILD)/reports/mask_paths_$$corner.rpt -- \
+	    env MASK_CORNER=$$corner $(TOP_LAYOUT_RUN) flow/top/mask_paths.tcl || exit 1; \
+	done
