@@ -59,12 +59,13 @@ def tree_behind(inst, cells, pin_net, net_pins):
 
 
 def gate_leaves(cells, pin_net, net_pins):
-    """Tree buffers whose net drives a clock gate's clock pin, with the gates that each drives"""
+    """The tree builder's leaves whose net drives a clock gate's clock pin, with the gates that each drives"""
     leaves = {}
     for net, pins in net_pins.items():
         gates = [inst for inst, pin in pins if pin == "CLK" and cells.get(inst, ("",))[0] in CLOCK_GATES]
         drivers = [inst for inst, pin in pins if pin == "X" and TREE_CELL.match(cells.get(inst, ("",))[0])]
-        if gates and drivers and not any(inst.startswith("spare_") for inst in gates):
+        if gates and drivers and drivers[0].startswith("clkbuf_leaf_") and not any(
+                inst.startswith("spare_") for inst in gates):
             leaves[drivers[0]] = (cells[drivers[0]][0], len(gates))
     return leaves
 
