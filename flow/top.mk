@@ -25,7 +25,7 @@ TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-recover top-detail-route
-.PHONY: top-eco top-fill top-route top-gds top-flat-timing tile-inputs-bad
+.PHONY: top-shift-hold top-eco top-fill top-route top-gds top-flat-timing tile-inputs-bad
 .PHONY: top-picture top-route-picture top-early top-fill-coupling lanes-check-bad
 
 top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
@@ -81,10 +81,17 @@ top-detail-route: top-recover
 	  -o $(TOP_BUILD)/route.odb -o $(TOP_BUILD)/route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/route.tcl
 
+# Hold repair of the scan shift mode on the routed top, at the fast corner alone
+top-shift-hold: top-detail-route
+	@$(STAGE) shift_hold $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/route.odb $(TOP_SHIFT_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/shift_hold.tcl) \
+	  -o $(TOP_BUILD)/shift_hold.odb -o $(TOP_BUILD)/shift_hold.def -- \
+	  $(TOP_LAYOUT_RUN) flow/top/shift_hold.tcl
+
 # Repairs of what routing left, fill, and the final database, netlist and parasitics
-top-eco: top-detail-route
+top-eco: top-shift-hold
 	@$(STAGE) eco $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_COMMON) flow/top/eco.tcl) \
+	  $(addprefix -i ,$(TOP_BUILD)/shift_hold.odb $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/eco.tcl) \
 	  -o $(TOP_BUILD)/routed.odb -o $(TOP_BUILD)/routed.def -o $(TOP_BUILD)/final.v \
 	  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,-o $(TOP_BUILD)/routed_parasitics/$(corner).spef) -- \
 	  $(TOP_LAYOUT_RUN) flow/top/eco.tcl

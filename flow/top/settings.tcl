@@ -155,6 +155,10 @@ set top(hold_margin) 0.10
 # Routed hold below this margin is repaired on the routed layout, because sign-off's own extraction differs
 # a little from the flow's.
 set top(eco_hold_margin) 0.03
+# The shift mode's routed hold is held to a larger margin, since the fill that follows slows the memories' clock
+# branches more than scan_en's paths into their enables (-0.019 ns with fill at +0.035 ns without, release 2.0's
+# first build).
+set top(eco_shift_hold_margin) 0.07
 
 set top(reset_port) rst_n
 set top(fabric_reset_port) hresetn
