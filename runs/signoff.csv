@@ -16,7 +16,7 @@ tarpon_sf,synth_cells,18408
 tarpon_sf,timed_endpoints,42060
 tarpon_sf,wire_length_um,3.02946e+06
 tarpon_tile,bench_candidates_per_cycle,4
-tarpon_tile,bench_cycles,7377
+tarpon_tile,bench_cycles,7379
 tarpon_tile,cell_area_um2,243948
 tarpon_tile,core_area_um2,381024
 tarpon_tile,die_area_um2,397136
@@ -24,8 +24,8 @@ tarpon_tile,excepted_endpoints,0
 tarpon_tile,exceptions,0
 tarpon_tile,hold_slack_ns,0.06417
 tarpon_tile,period_ns,8.3167
-tarpon_tile,power_mw,9.78625
-tarpon_tile,power_window_share,0.99992
+tarpon_tile,power_mw,9.7848
+tarpon_tile,power_window_share,0.999866
 tarpon_tile,setup_slack_ns,0.978057
 tarpon_tile,synth_cells,12590
 tarpon_tile,timed_endpoints,15230
