@@ -301,7 +301,8 @@ that the tiles' clock pins are reached earlier than the top's registers by about
 every corner. ``hclk`` has a tree of its own from the tree builder.
 
 From release 2.0 the spare clock gates are not sinks of the tree builder. Once the tree is built, each is hung on
-the nearest branch of its clock through a feed buffer of its own (see Spare cells). The power recovery, which
+the nearest branch of its clock, moved with its tie-low to that branch's nearest pin (see Spare cells). The
+power recovery, which
 steps the tree's leaves down where the slew allows, judges a leaf in front of clock gates by the slew at the
 gates' clock pins as well as at the registers behind them, because a slow edge there delays every register of
 the gate.
@@ -673,8 +674,8 @@ Spare cells
 Both levels hold spare cells for changes in the metal layers alone. The Tarpon-SF specification, section Spare
 cells, gives the changes that they are sized for and the mix of a group. Every spare cell's name begins with
 ``spare_``: the groups are ``spare_gNN_*`` (``spare_g07_nand2_0``, ``spare_g07_clk_flop0``), their tie cells
-``spare_gNN_tieloN`` and ``spare_gNN_tiehi0``, the clock gates ``spare_clock_gate_CLOCKN`` and, at the top, each
-gate's feed buffer ``spare_clock_gate_CLOCKN_feed``. The names stand in the hand-off netlist and the DEF, so that
+``spare_gNN_tieloN`` and ``spare_gNN_tiehi0``, and the clock gates ``spare_clock_gate_CLOCKN`` with their tie-lows
+``spare_clock_gate_CLOCKN_tielo0``. The names stand in the hand-off netlist and the DEF, so that
 you find a group by its place in the layout and its cells by their names.
 
 A group of the top holds one ``nand2``, ``nor2``, ``mux2``, ``xor2``, ``buf_2``, delay cell (``dlygate4sd3``) and
@@ -694,10 +695,11 @@ spare clock gates of release 1.3. The tile is as released and its groups keep ev
   flops on the leaves that stay to a tie-low too, so that the change adds only the clock power of the flops it
   uses. Release 1.4 did both to stay within the power goal. A stopped leaf or an unclocked flop can be clocked
   again only by moving its pin back.
-- At the top every spare clock gate hangs on the nearest branch of its clock through its feed buffer, placed
-  after the tree is built. A spare flop's clock therefore arrives earlier than in release 1.3, where the gates
-  stood on the taps as sinks of the tree builder, and the hold of paths into and out of spare flops is not that
-  of the 1.3 rehearsal. Time the change's paths on the changed layout, and put the group's delay cell in front
+- At the top every spare clock gate stands at the nearest branch of its clock and hangs on it, placed after the
+  tree is built, up to 314 um from the flops that it serves. The wire from the gate to its planned tree is then
+  behind the gate and toggles only once a change turns the gate on, and a spare flop's clock arrives later than
+  at the registers around it by that wire and the gate's tree. The hold of paths into and out of spare flops is
+  not that of the 1.3 rehearsal (run ``eco-02-rehearsal`` times them on this base). Time the change's paths on the changed layout, and put the group's delay cell in front
   of a spare flop whose input is short for hold.
 - Spare flops are reset by their region's reset tree already: ``rst_n`` in the tile, the compute reset for
   ``clk`` flops and ``hresetn`` for ``hclk`` flops at the top.

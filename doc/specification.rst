@@ -534,10 +534,10 @@ open.
 
 Each spare flop takes its clock from a spare clock gate (``sg13g2_lgcp_1``) whose enable is tied low, with at
 most sixteen flops behind a gate. The top has ten, and its tree builder does not take them as sinks. Once the
-top's tree is built, each gate is hung on the nearest branch of its clock through a feed buffer of its
-own (``sg13g2_buf_2``, named ``spare_clock_gate_*_feed``), so that the branch carries one more input pin rather
-than the wire to the gate. The gate's clock pin, and at the top its feed buffer, are all that the spares add to a
-toggling tree, and the flops behind a gate draw no clock power.
+top's tree is built, each gate moves with its tie-low to the nearest pin of the nearest branch of its clock and
+is hung there, so that the branch carries one more input pin and a short stub, and the wire from the gate to its
+own tree toggles only once the gate is on. The gates' clock pins are all that the spares add to a toggling tree,
+and the flops behind a gate draw no clock power.
 
 A change turns a gate on by moving its enable to a ``sg13g2_tiehi``. It then stops the gate's leaf buffers and
 flops that it does not use, by moving their inputs and clock pins to a tie-low, so that only the flops it uses
