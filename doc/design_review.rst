@@ -9,7 +9,8 @@ to H5. Release 1.2 added the power and clock items P1 to P8, and the reading of 
 added V1 to V5. Release 1.3 added the spare cells and the metal-only change (E1, E2), the open findings of
 release 1.2 (Q1 to Q4), and a reading of its plan for failures at its budgets, at mode changes and at the next
 release's metal-only change (W1 to W5). Release 1.4 added the lane mask by a metal-only change (F1 to F5) and
-the findings of its plan's reading (K1 to K5). Each row gives the failing case, its severity, the fix
+the findings of its plan's reading (K1 to K5). Release 2.0, the next base with the mask in its RTL, added G1 to
+G5 and the findings of its plan's reading (N1 to N4). Each row gives the failing case, its severity, the fix
 that the specification now carries, and the bench run or layout report that covers it. Bench runs are named as in
 the testbench guide.
 
@@ -423,3 +424,58 @@ the testbench guide.
      - The register and synchronizers behind one gate of each clock in the slave's corner, measured before
        routing.
      - ``make eco-power-connect``; ``release-1.4`` (power)
+   * - G1
+     - The function that ships was a patch beside the RTL, its register behind no clock gate, its flops off the
+       scan chains, and two of its behaviours (a segment-emitting candidate inside the window, the compute
+       reset clearing the ``clk`` copies) were not checked.
+     - high
+     - The mask in ``rtl/`` behind a clock gate of its own, its flops on the chains, the bench's mask tests in
+       ``registers`` with probes inside the window that must be kept whole or discarded whole, and a proof that
+       the compute reset clears both synchronizer stages.
+     - ``release-2.0b`` (bench, coverage, mutants, gatesim, scan shift); proof ``lane_mask_reset``
+   * - G2
+     - A base built from the patched netlist would keep the ECO's spare-cell logic and its views.
+     - high
+     - The top synthesized, placed, routed, filled and signed off again in the release 1.3 floorplan, with new
+       views and base-layer digests and the tile as released.
+     - ``release-2.0b`` (rebuilt, base check of both levels, flat timing)
+   * - G3
+     - The spare clock gates steered the tree's balance as sinks with nothing below them, and the recovery stepped
+       down leaves in front of clock gates unjudged (skew 0.481 ns in release 1.3).
+     - medium
+     - The spare gates join the tree at a branch after it is built, and the recovery judges a clock gate's clock
+       pin, both top settings.
+     - run ``top-12-spare-gates``; ``release-2.0b`` (clock report, clocks)
+   * - G4
+     - Spare kinds that no change used took area, and the rehearsal's hold fix needs a delay cell in reach.
+     - medium
+     - Groups of the kinds that the lane mask used with a delay cell and a diode, the ten spare gates of release
+       1.3, and the rehearsal repeated on the new base.
+     - ``release-2.0b`` (placement); run ``eco-02-rehearsal``
+   * - G5
+     - The power goal's margin was 0.12 mW in release 1.4.
+     - high
+     - Each item measured apart, the mask register behind a gate, the spare gates' own wires behind their
+       gates.
+     - ``release-2.0b`` (power); run ``top-12-spare-gates``; ``make idle-power`` (workload with lane 0 masked)
+   * - N1
+     - The tree and recovery fixes live in scripts that the tile also runs, so the tile's rebuild could leave its
+       digest.
+     - high
+     - Both behind top settings, the tile compared with its digest before the top is built.
+     - ``release-2.0b`` (``make tile-base-check``)
+   * - N2
+     - Dropping the delay cells would leave the control-bit rehearsal's hold miss with no fix in metal.
+     - medium
+     - A delay cell and a diode kept in every group.
+     - run ``eco-02-rehearsal``
+   * - N3
+     - A skew target of 0.42 ns lay below the one rebuild of the fix.
+     - low
+     - At most 0.45 ns, the sinks at both ends named above 0.42 ns.
+     - run ``top-12-spare-gates``; ``release-2.0b`` (clock report)
+   * - N4
+     - The restored leaves and more spare gates would spend the power margin.
+     - high
+     - A figure per item and no more spare gates than release 1.3.
+     - ``release-2.0b`` (power by item)

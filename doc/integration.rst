@@ -496,15 +496,23 @@ netlists (``make idle-power``) gives the figures below. They are estimates of th
    * - Run (project's analysis, flow extraction with fill)
      - ``release-1.1``
      - ``release-1.2``
+     - ``release-2.0b``
    * - all lanes configured and idle (4,000 cycles)
      - 17.4 mW
+     - 14.0 mW
      - 14.0 mW
    * - the bench's ``gaps`` run, whole
      - 45.7 mW
      - 42.0 mW
+     - 42.3 mW
    * - the ``workload`` run, for comparison with sign-off
      - 79.8 mW
      - 75.6 mW
+     - 75.8 mW
+   * - the workload with lane 0 masked (``masked``)
+     -
+     -
+     - 60.6 mW
 
 With the lanes idle only the clock networks toggle. The tiles' own clock gates keep each tile under 1 mW, and
 most of the rest is the top's clock tree and its registers' clock pins. The release record gives the method

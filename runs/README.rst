@@ -395,3 +395,64 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 619,567
      - 31,519
+   * - ``release-1.4r``
+     - 2026-12-23
+     - both
+     - clean build of tag ``v1.4``: SIGNOFF PASS at ``tarpon_tile``, ``tarpon_sf`` and ``tarpon_sf.eco``, base
+       layers equal to the digests before and after the change, every project check passed, the figures of
+       ``release-1.4`` (record of ``release-2.0``)
+     - +1.000
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 619,567
+     - 31,519
+   * - ``top-12-spare-gates``
+     - 2026-12-23
+     - top
+     - four development builds of the 2.0 top to the fill with the spare clock gates joined after the tree: at the
+       nearest leaf 0.638 ns skew, through a buffer 0.418 ns, moved onto a branch 0.412 ns (kept)
+     - +0.897 (sign-off)
+     - 0
+     - +0.035
+     -
+     - 0
+     - 616,852
+     - 31,033
+   * - ``release-2.0``
+     - 2026-12-23
+     - both
+     - clean build of 2d3861e: SIGNOFF PASS at both levels with the power goal (74.79 mW), every project check
+       passed; its flat worst-path session found a shift-mode hold miss of -0.019 ns with fill, fixed in b744f63
+     - +0.897 (+0.637 flat)
+     - 0
+     - +0.035 (-0.019 flat, shift)
+     - 0
+     - 0
+     - 616,852
+     - 31,033
+   * - ``release-2.0b``
+     - 2026-12-23
+     - both
+     - clean build of 138d253, the release: SIGNOFF PASS at ``tarpon_tile`` and ``tarpon_sf`` with the power goal
+       (74.82 mW), both base layers equal to their digests, every project check passed
+     - +0.795 (+0.610 flat)
+     - 0
+     - +0.091 (+0.104 flat)
+     - 0
+     - 0
+     - 618,360
+     - 31,257
+   * - ``eco-02-rehearsal``
+     - 2026-12-23
+     - top
+     - the control-bit change on the 2.0 base: frozen, electrical, slack, DRC and LVS passed, base layers equal to
+       the digest after it, +0.056 mW before routing
+     - +0.795
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 618,360
+     - 31,257

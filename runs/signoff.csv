@@ -1,20 +1,20 @@
 name,figure,value
 tarpon_sf,bench_candidates_per_cycle,4
-tarpon_sf,bench_cycles,7377
-tarpon_sf,cell_area_um2,619567
+tarpon_sf,bench_cycles,7379
+tarpon_sf,cell_area_um2,618360
 tarpon_sf,core_area_um2,5.2595e+06
 tarpon_sf,die_area_um2,5.29966e+06
-tarpon_sf,excepted_endpoints,11164
+tarpon_sf,excepted_endpoints,11196
 tarpon_sf,exceptions,15
-tarpon_sf,hold_slack_ns,0.053159
+tarpon_sf,hold_slack_ns,0.091266
 tarpon_sf,max_delays_ns,8.3
 tarpon_sf,period_ns,8.3167
-tarpon_sf,power_mw,74.7417
-tarpon_sf,power_window_share,0.99992
-tarpon_sf,setup_slack_ns,0.999869
-tarpon_sf,synth_cells,18408
-tarpon_sf,timed_endpoints,42060
-tarpon_sf,wire_length_um,3.02946e+06
+tarpon_sf,power_mw,74.8148
+tarpon_sf,power_window_share,0.999866
+tarpon_sf,setup_slack_ns,0.794508
+tarpon_sf,synth_cells,18468
+tarpon_sf,timed_endpoints,42147
+tarpon_sf,wire_length_um,3.01502e+06
 tarpon_tile,bench_candidates_per_cycle,4
 tarpon_tile,bench_cycles,7379
 tarpon_tile,cell_area_um2,243948

@@ -100,3 +100,6 @@ What was not checked
 - A spare gate now stands at a branch and not at its flops, so a change that turns it on clocks its flops
   through up to 314 um more wire. The rehearsal of the ECO stage on this base measures that case.
 - The tile's three spare gates meet the same cause and were left as released.
+- The release adds a hold repair of the scan shift mode after routing (record of run ``release-2.0``), which
+  moves the kept build's figures a little: sign-off setup +0.795 ns, hold +0.091 ns, 74.815 mW, the skew
+  unchanged at 0.412 ns.
