@@ -410,7 +410,7 @@ on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
    * - Chains
      - Clock
      - Flops
-     - Length (``release-1.4``)
+     - Length (``release-2.0b``)
    * - 0 to 15 (tile k, chain j is chain 4k + j)
      - ``clk``
      - the tiles' flops
@@ -418,15 +418,14 @@ on the chain's clock, and ``scan_en`` setup and hold on both clocks at 40 ns.
    * - 16 to 22
      - ``clk``
      - the top's compute flops
-     - 716 or 717
+     - 717 or 718
    * - 23
      - ``hclk``
      - the top's fabric flops
-     - 632
+     - 636
 
-In release 2.0 the lane mask's four register flops are scan flops on chain 23 and its eight synchronizer flops
-are on the top's ``clk`` chains, so the top's chains are longer than in the table. The release record gives
-their lengths.
+The lane mask's four register flops are on chain 23 and its eight synchronizer flops on the top's ``clk``
+chains, so release 1.4's top chains were shorter (716 or 717, and 632).
 
 Supply
 ------
@@ -820,8 +819,14 @@ Open items and weaknesses
   run ``release-1.4``).
 - The GatPoly and Activ fill is in the GDS only, so extraction does not see it. Its effect is bounded, not
   extracted (Fill and density).
-- Five mutants of the sign-off draw survive (tile 21, top 30, 90, 98 and 100), each with its reason in run
-  ``mutants-r13``. The other five of release 1.2 are proved unobservable in ``tests/proofs``.
+- Mutants of the sign-off draw that survive in release 2.0: tile 18, 21, 91 and 96, top 18, 24 and 31, control 90,
+  98 and 100 (the draw of 1.3's survivors renumbered by the lane mask's code), each with its reason in run
+  ``mutants-r13``. The lane mask's one mutant of the draw is killed.
+- The flat timing check and the flow's repairs other than the shift-mode hold stage time the slow and the fast
+  corner in one session, in which the fast corner's hold takes the slow delays. In run ``release-2.0`` the check
+  read +0.012 ns where a session at the fast corner alone found -0.019 ns, which the stage of release 2.0 now
+  repairs (+0.104 ns in run ``release-2.0b``). Read the worst-path sessions (``make worst-paths``) for the fast
+  corner.
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
   than the block. The shift models' constraints also leave out the bounds between registers of the two
   clocks, which touch no port but made the model writer drop the ``hclk`` outputs' clock-to-output.
@@ -835,8 +840,8 @@ Open items and weaknesses
 - The planned ``clk`` trunk keeps its insertion and skew within 0.024 and 0.049 ns on global routes across the
   four pairings of the release-1.2 and release-1.3 placements and tile views. A pad of the trim is a step of
   about 0.12 ns (run ``top-10-trunk-stability``).
-- The top's spare groups are placed for a reach of 110 um. In release 1.3, with three kinds more per group, they
-  took 4.7% of its cell area. The flow's timer sees the spare flops as unclocked, since their gates are held
+- The top's spare groups are placed for a reach of 110 um and take 3.9% of its other cell area (4.7% in release
+  1.3, with three kinds more per group). The flow's timer sees the spare flops as unclocked, since their gates are held
   off, while sign-off's ``constrained`` check finds them on the clock network.
 - The top's own registers are clocked every cycle where the RTL loads them every cycle: the histogram pipelines
   and the FIFO counters, about 3 mW of clock-pin power at the workload. Gating them needs new load conditions
