@@ -12,7 +12,7 @@ top_synthesize = env THREADS=$(TOP_THREADS) gatesyn -e \
   'set kit $$::env(FLOW_HOME)/platforms/ihp-sg13g2' \
   'file mkdir $(1)' \
   'read_liberty $$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib' \
-  'read_liberty $(TOP_SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib' \
+  'read_liberty $(TOP_SRAM_LIB)/$(TOP_FIFO_MEMORY)_slow_1p08V_125C.lib' \
   'read_liberty $(TOP_SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib' \
   'read_lef $$kit/lef/sg13g2_tech.lef $$kit/lef/sg13g2_stdcell.lef' \
   'set_thread_count $(TOP_THREADS)' \
