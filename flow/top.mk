@@ -2,9 +2,15 @@
 
 include tools/top.mk
 
+# Part: empty for Tarpon-SF, sp for Tarpon-SF-SP
+# Both parts have the top module tarpon_sf. Each has its own design file, settings, build folder and views.
+PART ?=
 TOP := tarpon_sf
-TOP_JSON := design.json
-TOP_BUILD := build/$(TOP)
+TOP_NAME := $(TOP)$(if $(PART),_$(PART))
+TOP_JSON := $(if $(PART),designs/$(TOP_NAME).json,design.json)
+TOP_BUILD := build/$(TOP_NAME)
+TOP_SETTINGS := flow/top/settings.tcl $(if $(PART),flow/top/settings_$(PART).tcl)
+TOP_PART_ENV := $(if $(PART),TOP_PART=$(PART))
 TOP_RTL = $(call design_key,$(TOP_JSON),["files"])
 TOP_RESETS := rst_n hresetn
 TOP_SDC := constraints/$(TOP).func.sdc
@@ -16,8 +22,8 @@ TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TILE_VIEWS := build/tarpon_tile/views
 TILE_VIEW_FILES := $(TILE_VIEWS)/tarpon_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/tarpon_tile_$(corner).lib)
 
-TOP_LAYOUT_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT)
-TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/straps.tcl flow/common/scan.tcl flow/common/net_tree.tcl flow/top/settings.tcl \
+TOP_LAYOUT_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) $(TOP_LAYOUT)
+TOP_COMMON := flow/common/kit.tcl flow/common/stage.tcl flow/common/straps.tcl flow/common/scan.tcl flow/common/net_tree.tcl $(TOP_SETTINGS) \
   flow/top/views.tcl flow/top/scan.tcl flow/top/report.tcl $(TILE_VIEW_FILES) $(LAYOUT_FILES)
 
 # Early sign-off reads the synthesized netlist, or the placed DEF with TOP_EARLY_FROM=place
@@ -115,9 +121,10 @@ top-route: top-fill
 # Activ and GatPoly fill, which the database cannot hold, is added to the merged GDS by the kit's fill
 # script, off the tiles and memories. The halo keeps it 2 um from their outlines, more than the kit's
 # largest space from Activ or GatPoly fill to either layer.
-TOP_ACTIV_KEEP_OUT := tarpon_tile:2.0 RM_IHPSG13_2P_*:2.0
+TOP_ACTIV_KEEP_OUT := tarpon_tile:2.0 RM_IHPSG13_2P_*:2.0 $(if $(PART),RM_IHPSG13_1P_*:2.0)
 TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TOP_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_FIFO_MEMORY := $(if $(PART),RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist)
+TOP_MEMORIES := $(TOP_FIFO_MEMORY) RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACRO_LEFS := $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/lef/$(memory).lef) $(TILE_VIEWS)/tarpon_tile.lef
 TOP_MACRO_GDS = $(foreach memory,$(TOP_MEMORIES),$(TOP_SRAM_VIEWS)/gds/$(memory).gds) $(TILE_BUILD)/final.gds
 TOP_MERGE = $(or $(PYTHON_EXE),python3) flow/top/merge_gds.py --tech $(KIT_PLATFORM)/sg13g2.lyt \
@@ -231,18 +238,18 @@ top-clock-check:
 
 top-picture: top-place
 	@$(STAGE) picture $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/place.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
-	  -o build/$(TOP)_place.png -- \
-	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=build/$(TOP)_place.png \
+	  $(addprefix -i ,$(TOP_BUILD)/place.def $(TILE_VIEWS)/tarpon_tile.lef $(TOP_SETTINGS) flow/top/picture.tcl) \
+	  -o build/$(TOP_NAME)_place.png -- \
+	  env TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=build/$(TOP_NAME)_place.png \
 	  $(TOP_PICTURE) flow/top/picture.tcl
 
 top-route-picture: top-eco
 	@$(STAGE) route_picture $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/routed.def $(TILE_VIEWS)/tarpon_tile.lef flow/top/picture.tcl) \
-	  -o build/$(TOP)_route.png -- \
-	  env TILE_VIEWS=$(TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/routed.def PICTURE_PNG=build/$(TOP)_route.png \
+	  $(addprefix -i ,$(TOP_BUILD)/routed.def $(TILE_VIEWS)/tarpon_tile.lef $(TOP_SETTINGS) flow/top/picture.tcl) \
+	  -o build/$(TOP_NAME)_route.png -- \
+	  env TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) PICTURE_DEF=$(TOP_BUILD)/routed.def PICTURE_PNG=build/$(TOP_NAME)_route.png \
 	  PICTURE_RESOLUTION=4 $(TOP_PICTURE) flow/top/picture.tcl
 
 top-early: top-$(TOP_EARLY_FROM)
 	@echo "== early: sign-off constraints on $(TOP_EARLY_INPUT)"
-	signoff run signoff/$(TOP).toml --early $(TOP_EARLY_INPUT) -j $(TOP_THREADS)
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP_EARLY_INPUT) -j $(TOP_THREADS)

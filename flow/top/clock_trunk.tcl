@@ -229,8 +229,18 @@ foreach half {0 1} channel [list [lindex $channels 0] [lindex $channels 2]] {
 # A column's branch point feeds the tap of the south band and the tile's own driver below its clock pin, so
 # the tile's clock leaves the trunk ahead of the top's registers by the tree below the tap.
 set tap_drivers {}
+# Where banks cover the channel above the tiles, the riser turns in the feed strip to its corridor beside them.
 foreach half {0 1} half_net $halves channel [list [lindex $channels 0] [lindex $channels 2]] {
-  set riser [trunk_run $half_net clk_trunk_riser$half [list $channel $spine $channel $north] $top(trunk_buffer)]
+  if {[info exists top(riser_x)]} {
+    set riser_x [lindex $top(riser_x) $half]
+    set feed [expr {([[[lindex $tiles 0] getBBox] yMax] + [[[$block findInst $top(fifo_below)] getBBox] yMin]) \
+      / 2.0 / $units}]
+    set path [list $channel $spine $channel $feed $riser_x $feed $riser_x $north]
+  } else {
+    set riser_x $channel
+    set path [list $channel $spine $channel $north]
+  }
+  set riser [trunk_run $half_net clk_trunk_riser$half $path $top(trunk_buffer)]
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set x [lindex $columns $column]
     set point [trunk_run $half_net clk_trunk_south$column [list $channel $spine $x $spine] $top(trunk_buffer)]
@@ -243,7 +253,7 @@ foreach half {0 1} half_net $halves channel [list [lindex $channels 0] [lindex $
     trunk_run $point clk_tap_tile$column [list $x $spine $x $tile_y] $top(tile_driver)
     dict set tap_drivers tile$column clk_tap_tile$column
 
-    trunk_run $riser clk_tap_north$column [list $channel $north $x $north] $top(tap_buffer)
+    trunk_run $riser clk_tap_north$column [list $riser_x $north $x $north] $top(tap_buffer)
     dict set tap_drivers north$column clk_tap_north$column
   }
 }

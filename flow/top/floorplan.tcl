@@ -34,7 +34,13 @@ proc macro_size {name} {
   return [list [expr {[$master getWidth] / $units}] [expr {[$master getHeight] / $units}]]
 }
 lassign [macro_size $top(tile)] tile_width tile_height
-lassign [macro_size $top(fifo_memory)] fifo_width fifo_height
+# The Tarpon-SF-SP part keeps the Tarpon-SF outline and places, so its stack is measured with that part's memory
+if {[info exists top(outline_memory)]} {
+  read_lef $top(sram_views)/lef/$top(outline_memory).lef
+  lassign [macro_size $top(outline_memory)] fifo_width fifo_height
+} else {
+  lassign [macro_size $top(fifo_memory)] fifo_width fifo_height
+}
 lassign [macro_size $top(histogram_memory)] histogram_width histogram_height
 progress [format "floorplan: tile measured at %.2f x %.2f um" $tile_width $tile_height]
 
@@ -109,15 +115,46 @@ foreach cell [get_cells -filter "ref_name == $top(tile)"] {
 # Place the FIFO memories
 # The high word stands upright with its pins facing down, the low word is mirrored so that its pins
 # face up, and both read-data buses end in the band between them.
-foreach cell [get_cells -filter "ref_name == $top(fifo_memory)"] {
-  set name [get_full_name $cell]
-  set lane [lane_of $name]
-  if {[string match *high* $name]} {
-    place_at $name $fifo_x($lane) $high_y R0
-  } elseif {[string match *low* $name]} {
-    place_at $name $fifo_x($lane) $low_y MX
-  } else {
-    error "floorplan: $name is neither the high nor the low word"
+if {![info exists top(bank_rows)]} {
+  foreach cell [get_cells -filter "ref_name == $top(fifo_memory)"] {
+    set name [get_full_name $cell]
+    set lane [lane_of $name]
+    if {[string match *high* $name]} {
+      place_at $name $fifo_x($lane) $high_y R0
+    } elseif {[string match *low* $name]} {
+      place_at $name $fifo_x($lane) $low_y MX
+    } else {
+      error "floorplan: $name is neither the high nor the low word"
+    }
+  }
+}
+
+# Place the FIFO banks
+# The banks stand in two pairs of rows between the feed strip and the north strip, each lane's two banks facing
+# each other across a channel, bank 0 mirrored below it and bank 1 upright above. The banks are wider than a
+# column, so the lanes of each pair are two apart, and every lane keeps a corridor free of banks through all
+# four rows beside its banks, for its candidates, its feed and the clock trunk.
+if {[info exists top(bank_rows)]} {
+  lassign [macro_size $top(fifo_memory)] bank_width bank_height
+  set bank_top [expr {$high_y + $fifo_height}]
+  set upper_y [snap [expr {$bank_top - $bank_height}] $row]
+  set pair_span [expr {$upper_y - $low_y - 3 * $bank_height}]
+  set channel [expr {($pair_span - $top(bank_pair_gap)) / 2}]
+  set bank_y(0,0) $low_y
+  set bank_y(0,1) [snap [expr {$low_y + $bank_height + $channel}] $row up]
+  set bank_y(1,0) [snap [expr {$bank_y(0,1) + $bank_height + $top(bank_pair_gap)}] $row up]
+  set bank_y(1,1) $upper_y
+  progress [format "floorplan: bank channels %.2f and %.2f um" [expr {$bank_y(0,1) - $low_y - $bank_height}] \
+    [expr {$upper_y - $bank_y(1,0) - $bank_height}]]
+  foreach cell [get_cells -filter "ref_name == $top(fifo_memory)"] {
+    set name [get_full_name $cell]
+    set lane [lane_of $name]
+    if {![regexp {g_bank\D*(\d)} $name -> bank]} {
+      error "floorplan: no bank in the instance name $name"
+    }
+    set pair [expr {$lane in [lindex $top(bank_rows) 0] ? 0 : 1}]
+    set x [snap [dict get $top(bank_x) $lane] $site]
+    place_at $name $x $bank_y($pair,$bank) [expr {$bank == 0 ? "MX" : "R0"}]
   }
 }
 

@@ -11,6 +11,41 @@ proc port_names {patterns} {
   return $names
 }
 
+# Place every pin where the abstract of another part has it, so that either part fits the same place
+proc place_pins_from_lef {path} {
+  set handle [open $path]
+  set count 0
+  set name ""
+  set layer ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set layer ""
+      if {$name in {VDD VSS}} {
+        set name ""
+      }
+    } elseif {[regexp {^\s+LAYER (\S+) ;$} $line -> found]} {
+      set layer $found
+    } elseif {$name ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> x0 y0 x1 y1]} {
+      place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      incr count
+      set name ""
+    }
+  }
+  close $handle
+  return $count
+}
+
+if {[info exists top(pins_from_lef)]} {
+  set placed [place_pins_from_lef $top(pins_from_lef)]
+  set ports [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]]
+  if {$placed != $ports} {
+    error "pins: $placed pins in $top(pins_from_lef) for $ports ports"
+  }
+  progress "pins: $placed placed as in $top(pins_from_lef)"
+  return
+}
+
 # Put candidate lane k on the north edge above the side channel of column k, in bit order
 for {set lane 0} {$lane < $top(lanes)} {incr lane} {
   set names [list "cand_valid\[$lane\]" "cand_ready\[$lane\]"]

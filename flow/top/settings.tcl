@@ -199,3 +199,9 @@ set top(recover_clock_slew) 0.150
 # A leaf in front of clock gates is judged by the slew at the gates' clock pins as well as at the registers
 # behind them, since a slow edge there delays every register of the gate.
 set top(recover_gate_slew) 1
+
+# Part
+# The Tarpon-SF-SP part is built by the same scripts, and its own settings file holds all that differs.
+if {[info exists ::env(TOP_PART)] && $::env(TOP_PART) ne ""} {
+  source flow/top/settings_$::env(TOP_PART).tcl
+}

@@ -1,0 +1,42 @@
+# Tarpon-SF-SP layout settings
+
+# Macros
+# Each lane's FIFO is two single-port banks. The outline, the tiles, the histogram memories, the pins and the
+# grid are those of the Tarpon-SF part, whose bands are measured with its own FIFO memory.
+set top(fifo_memory) RM_IHPSG13_1P_256x64_c2_bm_bist
+set top(outline_memory) RM_IHPSG13_2P_512x32_c2_bm_bist
+set top(pins_from_lef) views/tarpon_sf.lef
+
+# Banks
+# Lanes 0 and 2 take the lower pair of rows and lanes 1 and 3 the upper pair. A bank's west edge is set so that
+# a corridor of at least 74 um, as wide as the Tarpon-SF part's side channel, stays free of banks in all four
+# rows for every lane: west of lane 0's banks, between the pairs' banks at about 1,030 and 2,305 um, and east of
+# lane 3's banks.
+set top(bank_rows) {{0 2} {1 3}}
+set top(bank_x) {0 240.0 1 1110.0 2 1515.0 3 2385.0}
+set top(bank_pair_gap) 7.56
+
+# Clock trunk
+# The north taps stand in the channel of the lower pair, between lane 0's banks. The risers leave the channels
+# between the tiles in the feed strip and climb the corridors beside lanes 1 and 2, since banks cover the
+# channels above the tiles.
+set top(fifo_below) {u_fifo0.g_bank[0].u_bank.u_macro}
+set top(fifo_above) {u_fifo0.g_bank[1].u_bank.u_macro}
+set top(riser_x) {1067.0 2342.0}
+
+# Metal fill
+set top(fill_options) {
+  --keep-out tarpon_tile:Metal1,Metal2,Metal3,Metal4,Metal5:0.45
+  --keep-out tarpon_tile:TopMetal1,TopMetal2:3.1
+  --keep-out RM_IHPSG13_2P_*:Metal1,Metal2,Metal3,Metal4:0.45
+  --keep-out RM_IHPSG13_1P_*:Metal1,Metal2,Metal3,Metal4:0.45
+}
+
+# Placement
+# The bank rows leave wide stretches of free rows, and at the Tarpon-SF part's density the placer spreads the
+# banks' logic over them, which takes more spare groups to reach every cell.
+set top(place_density) 0.65
+
+# Spare cells
+# Twenty spare flops a gate keep the spare clock gates to the Tarpon-SF part's ten.
+set top(spare_gate_size) 20
