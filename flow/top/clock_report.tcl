@@ -115,7 +115,8 @@ proc clock_sinks {clock} {
 }
 
 # Find the flops that take a memory's read data, through buffers only
-proc read_flops {net} {
+# With select_depth above 0, the search also passes that many levels of other logic, such as a bank select.
+proc read_flops {net {select_depth 0}} {
   set found {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
@@ -126,10 +127,16 @@ proc read_flops {net} {
     if {[$master isSequential] && [[$pin getMTerm] getName] eq "D"} {
       lappend found [$inst getName]
     } elseif {[string match sg13g2_buf_* [$master getName]]} {
-      lappend found {*}[read_flops [[$inst findITerm X] getNet]]
+      lappend found {*}[read_flops [[$inst findITerm X] getNet] $select_depth]
+    } elseif {$select_depth > 0 && ![$master isSequential]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[read_flops [$output getNet] [expr {$select_depth - 1}]]
+        }
+      }
     }
   }
-  return $found
+  return [lsort -unique $found]
 }
 
 # Find the registers at the ports, as the ends of timed paths from inputs and the starts of those to outputs
@@ -185,6 +192,7 @@ progress "clock report: clk reaches [llength $registers] registers, [llength $me
   [llength $tiles] tiles"
 
 # Find each memory's read-data flops
+set select_depth [expr {[info exists top(read_select_depth)] ? $top(read_select_depth) : 0}]
 foreach pin $memories {
   set memory [file dirname $pin]
   if {[info exists readers($memory)]} {
@@ -193,8 +201,10 @@ foreach pin $memories {
   set inst [$block findInst $memory]
   set flops {}
   foreach iterm [$inst getITerms] {
-    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend flops {*}[read_flops [$iterm getNet]]
+    set pin_name [[$iterm getMTerm] getName]
+    if {([string match B_DOUT* $pin_name] || ($select_depth > 0 && [string match A_DOUT* $pin_name])) \
+        && [$iterm getNet] ne "NULL"} {
+      lappend flops {*}[read_flops [$iterm getNet] $select_depth]
     }
   }
   if {![llength $flops]} {
@@ -265,12 +275,13 @@ foreach corner $corners scene $scenes {
 
   # Judge each memory's clock pins against its read-data flops
   foreach memory [lsort [array names readers]] {
-    set pins [lmap pin {A_CLK B_CLK} {set at($memory/$pin)}]
+    set names [lmap pin {A_CLK B_CLK} {expr {[info exists at($memory/$pin)] ? $pin : [continue]}}]
+    set pins [lmap pin $names {set at($memory/$pin)}]
     set times [lmap flop $readers($memory) {arrival $flop/CLK $scene}]
     set first [expr {[tcl::mathfunc::min {*}$times] - [tcl::mathfunc::max {*}$pins]}]
     set last [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$pins]}]
     item "memory_lead/[file rootname $memory]/$corner" [list $first $last] [list $limit(lead_low) $limit(lead_high)] \
-      within [format "%d read flops after A_CLK and B_CLK" [llength $readers($memory)]]
+      within [format "%d read flops after %s" [llength $readers($memory)] [join $names " and "]]
   }
 
   # Judge the registers at ports against their clock's mean

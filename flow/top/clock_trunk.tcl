@@ -166,6 +166,14 @@ set spine [expr {([[[$block findInst $top(spine_below)] getBBox] yMax] + \
   [[[$block findInst $top(spine_above)] getBBox] yMin]) / 2.0 / $units}]
 set north [expr {([[[$block findInst $top(fifo_below)] getBBox] yMax] + \
   [[[$block findInst $top(fifo_above)] getBBox] yMin]) / 2.0 / $units}]
+# The Tarpon-SF-SP part has a second row of north taps, in the channel of the upper pair of bank rows
+set upper_taps [info exists top(upper_below)]
+if {$upper_taps} {
+  set upper [expr {([[[$block findInst $top(upper_below)] getBBox] yMax] + \
+    [[[$block findInst $top(upper_above)] getBBox] yMin]) / 2.0 / $units}]
+  set upper_split [expr {([[[$block findInst $top(fifo_above)] getBBox] yMax] + \
+    [[[$block findInst $top(upper_below)] getBBox] yMin]) / 2.0 / $units}]
+}
 set tiles {}
 set columns {}
 foreach inst [$block getInsts] {
@@ -207,7 +215,11 @@ foreach pin [$clock_net getITerms] {
       incr column
     }
   }
-  lappend tap_sinks([expr {$y > $middle ? "north" : "south"}]$column) $pin
+  set region [expr {$y > $middle ? "north" : "south"}]
+  if {$upper_taps && $y > $upper_split} {
+    set region upper
+  }
+  lappend tap_sinks($region$column) $pin
 }
 
 # Lay the trunk from the clock pin to the centre of the spine, then to the middle of each half
@@ -241,6 +253,9 @@ foreach half {0 1} half_net $halves channel [list [lindex $channels 0] [lindex $
     set path [list $channel $spine $channel $north]
   }
   set riser [trunk_run $half_net clk_trunk_riser$half $path $top(trunk_buffer)]
+  if {$upper_taps} {
+    set riser_upper [trunk_run $riser clk_trunk_upper$half [list $riser_x $north $riser_x $upper] $top(trunk_buffer)]
+  }
   foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set x [lindex $columns $column]
     set point [trunk_run $half_net clk_trunk_south$column [list $channel $spine $x $spine] $top(trunk_buffer)]
@@ -255,6 +270,10 @@ foreach half {0 1} half_net $halves channel [list [lindex $channels 0] [lindex $
 
     trunk_run $riser clk_tap_north$column [list $riser_x $north $x $north] $top(tap_buffer)
     dict set tap_drivers north$column clk_tap_north$column
+    if {$upper_taps && [info exists tap_sinks(upper$column)]} {
+      trunk_run $riser_upper clk_tap_upper$column [list $riser_x $upper $x $upper] $top(tap_buffer)
+      dict set tap_drivers upper$column clk_tap_upper$column
+    }
   }
 }
 

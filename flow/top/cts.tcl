@@ -20,7 +20,8 @@ set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
 # Find the flops that take a memory's read data, through buffers only
-proc read_flops {net} {
+# With select_depth above 0, the search also passes that many levels of other logic, such as a bank select.
+proc read_flops {net {select_depth 0}} {
   set found {}
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} {
@@ -31,7 +32,13 @@ proc read_flops {net} {
     if {[$master isSequential] && [[$pin getMTerm] getName] eq "D"} {
       lappend found $inst
     } elseif {[string match sg13g2_buf_* [$master getName]]} {
-      lappend found {*}[read_flops [[$inst findITerm X] getNet]]
+      lappend found {*}[read_flops [[$inst findITerm X] getNet] $select_depth]
+    } elseif {$select_depth > 0 && ![$master isSequential]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[read_flops [$output getNet] [expr {$select_depth - 1}]]
+        }
+      }
     }
   }
   return [lsort -unique $found]
@@ -51,37 +58,70 @@ proc clock_buffer {name master input output x y} {
 # Give each memory a branch of its own
 # A root buffer below the memory's clock pins drives both pins and the leaf buffers of its read-data flops,
 # which stand among those flops along the pin edge. The memory is so clocked one buffer ahead of its
-# flops, and the tree builder balances the branch as a whole against the rest of the tree.
+# flops, and the tree builder balances the branch as a whole against the rest of the tree. Memories whose
+# read data meet in the same flops, such as a lane's two banks, share one branch, its root between them.
+set select_depth [expr {[info exists top(read_select_depth)] ? $top(read_select_depth) : 0}]
+set branches {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $top(fifo_memory) $top(histogram_memory)]} {
     continue
   }
-  regsub {\.u_macro$} [$inst getName] {} name
-  set name [string map {. _} $name]
   set flops {}
   foreach pin [$inst getITerms] {
-    if {[string match B_DOUT* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
-      lappend flops {*}[read_flops [$pin getNet]]
+    if {[string match *_DOUT* [[$pin getMTerm] getName]] && ![string match *BIST* [[$pin getMTerm] getName]] \
+        && [$pin getNet] ne "NULL" && ([string match B_DOUT* [[$pin getMTerm] getName]] || $select_depth > 0)} {
+      lappend flops {*}[read_flops [$pin getNet] $select_depth]
     }
   }
   set flops [lsort -unique $flops]
+  set shared -1
+  for {set index 0} {$index < [llength $branches]} {incr index} {
+    set other [lindex $branches $index 1]
+    if {[llength $flops] && [llength [lmap flop $flops {expr {$flop in $other ? $flop : [continue]}}]]} {
+      set shared $index
+    }
+  }
+  if {$shared < 0} {
+    lappend branches [list [list $inst] $flops]
+  } else {
+    lassign [lindex $branches $shared] members other
+    lset branches $shared [list [concat $members [list $inst]] [lsort -unique [concat $other $flops]]]
+  }
+}
+
+foreach entry $branches {
+  lassign $entry members flops
+  regsub {\.u_macro$} [[lindex $members 0] getName] {} name
+  set name [string map {. _ [ "" ] "" \\ ""} $name]
 
   # Stand the root below the middle of the clock pins, outside the halo on the pin side
-  set clock [[$inst findITerm B_CLK] getNet]
-  set a_box [[$inst findITerm A_CLK] getBBox]
-  set b_box [[$inst findITerm B_CLK] getBBox]
-  set x [expr {([$a_box xCenter] + [$b_box xCenter]) / 2.0 / $units}]
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set y [expr {[$box yMax] / $units + $top(macro_halo_y) + $kit(row_height)}]
-  } else {
-    set y [expr {[$box yMin] / $units - $top(macro_halo_y) - 2 * $kit(row_height)}]
+  set clock_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    set pins [lmap pin {A_CLK B_CLK} {expr {[$inst findITerm $pin] ne "NULL" ? [$inst findITerm $pin] : [continue]}}]
+    set x 0.0
+    foreach pin $pins {
+      set x [expr {$x + [[$pin getBBox] xCenter] / $units / [llength $pins]}]
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set y [expr {[$box yMax] / $units + $top(macro_halo_y) + $kit(row_height)}]
+    } else {
+      set y [expr {[$box yMin] / $units - $top(macro_halo_y) - 2 * $kit(row_height)}]
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend clock_pins {*}$pins
   }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set clock [[lindex $clock_pins end] getNet]
   set branch [odb::dbNet_create $block ${name}_clock]
   clock_buffer ${name}_clock_root $top(branch_root) $clock $branch $x $y
-  foreach pin {A_CLK B_CLK} {
-    [$inst findITerm $pin] disconnect
-    [$inst findITerm $pin] connect $branch
+  foreach pin $clock_pins {
+    $pin disconnect
+    $pin connect $branch
   }
 
   # Cut the read flops into groups along the pin edge, a leaf buffer each

@@ -40,3 +40,18 @@ set top(place_density) 0.65
 # Spare cells
 # Twenty spare flops a gate keep the spare clock gates to the Tarpon-SF part's ten.
 set top(spare_gate_size) 20
+
+# Clock tree
+# A lane's two banks meet in one read-data register behind the bank select, which synthesis maps to two or
+# three cells, so the search for a bank's read flops passes that much logic, and both banks share one branch.
+set top(read_select_depth) 3
+
+# Upper north taps
+# Lanes 1 and 3 have their logic in the upper pair's channel, about 290 um above the north taps. A second row
+# of taps there, fed from the risers, keeps those registers within one tap's tree.
+set top(upper_below) {u_fifo1.g_bank[0].u_bank.u_macro}
+set top(upper_above) {u_fifo1.g_bank[1].u_bank.u_macro}
+
+# Clock targets
+# The derivative's clock report holds the skew over the domain to 0.45 ns.
+set top(clock_skew_limit) 0.45
