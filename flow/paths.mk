@@ -55,6 +55,7 @@ worst-paths:
 	  $(call paths_session,$(level),$(mode),$(corner))))$(call paths_table,$(level)))
 
 # Worst paths of the lane mask on the filled top, a session for each corner
+# This is a report for the release record. It judges no slack, and the checks of the mask's paths are sign-off's.
 .PHONY: mask-paths
 
 mask-paths: top-fill
