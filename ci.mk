@@ -1,6 +1,6 @@
 # Continuous integration
 
-.PHONY: ci ci-model ci-vectors tile-gate ci-function-tile ci-function-top
+.PHONY: ci ci-model ci-vectors tile-gate ci-function-tile ci-function-top ci-function-sp
 
 # Run a placement gate check and count the constraint reader's warnings
 # Arguments: level build folder, stage, SDC, log file.
@@ -48,8 +48,12 @@ ci-function-top:
 	@echo "== function: lock, design, bench, coverage and mutants of the top"
 	signoff run signoff/tarpon_sf.toml --only lock,design,bench,coverage,mutants
 
+ci-function-sp:
+	@echo "== function: lock, design, bench, coverage and mutants of the Tarpon-SF-SP part"
+	signoff run signoff/tarpon_sf_sp.toml --only lock,design,bench,coverage,mutants --out build/signoff/tarpon_sf_sp.function
+
 # Every CI step, counted
-CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad release-table-bad
+CI_STEPS := ci-model ci-vectors ci-function-tile ci-function-top ci-function-sp tile-gate tile-equivalence tile-check tile-early top-early reset-check reset-check-bad scan-shift scan-shift-bad proofs proofs-bad idle-table-bad release-table-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -68,8 +72,8 @@ ci:
 SIGNOFF_LOCK ?= /tmp/tarpon_signoff.lock
 
 top-signoff: top-gds
-	@echo "== signoff: whole run of tarpon_sf, waiting for $(SIGNOFF_LOCK)"
-	flock $(SIGNOFF_LOCK) signoff run signoff/tarpon_sf.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	@echo "== signoff: whole run of $(TOP_NAME), waiting for $(SIGNOFF_LOCK)"
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off compares the committed views with those that make handoff writes, so the hand-off
 # comes first. The tile is compared with its base-layer digest before the top is built on it.

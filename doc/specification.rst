@@ -612,3 +612,131 @@ The tile has four chains. The top has 24: the tiles' sixteen, seven of its own `
 ``hclk`` flip-flops. Clock gates use ``tarpon_clock_gate`` around ``sg13g2_slgcp_1`` with its test enable on
 ``scan_en``. Synchronizers use ``tarpon_sync`` and the reset synchronizer ``tarpon_reset_sync``, which
 ``test_mode`` bypasses.
+
+Tarpon-SF-SP
+------------
+
+Tarpon-SF-SP is a second part of the same block for the same place in a chip. Its top module is ``tarpon_sf``
+with the same ports, register map, cycle behaviour at every port, 20 cycles from ``cand_*`` to ``seg_*`` and the
+same tile. Only each lane's FIFO differs: its 512 entries live in two single-port banks of 256 x 64 bits
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``) in place of two two-port macros of 512 x 32 bits. The part's file list
+(``designs/tarpon_sf_sp.json``) names ``rtl/tarpon_fifo_sp.sv`` and ``rtl/tarpon_sram_256x64.sv`` in place of the
+Tarpon-SF FIFO and its memory, with the same module ``tarpon_fifo`` and its ports. The rest of the RTL is shared.
+Each candidate then costs one write and one read of one bank, where it cost a write and a read of both macros of
+its lane. The power budget of the part is given in the Tarpon-SF-SP power budget.
+
+FIFO on single-port banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries are numbered in the order in which the lane takes them, from 0 after the compute reset. Entry n lives in
+bank n mod 2 at address n / 2 (mod 256). A bank takes one access at each edge, a read or a write. Each bank has a
+64-bit register for the entry that waits to be written to it, loaded only with that bank's entries, so a bank's
+data-in pins change only when the bank is to be written. Reads take priority and never wait. A waiting entry is
+written at the first edge at which its bank is not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - entry taken at edge e
+   * - e
+     - taken into the register of its bank
+   * - e + 1
+     - written, unless its bank is read at this edge
+   * - e + 2
+     - written, if it was not at e + 1, and counted readable
+   * - e + 3 or later
+     - read
+   * - e + 4
+     - captured in the read register behind the bank select
+   * - e + 5
+     - loaded into the feed register, or into the output buffer if the tile holds the feed
+   * - e + 6
+     - taken by the tile, with the lane configured and the FIFO empty
+
+The write never waits past e + 2. Reads take entries in order and at most one at each edge, and consecutive
+entries lie in different banks. If entry n's bank is read at e + 1, the read at e + 2, if any, is of the next
+entry and falls in the other bank. The register is free again in time: the next entry of the same bank is n + 2,
+taken at e + 2 at the earliest, and at that edge the bank samples entry n from the register as the register
+takes entry n + 2.
+
+At full rate the write of entry n at e + 1 meets the read of entry n - 2, which lies in the same bank, so every
+entry is written at e + 2, while entry n - 1 is read from the other bank. With gaps in the input, an entry is
+written at e + 1. With a backlog, when reads of older entries go on behind a tile that held its feed, either
+edge occurs. The one rule serves all three cases, and the bank logic has no other branch, so a configured tile,
+which never holds its feed, exercises all of it.
+
+Readiness and the tile's input are exactly those of Tarpon-SF. The FIFO counts an entry readable two edges after
+it was taken and counts credits and free entries exactly as the Tarpon-SF FIFO does, whatever edge writes the
+entry. ``cand_ready[k]`` and the read, capture and feed timing therefore follow the same equations, cycle by cycle,
+for every pattern of ``cand_valid``, ``lane_configured`` and the tile's readiness. The proof ``fifo_banks`` in
+``tests/proofs`` shows at a reduced depth that no entry is lost, repeated or reordered and that a bank never takes
+two accesses at one edge, for any such pattern, a full FIFO included.
+
+The read register is one 64-bit register behind a two-way select, which a flop of the read's bank drives. A bank
+delivers its data 5.15 ns after the clock at the slow corner, against 6.56 ns for the two-port macro, so the
+select fits the period without a register at each bank's pins. The register has no clock gate. A lane's two banks
+share one clock branch with the leaf buffers of the register, and each bank's clock pin leads the register by 0 to
+0.3 ns. ``A_DLY`` is tied high, as the macro's datasheet asks, ``A_BM`` high and the BIST inputs low. Scan shift
+disables both banks.
+
+Floorplan of Tarpon-SF-SP
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part keeps the Tarpon-SF outline (3,252.96 x 1,629.18 um), pins, tile places, histogram memories, clock
+entry and power grid, so that either part fits the same place. The pins are placed from the released Tarpon-SF
+abstract. A bank (784.48 x 118.78 um) is wider than the column pitch of 759.36 um, and four banks abreast would
+leave 105 um of the 3,243 um core for the crossings of four lanes. The banks therefore stand in two pairs of rows
+between the feed strip and the north strip, two banks a row. Lanes 0 and 2 take the lower pair and lanes 1 and 3
+the upper pair. In each pair bank 0 is mirrored with its pins up and bank 1 stands upright above it with its pins
+down, so a lane's two banks face each other across a channel like the Tarpon-SF FIFO band.
+
+.. code-block:: text
+
+    north strip: cand lane k pins as in Tarpon-SF
+    +-----+----------+-----------------+--+-----------------+---------------+-----+
+    |     |          | lane 1 bank 1 R0|  |                 | lane 3 bank 1 R0    |
+    | c0  |          | upper channel   |  |                 | upper channel   | c3 |
+    |     |          | lane 1 bank 0 MX|  |                 | lane 3 bank 0 MX    |
+    |     | lane 0 bank 1 R0 |  |   lane 2 bank 1 R0 |  |                      |
+    |     | lower channel    |c1|   lower channel    |c2|                      |
+    |     | lane 0 bank 0 MX |  |   lane 2 bank 0 MX |  |                      |
+    +-----+------------------+--+--------------------+--+-----------------------+
+    feed strip, then the tiles, the south band and the histogram memories as in Tarpon-SF
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - banks' x (um)
+     - bank 0 y (um)
+     - bank 1 y (um)
+     - corridor free of banks in all four rows (um)
+   * - 0
+     - 240.00
+     - 1,020.60
+     - 1,183.14
+     - 4.8 to 235 (c0)
+   * - 1
+     - 1,109.76
+     - 1,311.66
+     - 1,470.42
+     - 1,029 to 1,105 (c1)
+   * - 2
+     - 1,514.88
+     - 1,020.60
+     - 1,183.14
+     - 2,304 to 2,380 (c2)
+   * - 3
+     - 2,384.64
+     - 1,311.66
+     - 1,470.42
+     - 3,174 to 3,248 (c3)
+
+Each lane keeps a corridor of at least 74 um free of banks through all four rows, as wide as the Tarpon-SF side
+channel, for its candidates, its feed to the tile, its clock, scan and reset. The lower channel is 43.76 um high
+and the upper 39.98 um. The banks' logic also uses the free rows beside the banks. The clock trunk leaves the
+channels between the tiles in the feed strip and climbs the corridors c1 and c2, which banks do not cover. Its
+north taps stand in the lower channel as in Tarpon-SF, and a second row of taps in the upper channel drives the
+registers of lanes 1 and 3. The Metal5 stripes of the memory grid cross the banks' supply pins as they cross the
+two-port macros'.

@@ -1,6 +1,7 @@
 # Hand-off views of the top
 
-HANDOFF := build/handoff
+# Each part has its own folder, with the files named after the block
+HANDOFF := build/handoff$(if $(PART),_$(PART))
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 HANDOFF_SCENES := $(foreach pair,$(HANDOFF_CORNERS),$(lastword $(subst :, ,$(pair))))
@@ -18,7 +19,7 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(notdir $(HANDOFF_LIBS)) $(TOP).v \
   $(foreach scene,$(HANDOFF_SCENES),$(TOP)_$(scene).spef) $(notdir $(HANDOFF_SDCS))
 
 # The abstract and the timing models are committed here, and sign-off compares them with the built ones
-HANDOFF_COMMITTED := views
+HANDOFF_COMMITTED := views$(if $(PART),/$(PART))
 
 # Layout stages that the views are written from
 # With HANDOFF_LAYOUT= on the command line the views are written from the layout as it stands, and no
@@ -72,7 +73,7 @@ handoff: $(HANDOFF_LAYOUT)
 # List the files with their checksums and the commit
 	@commit=$$(git rev-parse --short HEAD); \
 	if ! git diff --quiet HEAD -- $(HANDOFF_SOURCES); then commit="$$commit, with uncommitted changes"; fi; \
-	{ echo "$(TOP) hand-off views, built from commit $$commit"; echo; \
+	{ echo "$(TOP_NAME) hand-off views, built from commit $$commit"; echo; \
 	  cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $(HANDOFF)/MANIFEST.txt
 	@echo "== handoff: wrote $(HANDOFF)/MANIFEST.txt"
 	@cd $(HANDOFF) && ls -l $(HANDOFF_FILES) MANIFEST.txt | awk '{printf "   %-40s %12d bytes\n", $$9, $$5}'

@@ -59,24 +59,24 @@ lib = { slow = "build/tarpon_tile/views/tarpon_tile_slow.lib", typical = "build/
 # Hand-off views
 # The committed abstract and timing models must equal the ones that make handoff writes from this layout.
 [[rebuilt]]
-committed = "views/tarpon_sf_sp.lef"
-built = "$handoff/tarpon_sf_sp.lef"
+committed = "views/sp/tarpon_sf.lef"
+built = "$handoff/tarpon_sf.lef"
 
 [[rebuilt]]
-committed = "views/tarpon_sf_sp_slow_1p08V_125C.lib"
-built = "$handoff/tarpon_sf_sp_slow_1p08V_125C.lib"
+committed = "views/sp/tarpon_sf_slow_1p08V_125C.lib"
+built = "$handoff/tarpon_sf_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/tarpon_sf_sp_fast_1p32V_m40C.lib"
-built = "$handoff/tarpon_sf_sp_fast_1p32V_m40C.lib"
+committed = "views/sp/tarpon_sf_fast_1p32V_m40C.lib"
+built = "$handoff/tarpon_sf_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "views/tarpon_sf_sp_shift_slow_1p08V_125C.lib"
-built = "$handoff/tarpon_sf_sp_shift_slow_1p08V_125C.lib"
+committed = "views/sp/tarpon_sf_shift_slow_1p08V_125C.lib"
+built = "$handoff/tarpon_sf_shift_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/tarpon_sf_sp_shift_fast_1p32V_m40C.lib"
-built = "$handoff/tarpon_sf_sp_shift_fast_1p32V_m40C.lib"
+committed = "views/sp/tarpon_sf_shift_fast_1p32V_m40C.lib"
+built = "$handoff/tarpon_sf_shift_fast_1p32V_m40C.lib"
 
 # Scan
 [[inserted]]
