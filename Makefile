@@ -19,6 +19,7 @@ include flow/spares.mk
 include flow/base.mk
 include flow/eco.mk
 include flow/antenna.mk
+include flow/budget.mk
 include ci.mk
 
 # Read a key of a design description
