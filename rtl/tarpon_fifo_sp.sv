@@ -9,7 +9,9 @@
 // never meet the same bank, so the write goes at e + 1 or e + 2 and the register is free again by the time
 // the bank's next entry, taken at e + 2 at the earliest, arrives. Reads never wait.
 
-module tarpon_fifo (
+module tarpon_fifo #(
+  parameter int unsigned Depth = 512
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -25,8 +27,13 @@ module tarpon_fifo (
   input  logic        feed_ready
 );
 
-  // Most entries held with two of 512 free
-  localparam logic [9:0] ReadyLimit = 10'd510;
+  // Size counters and addresses by the depth, a power of two
+  localparam int unsigned AddrBits = $clog2(Depth);
+  localparam int unsigned CountBits = AddrBits + 1;
+  localparam int unsigned BankBits = AddrBits - 1;
+
+  // Most entries held with two free
+  localparam logic [CountBits-1:0] ReadyLimit = CountBits'(Depth - 2);
 
   // Places behind the read port, two in the output buffer and one in the feed register
   localparam logic [1:0] Credits = 2'd3;
@@ -40,15 +47,15 @@ module tarpon_fifo (
   logic [1:0]  bank_clk;
   logic [63:0] bank_data_q [2];
   logic [1:0]  pending_q;
-  logic [7:0]  bank_addr_q [2];
+  logic [BankBits-1:0] bank_addr_q [2];
   logic [1:0]  bank_write;
   logic [1:0]  bank_read;
   logic [63:0] bank_rd_data [2];
 
   logic        written_q;
 
-  logic [9:0]  readable_q;
-  logic [8:0]  read_addr_q;
+  logic [CountBits-1:0] readable_q;
+  logic [AddrBits-1:0] read_addr_q;
   logic        read;
   logic [1:0]  credit_q;
   logic        take;
@@ -76,7 +83,7 @@ module tarpon_fifo (
   logic [63:0] feed_data_q;
   logic        feed_clk;
 
-  logic [9:0]  held_after_read;
+  logic [CountBits-1:0] held_after_read;
   logic        ready_next;
   logic        in_reset;
 
@@ -121,18 +128,20 @@ module tarpon_fifo (
         bank_addr_q[bank] <= '0;
       end else begin
         pending_q[bank] <= load[bank] | (pending_q[bank] & ~bank_write[bank]);
-        bank_addr_q[bank] <= bank_addr_q[bank] + 8'(bank_write[bank]);
+        bank_addr_q[bank] <= bank_addr_q[bank] + BankBits'(bank_write[bank]);
       end
     end
 
-    tarpon_sram_256x64 u_bank (
+    tarpon_sram_256x64 #(
+      .Words (Depth / 2)
+    ) u_bank (
       .clk     (clk),
       .scan_en (scan_en),
       .wr_en   (bank_write[bank]),
       .wr_addr (bank_addr_q[bank]),
       .wr_data (bank_data_q[bank]),
       .rd_en   (bank_read[bank]),
-      .rd_addr (read_addr_q[8:1]),
+      .rd_addr (read_addr_q[AddrBits-1:1]),
       .rd_data (bank_rd_data[bank])
     );
   end
@@ -156,8 +165,8 @@ module tarpon_fifo (
       readable_q <= '0;
       read_addr_q <= '0;
     end else begin
-      readable_q <= readable_q + 10'(written_q) - 10'(read);
-      read_addr_q <= read_addr_q + 9'(read);
+      readable_q <= readable_q + CountBits'(written_q) - CountBits'(read);
+      read_addr_q <= read_addr_q + AddrBits'(read);
     end
   end
 
@@ -172,7 +181,7 @@ module tarpon_fifo (
   end
 
   // Raise cand_ready while at least two entries will be free after this edge
-  assign held_after_read = readable_q + 10'(written_q) + 10'(input_valid_q) - 10'(read);
+  assign held_after_read = readable_q + CountBits'(written_q) + CountBits'(input_valid_q) - CountBits'(read);
   assign ready_next = lane_configured & ((held_after_read < ReadyLimit) | ((held_after_read == ReadyLimit) & ~accept));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,6 +303,6 @@ module tarpon_fifo (
     (load & pending_q & ~bank_write) == 2'b00);
   a_one_access: assert property (@(posedge clk) disable iff (in_reset) (bank_write & bank_read) == 2'b00);
   a_memory_bound: assert property (@(posedge clk) disable iff (in_reset)
-    32'(readable_q) + 32'(written_q) + 32'(input_valid_q) <= 32'd511);
+    32'(readable_q) + 32'(written_q) + 32'(input_valid_q) <= 32'(Depth - 1));
 
 endmodule

@@ -1,15 +1,17 @@
 // FIFO bank of the Tarpon-SF-SP part, 256 x 64 on one port
 
-module tarpon_sram_256x64 (
+module tarpon_sram_256x64 #(
+  parameter int unsigned Words = 256
+) (
   input  logic        clk,
   input  logic        scan_en,
 
   input  logic        wr_en,
-  input  logic [7:0]  wr_addr,
+  input  logic [$clog2(Words)-1:0] wr_addr,
   input  logic [63:0] wr_data,
 
   input  logic        rd_en,
-  input  logic [7:0]  rd_addr,
+  input  logic [$clog2(Words)-1:0] rd_addr,
   output logic [63:0] rd_data
 );
 
@@ -22,7 +24,8 @@ module tarpon_sram_256x64 (
   assign read_enable = rd_en & ~scan_en;
 
   // One access a cycle: the FIFO never asks for a write and a read of one bank together
-  assign address = rd_en ? rd_addr : wr_addr;
+  // A bank of fewer words, for a proof at reduced depth, takes the bottom of the macro.
+  assign address = 8'(rd_en ? rd_addr : wr_addr);
 
   // A_DLY is tied high, as the macro's datasheet asks, and every bit of a write is taken
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
