@@ -4,8 +4,8 @@
 # the property and must end in a counterexample. A proof passes only when SymbiYosys reports PASS in prove
 # mode; an unknown result, an error, a missing tool or the time limit fails it.
 
-PROOFS := hist_saturation history_reset tile_load_first config_valid output_reset request_sync_reset lane_saturation lane_mask_reset
-PROOFS_BAD := history_reset tile_load_first config_valid output_reset request_sync_reset lane_saturation lane_mask_reset
+PROOFS := hist_saturation history_reset tile_load_first config_valid output_reset request_sync_reset lane_saturation lane_mask_reset fifo_sp_order
+PROOFS_BAD := history_reset tile_load_first config_valid output_reset request_sync_reset lane_saturation lane_mask_reset fifo_sp_order
 PROOFS_OUT ?= build/proofs
 PROOFS_TIME ?= 1800
 PROOFS_TOOLS := sby yosys yices-smt2 yosys-abc
