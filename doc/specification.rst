@@ -669,7 +669,7 @@ which never holds its feed, exercises all of it.
 Readiness and the tile's input are exactly those of Tarpon-SF. The FIFO counts an entry readable two edges after
 it was taken and counts credits and free entries exactly as the Tarpon-SF FIFO does, whatever edge writes the
 entry. ``cand_ready[k]`` and the read, capture and feed timing therefore follow the same equations, cycle by cycle,
-for every pattern of ``cand_valid``, ``lane_configured`` and the tile's readiness. The proof ``fifo_banks`` in
+for every pattern of ``cand_valid``, ``lane_configured`` and the tile's readiness. The proof ``fifo_sp_order`` in
 ``tests/proofs`` shows at a reduced depth that no entry is lost, repeated or reordered and that a bank never takes
 two accesses at one edge, for any such pattern, a full FIFO included.
 
