@@ -22,6 +22,50 @@ run_hook place
 
 # Place the cells, timing driven
 global_placement -timing_driven -density $top(place_density)
+
+# Move each lane's read register and its bank select beside the banks' data pins
+# The placer pulls part of the register toward the tile, off the banks' clock branch, so each bit goes to the
+# middle of the channel below its pins, and the legalizer finds it a site there.
+proc read_cone {net depth} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend found $inst
+    if {$depth > 0 && ![[$inst getMaster] isSequential]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[read_cone [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+if {[info exists top(read_select_depth)] && $top(read_select_depth) > 0} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $top(fifo_memory) || ![regexp {^(.*g_bank\D*)0(\D.*)$} [$inst getName] -> head tail]} {
+      continue
+    }
+    set partner [$block findInst ${head}1$tail]
+    set middle [expr {([[$inst getBBox] yMax] + [[$partner getBBox] yMin]) / 2}]
+    foreach pin [$inst getITerms] {
+      if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      set x [[$pin getBBox] xCenter]
+      foreach cell [lsort -unique [read_cone [$pin getNet] $top(read_select_depth)]] {
+        $cell setLocation $x $middle
+        incr moved
+      }
+    }
+  }
+  progress "place: $moved read register and select cells moved beside their banks' data pins"
+}
 estimate_parasitics -placement
 report_top_stage global_place
 

@@ -55,3 +55,4 @@ set top(upper_above) {u_fifo1.g_bank[1].u_bank.u_macro}
 # Clock targets
 # The derivative's clock report holds the skew over the domain to 0.45 ns.
 set top(clock_skew_limit) 0.45
+
