@@ -675,6 +675,47 @@ part from a 2.0 part, so take the views of the part that you place. The parts ar
 A 2.0 part's scan chains hold the mask's twelve flops and a 1.4 part's do not, so the scan patterns of one part do
 not fit the other.
 
+Tarpon-SF-SP
+~~~~~~~~~~~~
+
+Release 2.1 adds Tarpon-SF-SP, a second part for the same place in the chip, and rebuilds Tarpon-SF unchanged from
+release 2.0. Both parts are the cell ``tarpon_sf`` with the same outline, pins, register map and cycle behaviour
+at every port, so software and the chip's wiring serve either part, and no register tells them apart. The
+derivative keeps each lane's FIFO in two single-port banks in place of two two-port memories (Tarpon-SF
+specification, section Tarpon-SF-SP). Tell the parts apart by their views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tarpon-SF
+     - Tarpon-SF-SP
+   * - design file and configuration
+     - ``design.json``, ``signoff/tarpon_sf.toml``
+     - ``designs/tarpon_sf_sp.json``, ``signoff/tarpon_sf_sp.toml``
+   * - build
+     - ``make top-route``
+     - ``make top-route PART=sp``
+   * - hand-off folder
+     - ``build/handoff``
+     - ``build/handoff_sp``
+   * - committed abstract and timing models
+     - ``views/``
+     - ``views/sp/``
+   * - base-layer digest
+     - ``views/base/tarpon_sf.base.txt``
+     - ``views/base/tarpon_sf_sp.base.txt``
+   * - FIFO memories
+     - eight ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - top's own scan flops
+     - 5,661
+     - 5,961
+
+The files of both parts carry the block's names (``tarpon_sf.lef``, ``tarpon_sf_slow_1p08V_125C.lib`` and so on),
+so take every view from one part's folder and never mix them. Each folder's ``MANIFEST.txt`` names its part on its
+first line. The scan chains of the two parts differ in length, so each part needs its own scan patterns.
+
 Spare cells
 -----------
 
