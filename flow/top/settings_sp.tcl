@@ -44,7 +44,7 @@ set top(spare_gate_size) 20
 # Clock tree
 # A lane's two banks meet in one read-data register behind the bank select, which synthesis maps to two or
 # three cells, so the search for a bank's read flops passes that much logic, and both banks share one branch.
-set top(read_select_depth) 3
+set top(read_select_depth) 4
 
 # Upper north taps
 # Lanes 1 and 3 have their logic in the upper pair's channel, about 290 um above the north taps. A second row
