@@ -20,8 +20,7 @@ paths_files_tile = $(PATHS_SIGNOFF)/tarpon_tile/layout/final.v \
 paths_files_top = $(PATHS_SIGNOFF)/tarpon_sf/layout/final.v $(TILE_VIEW_FILES) \
   $(foreach corner,$(FLAT_CORNERS),$(PATHS_SIGNOFF)/tarpon_sf/parasitics/$(corner).spef) \
   $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/tarpon_sf/report.json
-paths_files_flat = $(FLAT_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/tarpon_sf/report.json \
-  $(TOP_BUILD)/reports/flat_func.rpt $(TOP_BUILD)/reports/flat_shift.rpt
+paths_files_flat = $(FLAT_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/tarpon_sf/report.json $(FLAT_REPORTS)
 
 PATHS_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) PATHS_DIR=$(PATHS_DIR) PATHS_SIGNOFF=$(PATHS_SIGNOFF) \
   PATHS_FLAT_REPORTS=$(TOP_BUILD)/reports $(PATHS_TIMER)

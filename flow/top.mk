@@ -165,10 +165,11 @@ lanes-check-bad: top-synth top-views
 	  echo "== lanes: FAILED, the moved grid ended with status $$status"; exit 1; \
 	fi
 
-# Flat timing of the top with the tiles' logic and parasitics, in each mode
-# The tile's netlist is the one that its sign-off run wrote, and a sign-off run of another tile layout stops
-# the check. The parasitics of both levels are the flow's own, which hold the metal fill; sign-off's own
-# extraction leaves the fill out.
+# Flat timing of the top with the tiles' logic and parasitics, in each mode at each corner
+# Each session loads one corner, so that the fast corner's hold keeps its own delays. The tile's netlist is
+# the one that its sign-off run wrote, and a sign-off run of another tile layout stops the check. The
+# parasitics of both levels are the flow's own, which hold the metal fill; sign-off's own extraction leaves
+# the fill out.
 FLAT_TILE_NETLIST ?= build/signoff/tarpon_tile/layout/final.v
 FLAT_TILE_PARASITICS ?= build/tarpon_tile/parasitics
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
@@ -176,6 +177,10 @@ FLAT_TOP_PARASITICS ?= $(TOP_BUILD)/parasitics
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),\
   $(FLAT_TILE_PARASITICS)/$(corner).spef $(FLAT_TOP_PARASITICS)/$(corner).spef)
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_REPORTS = $(foreach session,$(FLAT_SESSIONS),$(TOP_BUILD)/reports/flat_$(session).rpt)
+FLAT_RUN = env FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS)
 
 # The tile's sign-off files must come from the tile's current layout
 # A run on another layout stops every check that reads its netlist and parasitics.
@@ -189,15 +194,18 @@ define flat_inputs_check
 	fi
 endef
 
+# Run every session, and fail if any of them fails
 top-flat-timing: top-fill
 	@$(call flat_inputs_check,flat timing)
-	@for mode in func shift; do \
-	  $(STAGE) flat_$$mode $(TOP_BUILD) \
-	    $(addprefix -i ,$(FLAT_INPUTS) $(TOP_COMMON) flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) -- \
-	    env FLAT_MODE=$$mode FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
-	    $(TOP_LAYOUT_RUN) flow/top/flat_timing.tcl || exit 1; \
-	done
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  $(STAGE) flat_$$session $(TOP_BUILD) \
+	    $(addprefix -i ,$(FLAT_INPUTS) $(TOP_COMMON) flow/top/flat_timing.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)) \
+	    -o $(TOP_BUILD)/reports/flat_$$session.rpt -- \
+	    $(FLAT_RUN) FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} \
+	    $(TOP_LAYOUT_RUN) flow/top/flat_timing.tcl || status=1; \
+	done; \
+	if [[ $$status -ne 0 ]]; then echo "== flat timing: FAILED, a session did not pass"; exit 1; fi
 
 # Show that a tile run recorded on another layout is rejected
 TILE_INPUTS_BAD := build/checks/tile_inputs_bad

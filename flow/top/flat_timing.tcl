@@ -7,36 +7,31 @@ source flow/top/views.tcl
 set_thread_count 4
 
 set mode $::env(FLAT_MODE)
-set corners $top(repair_corners)
+set corner $::env(FLAT_CORNER)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
-# Read every level's final netlist at the slow and fast corners, the tile as logic rather than as a model
-set scenes {}
-foreach corner $corners {
-  lappend scenes [lindex [dict get $top(corners) $corner] 0]
-}
-define_corners {*}$scenes
-foreach corner $corners scene $scenes {
-  lassign [dict get $top(corners) $corner] cells memories
-  read_liberty -corner $scene $kit(platform)/lib/sg13g2_stdcell_$cells.lib
-  read_liberty -corner $scene $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
-  read_liberty -corner $scene $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
-}
+# Read every level's final netlist at one corner, the tile as logic rather than as a model
+# Each corner is timed in a session of its own. With the slow corner loaded as well, the fast corner's hold
+# would take the slow delays.
+lassign [dict get $top(corners) $corner] cells memories
+set scene $cells
+define_corners $scene
+read_liberty -corner $scene $kit(platform)/lib/sg13g2_stdcell_$cells.lib
+read_liberty -corner $scene $top(sram_views)/lib/$top(fifo_memory)_$memories.lib
+read_liberty -corner $scene $top(sram_views)/lib/$top(histogram_memory)_$memories.lib
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design tarpon_sf
-progress "flat timing: $mode mode, top $::env(FLAT_TOP_NETLIST) and tile $::env(FLAT_TILE_NETLIST)"
+progress "flat timing: $mode mode at $scene alone, top $::env(FLAT_TOP_NETLIST) and tile $::env(FLAT_TILE_NETLIST)"
 
 # Read the constraints of the mode, with the clock trees built
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.$mode.sdc
 
 # Read each level's parasitics, the tile's once for each instance
-foreach scene $scenes {
-  read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
-  foreach tile $tiles {
-    read_spef -corner $scene -path $tile $::env(FLAT_TILE_PARASITICS)/$scene.spef
-  }
+read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
+foreach tile $tiles {
+  read_spef -corner $scene -path $tile $::env(FLAT_TILE_PARASITICS)/$scene.spef
 }
 progress "flat timing: parasitics from $::env(FLAT_TOP_PARASITICS) and, for each tile, $::env(FLAT_TILE_PARASITICS)"
 
@@ -59,32 +54,29 @@ proc slack_summary {scene side} {
   return [list $worst $total $failing]
 }
 
-set report [open $reports/flat_$mode.rpt w]
+set report [open $reports/flat_${mode}_$corner.rpt w]
 set failures 0
 
-# Report setup and hold at each corner
-foreach scene $scenes {
-  lassign [slack_summary $scene max] setup tns failing_setup
-  lassign [slack_summary $scene min] hold ths failing_hold
-  set line [format "%s %s: WNS %.3f ns, TNS %.3f ns (%d ends), worst hold %.3f ns, hold TNS %.3f ns (%d ends)" \
-    $mode $scene $setup $tns $failing_setup $hold $ths $failing_hold]
-  progress "flat timing: $line"
-  puts $report $line
-  if {$setup < 0 || $hold < 0} {
-    incr failures
-  }
-  foreach side {max min} {
-    with_output_to_variable paths {report_checks -scene $scene -path_delay $side -group_path_count 3 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 3}
-    puts $report $paths
-  }
+# Report setup and hold
+lassign [slack_summary $scene max] setup tns failing_setup
+lassign [slack_summary $scene min] hold ths failing_hold
+set line [format "%s %s: WNS %.3f ns, TNS %.3f ns (%d ends), worst hold %.3f ns, hold TNS %.3f ns (%d ends)" \
+  $mode $scene $setup $tns $failing_setup $hold $ths $failing_hold]
+progress "flat timing: $line"
+puts $report $line
+if {$setup < 0 || $hold < 0} {
+  incr failures
+}
+foreach side {max min} {
+  with_output_to_variable paths {report_checks -scene $scene -path_delay $side -group_path_count 3 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3}
+  puts $report $paths
 }
 
 # Report the tracker loop of every tile at the slow corner
 # The loop runs from the tracked timing register back to itself in one cycle, with no exception: the capture
 # edge must be the next one.
-if {$mode eq "func"} {
-  set scene [lindex $scenes 0]
+if {$mode eq "func" && $corner eq "slow"} {
   set period [get_property [get_clocks clk] period]
   foreach tile $tiles {
     set loop [get_cells $tile/$top(loop_registers)]
@@ -111,34 +103,35 @@ if {$mode eq "func"} {
       incr failures
     }
   }
+}
 
-  # Cross-check the clock arrival at each tile's registers against the top's own
-  foreach scene $scenes {
-    set groups {}
-    foreach pin [all_registers -rise_clock clk -clock_pins] {
-      set name [get_full_name $pin]
-      set group top
-      foreach tile $tiles {
-        if {[string match $tile/* $name]} {
-          set group $tile
-        }
-      }
-      if {$group eq "top" && [get_property [get_property $pin instance] is_macro]} {
-        continue
-      }
-      with_output_to_variable arrival {report_arrival -scene $scene -digits 4 $pin}
-      if {[regexp {\(clk \^\) r (\S+):(\S+)} $arrival -> early late]} {
-        dict lappend groups $group [expr {($early + $late) / 2}]
+# Cross-check the clock arrival at each tile's registers against the top's own
+if {$mode eq "func"} {
+  set groups {}
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    set group top
+    foreach tile $tiles {
+      if {[string match $tile/* $name]} {
+        set group $tile
       }
     }
-    dict for {group times} $groups {
-      set line [format "clock arrival %s %s: %d registers, %.3f to %.3f ns" $scene $group [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-      progress "flat timing: $line"
-      puts $report $line
+    if {$group eq "top" && [get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable arrival {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp {\(clk \^\) r (\S+):(\S+)} $arrival -> early late]} {
+      dict lappend groups $group [expr {($early + $late) / 2}]
     }
   }
+  dict for {group times} $groups {
+    set line [format "clock arrival %s %s: %d registers, %.3f to %.3f ns" $scene $group [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    progress "flat timing: $line"
+    puts $report $line
+  }
 }
+
 # Tell the level of a pin by its instance path
 proc level_of {name} {
   foreach tile $::tiles {
@@ -150,52 +143,49 @@ proc level_of {name} {
 }
 
 # Report a network from its root, level by level
-# For each level: the ends reached, the worst slack of each side at each corner, and the latest arrival after
-# the level's entry at the slow corner. A tile's entry is its first pin inside the tile, and the top's the pin
-# top_entry. At the top, the arrival counts to the top's own ends and to each tile's entry.
+# For each level: the ends reached, the worst slack of each side, and the latest arrival after the level's
+# entry. A tile's entry is its first pin inside the tile, and the top's the pin top_entry. At the top, the
+# arrival counts to the top's own ends and to each tile's entry.
 proc report_network {label root top_entry} {
-  global scenes tiles report failures
+  global scene tiles report failures
   set worst [dict create]
   set latest [dict create]
   set ends [dict create]
-  foreach scene $scenes {
-    foreach side {max min} {
-      foreach path [find_timing_paths -scene $scene -path_delay $side -from $root -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        set level [level_of [get_full_name [get_property $path endpoint]]]
-        set slack [get_property $path slack]
-        set key "$level $scene $side"
-        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-          dict set worst $key $slack
+  foreach side {max min} {
+    foreach path [find_timing_paths -scene $scene -path_delay $side -from $root -group_path_count 100000 \
+        -endpoint_path_count 1] {
+      set level [level_of [get_full_name [get_property $path endpoint]]]
+      set slack [get_property $path slack]
+      if {![dict exists $worst "$level $side"] || $slack < [dict get $worst "$level $side"]} {
+        dict set worst "$level $side" $slack
+      }
+      if {$side ne "max"} {
+        continue
+      }
+      dict incr ends $level
+      set top_arrival ""
+      set tile_arrival ""
+      foreach point [get_property $path points] {
+        set pin [get_full_name [get_property $point pin]]
+        if {$top_arrival eq "" && [string match $top_entry $pin]} {
+          set top_arrival [get_property $point arrival]
         }
-        if {$scene ne [lindex $scenes 0] || $side ne "max"} {
-          continue
+        if {$tile_arrival eq "" && $level ne "top" && [string match $level/* $pin]} {
+          set tile_arrival [get_property $point arrival]
         }
-        dict incr ends $level
-        set top_arrival ""
-        set tile_arrival ""
-        foreach point [get_property $path points] {
-          set pin [get_full_name [get_property $point pin]]
-          if {$top_arrival eq "" && [string match $top_entry $pin]} {
-            set top_arrival [get_property $point arrival]
-          }
-          if {$tile_arrival eq "" && $level ne "top" && [string match $level/* $pin]} {
-            set tile_arrival [get_property $point arrival]
-          }
+      }
+      set end_arrival [get_property $path arrival]
+      if {$level ne "top" && $tile_arrival ne ""} {
+        set delay [expr {$end_arrival - $tile_arrival}]
+        if {![dict exists $latest $level] || $delay > [dict get $latest $level]} {
+          dict set latest $level $delay
         }
-        set end_arrival [get_property $path arrival]
-        if {$level ne "top" && $tile_arrival ne ""} {
-          set delay [expr {$end_arrival - $tile_arrival}]
-          if {![dict exists $latest $level] || $delay > [dict get $latest $level]} {
-            dict set latest $level $delay
-          }
-          set end_arrival $tile_arrival
-        }
-        if {$top_arrival ne ""} {
-          set delay [expr {$end_arrival - $top_arrival}]
-          if {![dict exists $latest top] || $delay > [dict get $latest top]} {
-            dict set latest top $delay
-          }
+        set end_arrival $tile_arrival
+      }
+      if {$top_arrival ne ""} {
+        set delay [expr {$end_arrival - $top_arrival}]
+        if {![dict exists $latest top] || $delay > [dict get $latest top]} {
+          dict set latest top $delay
         }
       }
     }
@@ -214,15 +204,12 @@ proc report_network {label root top_entry} {
         set insertion [format %.3f [dict get $latest $level]]
       }
       set line [format "%s %s: %d ends, insertion %s ns" $label $level [dict get $ends $level] $insertion]
-      foreach scene $scenes {
-        foreach side {max min} {
-          set key "$level $scene $side"
-          if {[dict exists $worst $key]} {
-            append line [format ", %s %s %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $scene \
-              [dict get $worst $key]]
-            if {[dict get $worst $key] < 0} {
-              incr failures
-            }
+      foreach side {max min} {
+        if {[dict exists $worst "$level $side"]} {
+          append line [format ", %s %s %.3f ns" [expr {$side eq "max" ? "setup" : "hold"}] $scene \
+            [dict get $worst "$level $side"]]
+          if {[dict get $worst "$level $side"] < 0} {
+            incr failures
           }
         }
       }
@@ -244,7 +231,7 @@ if {$mode eq "func"} {
 }
 
 close $report
-progress "flat timing: [expr {$failures ? "FAIL, $failures items" : "PASS"}] ($reports/flat_$mode.rpt)"
+progress "flat timing: [expr {$failures ? "FAIL, $failures items" : "PASS"}] ($reports/flat_${mode}_$corner.rpt)"
 if {$failures} {
   exit 1
 }

@@ -343,7 +343,7 @@ set heading [format "%s mode, %s at %s: worst %+.4f ns, sign-off %+.4f ns, diffe
   $scene $worst $signoff [expr {abs($worst - $signoff)}]]
 if {$level eq "flat"} {
   set pattern [expr {$side eq "max" ? "$mode $scene: WNS (\\S+) ns" : "$mode $scene: .*worst hold (\\S+) ns"}]
-  set flat [figure $::env(PATHS_FLAT_REPORTS)/flat_$mode.rpt $pattern]
+  set flat [figure $::env(PATHS_FLAT_REPORTS)/flat_${mode}_$corner.rpt $pattern]
   append heading [format ", flat timing %+.3f ns" $flat]
 }
 progress "worst paths: $heading"
