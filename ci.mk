@@ -79,7 +79,7 @@ signoff:
 	$(MAKE) --no-print-directory top-route top-gds handoff
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory base-check base-check-bad
-	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing reset-check reset-check-bad
+	$(MAKE) --no-print-directory tile-check tile-gate top-clock-check top-flat-timing top-flat-timing-bad reset-check reset-check-bad
 	$(MAKE) --no-print-directory handoff-check handoff-check-bad
 	$(MAKE) --no-print-directory fill-check-bad lanes-check-bad top-fill-coupling tile-sources-check worst-paths
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_tile SCAN_STAGE=final

@@ -31,7 +31,7 @@ TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-recover top-detail-route
-.PHONY: top-shift-hold top-eco top-fill top-route top-gds top-flat-timing tile-inputs-bad
+.PHONY: top-shift-hold top-eco top-fill top-route top-gds top-flat-timing top-flat-timing-bad tile-inputs-bad
 .PHONY: top-picture top-route-picture top-early top-fill-coupling lanes-check-bad
 
 top: top-gds top-picture top-route-picture top-clock-check top-flat-timing
@@ -206,6 +206,28 @@ top-flat-timing: top-fill
 	    $(TOP_LAYOUT_RUN) flow/top/flat_timing.tcl || status=1; \
 	done; \
 	if [[ $$status -ne 0 ]]; then echo "== flat timing: FAILED, a session did not pass"; exit 1; fi
+
+# Show that the fast corner's session fails on a shift-mode hold miss that a session with both corners misses
+# The case's scan enable changes 0.155 ns early, which leaves Tarpon-SF's histogram memories' enables below zero
+# at the fast corner.
+FLAT_HOLD_BAD := build/checks/flat_hold_bad
+FLAT_HOLD_BAD_LOG := $(FLAT_HOLD_BAD)/flat_shift_fast.log
+
+top-flat-timing-bad: top-fill
+	@$(call flat_inputs_check,flat timing)
+	@mkdir -p $(FLAT_HOLD_BAD)
+	@echo "== flat timing: an early scan enable must fail the shift mode's hold at the fast corner"
+	@$(FLAT_RUN) FLAT_MODE=shift FLAT_CORNER=fast FLAT_SDC=tests/cases/flat_hold_bad/tarpon_sf.shift.sdc \
+	  FLOW_BUILD=$(FLAT_HOLD_BAD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) $(TOP_LAYOUT) flow/top/flat_timing.tcl \
+	  > $(FLAT_HOLD_BAD_LOG) 2>&1; status=$$?; \
+	grep '^-- flat timing: \(shift fast\|scan enable top\|PASS\|FAIL\)' $(FLAT_HOLD_BAD_LOG); \
+	if [[ $$status -eq 1 ]] && grep -q '^-- flat timing: FAIL' $(FLAT_HOLD_BAD_LOG) && \
+	    grep -q '^-- flat timing: shift fast_1p32V_m40C: WNS [0-9.]* ns, .*, worst hold -' $(FLAT_HOLD_BAD_LOG) && \
+	    grep -q '^-- flat timing: scan enable top: .*, hold fast_1p32V_m40C -' $(FLAT_HOLD_BAD_LOG); then \
+	  echo "== flat timing: the early scan enable failed at the fast corner, as it must"; \
+	else \
+	  echo "== flat timing: FAILED, the early scan enable's session ended with status $$status"; exit 1; \
+	fi
 
 # Show that a tile run recorded on another layout is rejected
 TILE_INPUTS_BAD := build/checks/tile_inputs_bad

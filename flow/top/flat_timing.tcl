@@ -26,7 +26,12 @@ progress "flat timing: $mode mode at $scene alone, top $::env(FLAT_TOP_NETLIST) 
 
 # Read the constraints of the mode, with the clock trees built
 set ::clock_tree_built 1
-read_sdc constraints/tarpon_sf.$mode.sdc
+set sdc constraints/tarpon_sf.$mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+}
+read_sdc $sdc
+progress "flat timing: constraints $sdc"
 
 # Read each level's parasitics, the tile's once for each instance
 read_spef -corner $scene $::env(FLAT_TOP_PARASITICS)/$scene.spef
