@@ -1,6 +1,8 @@
 # Worst paths of each level for the release record
+# The sessions time the part being built, and each part has a folder of its own (build/paths for Tarpon-SF,
+# build/paths_sp for Tarpon-SF-SP).
 
-PATHS_DIR := build/paths
+PATHS_DIR := build/paths$(if $(PART),_$(PART))
 PATHS_SIGNOFF := build/signoff
 PATHS_TIMER := sta -no_splash -no_init -exit -threads 4
 PATHS_LEVELS := tile top flat
@@ -10,23 +12,23 @@ PATHS_LEVELS := tile top flat
 # models. The flat top reads what the flat timing reads.
 paths_inputs_tile = PATHS_TILE_NETLIST=$(PATHS_SIGNOFF)/tarpon_tile/layout/final.v \
   PATHS_TILE_PARASITICS=$(PATHS_SIGNOFF)/tarpon_tile/parasitics
-paths_inputs_top = PATHS_TOP_NETLIST=$(PATHS_SIGNOFF)/tarpon_sf/layout/final.v \
-  PATHS_TOP_PARASITICS=$(PATHS_SIGNOFF)/tarpon_sf/parasitics
+paths_inputs_top = PATHS_TOP_NETLIST=$(PATHS_SIGNOFF)/$(TOP_NAME)/layout/final.v \
+  PATHS_TOP_PARASITICS=$(PATHS_SIGNOFF)/$(TOP_NAME)/parasitics
 paths_inputs_flat = PATHS_TILE_NETLIST=$(FLAT_TILE_NETLIST) PATHS_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) \
   PATHS_TOP_NETLIST=$(FLAT_TOP_NETLIST) PATHS_TOP_PARASITICS=$(FLAT_TOP_PARASITICS)
 paths_files_tile = $(PATHS_SIGNOFF)/tarpon_tile/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(PATHS_SIGNOFF)/tarpon_tile/parasitics/$(corner).spef) \
   constraints/tarpon_tile.func.sdc constraints/tarpon_tile.shift.sdc $(PATHS_SIGNOFF)/tarpon_tile/report.json
-paths_files_top = $(PATHS_SIGNOFF)/tarpon_sf/layout/final.v $(TILE_VIEW_FILES) \
-  $(foreach corner,$(FLAT_CORNERS),$(PATHS_SIGNOFF)/tarpon_sf/parasitics/$(corner).spef) \
-  $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/tarpon_sf/report.json
-paths_files_flat = $(FLAT_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/tarpon_sf/report.json $(FLAT_REPORTS)
+paths_files_top = $(PATHS_SIGNOFF)/$(TOP_NAME)/layout/final.v $(TILE_VIEW_FILES) \
+  $(foreach corner,$(FLAT_CORNERS),$(PATHS_SIGNOFF)/$(TOP_NAME)/parasitics/$(corner).spef) \
+  $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/$(TOP_NAME)/report.json
+paths_files_flat = $(FLAT_INPUTS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(PATHS_SIGNOFF)/$(TOP_NAME)/report.json $(FLAT_REPORTS)
 
-PATHS_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) PATHS_DIR=$(PATHS_DIR) PATHS_SIGNOFF=$(PATHS_SIGNOFF) \
-  PATHS_FLAT_REPORTS=$(TOP_BUILD)/reports $(PATHS_TIMER)
+PATHS_RUN = env FLOW_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) PATHS_DIR=$(PATHS_DIR) \
+  PATHS_SIGNOFF=$(PATHS_SIGNOFF) PATHS_TOP_NAME=$(TOP_NAME) PATHS_FLAT_REPORTS=$(TOP_BUILD)/reports $(PATHS_TIMER)
 
 PATHS_SCRIPTS := flow/top/worst_paths.tcl flow/common/kit.tcl flow/common/stage.tcl flow/common/straps.tcl \
-  flow/top/settings.tcl flow/top/views.tcl
+  $(TOP_SETTINGS) flow/top/views.tcl
 
 # Time one level in one mode at one corner: $(call paths_session,LEVEL,MODE,CORNER)
 define paths_session

@@ -337,7 +337,7 @@ foreach end $ends {
 }
 
 # Compare the worst slack with sign-off's, and the flat top's with the flat timing
-set name [expr {$level eq "tile" ? $top(tile) : "tarpon_sf"}]
+set name [expr {$level eq "tile" ? $top(tile) : $::env(PATHS_TOP_NAME)}]
 set signoff [figure $::env(PATHS_SIGNOFF)/$name/report.json "\"${word}_slack_${mode}_${scene}_ns\": (-?\[0-9.e-\]+)"]
 set heading [format "%s mode, %s at %s: worst %+.4f ns, sign-off %+.4f ns, difference %.4f ns" $mode $word \
   $scene $worst $signoff [expr {abs($worst - $signoff)}]]
