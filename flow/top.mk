@@ -31,6 +31,7 @@ TOP_EARLY_FROM ?= synth
 TOP_EARLY_INPUT = $(if $(filter place,$(TOP_EARLY_FROM)),$(TOP_BUILD)/place.def,$(TOP_BUILD)/synth/synth.v)
 
 .PHONY: top top-synth top-views top-floorplan top-place top-cts top-clock-check top-global-route top-recover top-detail-route
+.PHONY: top-cts-hold top-global-route-hold top-eco-repair top-eco-hold
 .PHONY: top-shift-hold top-eco top-fill top-route top-gds top-flat-timing top-flat-timing-bad tile-inputs-bad
 .PHONY: top-picture top-route-picture top-early top-fill-coupling lanes-check-bad
 
@@ -62,15 +63,33 @@ top-place: top-floorplan
 	  -o $(TOP_BUILD)/place.odb -o $(TOP_BUILD)/place.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/place.tcl
 
+# Hold stages at the fast corner alone, for a part whose settings set top(hold_fast_alone)
+# Its chain runs cts, cts_hold, global_route, recover, global_route_hold, route, shift_hold, eco_repair, eco_hold
+# and eco. The settings files are sourced in the order given, so the last one that sets it wins.
+TOP_HOLD_FAST_ALONE := $(lastword $(shell sed -n 's/^set top(hold_fast_alone) \([01]\)$$/\1/p' $(TOP_SETTINGS)))
+$(if $(TOP_HOLD_FAST_ALONE),,$(error top(hold_fast_alone) is set to neither 0 nor 1 in $(TOP_SETTINGS)))
+TOP_HOLD := $(filter 1,$(TOP_HOLD_FAST_ALONE))
+TOP_GLOBAL_ROUTE_INPUT := $(TOP_BUILD)/$(if $(TOP_HOLD),cts_hold,cts).odb
+TOP_ROUTE_INPUT := $(TOP_BUILD)/$(if $(TOP_HOLD),global_route_hold,recover).odb
+TOP_ECO_INPUT := $(TOP_BUILD)/$(if $(TOP_HOLD),eco_hold,shift_hold).odb
+TOP_ECO_RUN = $(if $(TOP_HOLD),env ECO_STEP=finish $(TOP_LAYOUT_RUN),$(TOP_LAYOUT_RUN))
+TOP_HOLD_RUN = $(TOP_LAYOUT_RUN) flow/top/hold.tcl
+
 top-cts: top-place
 	@$(STAGE) cts $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl) \
 	  -o $(TOP_BUILD)/cts.odb -o $(TOP_BUILD)/cts.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/cts.tcl
 
-top-global-route: top-cts
+top-cts-hold: top-cts
+	@$(STAGE) cts_hold $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/hold.tcl) \
+	  -o $(TOP_BUILD)/cts_hold.odb -o $(TOP_BUILD)/cts_hold.def -- \
+	  env HOLD_STAGE=cts $(TOP_HOLD_RUN)
+
+top-global-route: $(if $(TOP_HOLD),top-cts-hold,top-cts)
 	@$(STAGE) global_route $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_COMMON) flow/top/global_route.tcl) \
+	  $(addprefix -i ,$(TOP_GLOBAL_ROUTE_INPUT) $(TOP_SDC) $(TOP_COMMON) flow/top/global_route.tcl) \
 	  -o $(TOP_BUILD)/global_route.odb -o $(TOP_BUILD)/global_route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/global_route.tcl
 
@@ -81,9 +100,16 @@ top-recover: top-global-route
 	  -o $(TOP_BUILD)/recover.odb -o $(TOP_BUILD)/recover.def -- \
 	  env RECOVER_LEVEL=top $(TOP_LAYOUT_RUN) flow/common/recover.tcl
 
-top-detail-route: top-recover
+# Hold repair on the recovered global routes
+top-global-route-hold: top-recover
+	@$(STAGE) global_route_hold $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/recover.odb $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/hold.tcl) \
+	  -o $(TOP_BUILD)/global_route_hold.odb -o $(TOP_BUILD)/global_route_hold.def -- \
+	  env HOLD_STAGE=global_route $(TOP_HOLD_RUN)
+
+top-detail-route: $(if $(TOP_HOLD),top-global-route-hold,top-recover)
 	@$(STAGE) route $(TOP_BUILD) \
-	  $(addprefix -i ,$(TOP_BUILD)/recover.odb $(TOP_SDC) $(TOP_COMMON) flow/top/decap.tcl flow/top/route.tcl) \
+	  $(addprefix -i ,$(TOP_ROUTE_INPUT) $(TOP_SDC) $(TOP_COMMON) flow/top/decap.tcl flow/top/route.tcl) \
 	  -o $(TOP_BUILD)/route.odb -o $(TOP_BUILD)/route.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/route.tcl
 
@@ -94,13 +120,26 @@ top-shift-hold: top-detail-route
 	  -o $(TOP_BUILD)/shift_hold.odb -o $(TOP_BUILD)/shift_hold.def -- \
 	  $(TOP_LAYOUT_RUN) flow/top/shift_hold.tcl
 
-# Repairs of what routing left, fill, and the final database, netlist and parasitics
-top-eco: top-shift-hold
-	@$(STAGE) eco $(TOP_BUILD) \
+# Repairs of what routing left, then functional hold repair on the routed top, ahead of eco
+top-eco-repair: top-shift-hold
+	@$(STAGE) eco_repair $(TOP_BUILD) \
 	  $(addprefix -i ,$(TOP_BUILD)/shift_hold.odb $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/eco.tcl) \
+	  -o $(TOP_BUILD)/eco_repair.odb -o $(TOP_BUILD)/eco_repair.def -- \
+	  env ECO_STEP=repair $(TOP_LAYOUT_RUN) flow/top/eco.tcl
+
+top-eco-hold: top-eco-repair
+	@$(STAGE) eco_hold $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_BUILD)/eco_repair.odb $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/hold.tcl) \
+	  -o $(TOP_BUILD)/eco_hold.odb -o $(TOP_BUILD)/eco_hold.def -- \
+	  env HOLD_STAGE=eco $(TOP_HOLD_RUN)
+
+# Repairs of what routing left, fill, and the final database, netlist and parasitics
+top-eco: $(if $(TOP_HOLD),top-eco-hold,top-shift-hold)
+	@$(STAGE) eco $(TOP_BUILD) \
+	  $(addprefix -i ,$(TOP_ECO_INPUT) $(TOP_SDC) $(TOP_COMMON) flow/top/repair.tcl flow/top/eco.tcl) \
 	  -o $(TOP_BUILD)/routed.odb -o $(TOP_BUILD)/routed.def -o $(TOP_BUILD)/final.v \
 	  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,-o $(TOP_BUILD)/routed_parasitics/$(corner).spef) -- \
-	  $(TOP_LAYOUT_RUN) flow/top/eco.tcl
+	  $(TOP_ECO_RUN) flow/top/eco.tcl
 
 # Metal fill, computed from the routed top's GDS with the tiles and memories, and added to the database
 top-fill: top-eco

@@ -166,7 +166,10 @@ report_tree recover_tree $scenes
 report_paths recover_tree
 
 # Bring hold back to where it stood
-repair_timing -hold -hold_margin [expr {min($settings(hold_margin), $start_hold)}]
+# A top with hold_fast_alone set takes it back in its global_route_hold stage, at the fast corner alone.
+if {![info exists settings(hold_fast_alone)] || !$settings(hold_fast_alone)} {
+  repair_timing -hold -hold_margin [expr {min($settings(hold_margin), $start_hold)}]
+}
 
 # Legalize, route globally again and save
 detailed_placement

@@ -296,8 +296,11 @@ estimate_parasitics -placement
 report_top_stage tree
 
 # Repair setup, then hold at both corners, in the functional mode
+# With top(hold_fast_alone) set, hold is left to the cts_hold stage.
 repair_timing -setup -setup_margin $top(setup_margin)
-repair_timing -hold -hold_margin $top(hold_margin)
+if {!$top(hold_fast_alone)} {
+  repair_timing -hold -hold_margin $top(hold_margin)
+}
 
 # Legalize
 detailed_placement

@@ -11,8 +11,13 @@ source flow/top/repair.tcl
 set_thread_count 4
 
 # Read the routed top, after its shift-mode hold repair, at the slow and fast corners
+# With top(hold_fast_alone) set, the stage runs in two steps around the eco_hold stage (ECO_STEP). The first
+# repairs the shift-mode stage's database and saves it as eco_repair, and the second repairs what eco_hold
+# left and does the rest.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "all"}]
+set name [dict get {all eco repair eco_repair finish eco} $step]
 set scenes [read_top_corners $top(repair_corners)]
-read_db $build/shift_hold.odb
+read_db $build/[expr {$step eq "finish" ? "eco_hold" : "shift_hold"}].odb
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.func.sdc
 set_kit_wire_values
@@ -21,7 +26,7 @@ set block [ord::get_db_block]
 
 # Time it on extracted wires
 read_extracted_parasitics $scenes
-report_top_stage eco_start
+report_top_stage ${name}_start
 set hold_margin $top(eco_hold_margin)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -33,8 +38,20 @@ set early [expr {[sta::worst_slack -min] < $hold_margin}]
 progress [format "eco: setup %s, hold %s, %d slew and load violations" \
   [expr {$late ? "missed" : "met"}] [expr {$early ? "under the margin" : "met"}] $drv]
 
+# Leave hold to the eco_hold stage when top(hold_fast_alone) is set
+# Hold read here takes the slow delays at the fast corner.
+if {$top(hold_fast_alone)} {
+  set early 0
+}
+
 if {$late || $early || $drv} {
   repair_routed $late $early $drv $hold_margin
+}
+
+# Stop the first step here, ahead of the eco_hold stage
+if {$step eq "repair"} {
+  save_stage eco_repair
+  exit
 }
 
 # Fill the gaps in the rows

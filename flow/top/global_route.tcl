@@ -7,9 +7,9 @@ source flow/top/views.tcl
 source flow/top/report.tcl
 set_thread_count 4
 
-# Read the clock tree at the slow and fast corners
+# Read the clock tree, after its own hold stage if it has one, at the slow and fast corners
 set scenes [read_top_corners $top(repair_corners)]
-read_db $build/cts.odb
+read_db $build/[expr {$top(hold_fast_alone) ? "cts_hold" : "cts"}].odb
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.func.sdc
 set_kit_wire_values
@@ -85,11 +85,15 @@ report_top_stage global_route
 
 # Repair timing on the global routes
 # Setup reads worse here than after extraction, so only a real miss is repaired. Hold is brought back to its
-# margin, because the memories' large hold times lose it between the tree and the routed wires.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $top(hold_margin)} {
+# margin, because the memories' large hold times lose it between the tree and the routed wires. With
+# top(hold_fast_alone) set, the global_route_hold stage does that after the power recovery.
+set hold [expr {!$top(hold_fast_alone)}]
+if {[sta::worst_slack -max] < 0 || ($hold && [sta::worst_slack -min] < $top(hold_margin))} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $top(hold_margin)
+  if {$hold} {
+    repair_timing -hold -hold_margin $top(hold_margin)
+  }
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -8,9 +8,9 @@ source flow/top/report.tcl
 source flow/top/decap.tcl
 set_thread_count 4
 
-# Read the recovered global routing stage at the slow and fast corners
+# Read the recovered global routing stage, after its own hold stage if it has one, at the slow and fast corners
 set scenes [read_top_corners $top(repair_corners)]
-read_db $build/recover.odb
+read_db $build/[expr {$top(hold_fast_alone) ? "global_route_hold" : "recover"}].odb
 set ::clock_tree_built 1
 read_sdc constraints/tarpon_sf.func.sdc
 set_kit_wire_values

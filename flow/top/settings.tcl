@@ -152,6 +152,16 @@ set top(tap_split_buffer) sg13g2_buf_8
 set top(setup_margin) 0.05
 set top(hold_margin) 0.10
 
+# Hold repair at the fast corner alone
+# With the slow corner loaded as well, the fast corner's hold takes the slow delays and reads high. When this is
+# set, the clock tree, global routing with the power recovery and the routed repairs leave hold to a stage of
+# their own (cts_hold, global_route_hold after the recovery, eco_hold between the two steps of eco), which loads
+# the fast corner alone. Such a stage cannot see setup at the slow corner, and the repair's own setup guard then
+# holds only the fast one, so a stage with both corners follows each and repairs a setup miss: global routing
+# after cts_hold, and eco after global_route_hold and eco_hold. Hold at the slow corner is repaired nowhere, and
+# the flat timing checks it.
+set top(hold_fast_alone) 0
+
 # Routed hold below this margin is repaired on the routed layout, because sign-off's own extraction differs
 # a little from the flow's.
 set top(eco_hold_margin) 0.03

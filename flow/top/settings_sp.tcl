@@ -40,3 +40,6 @@ set top(place_density) 0.65
 # Spare cells
 # Twenty spare flops a gate keep the spare clock gates to the Tarpon-SF part's ten.
 set top(spare_gate_size) 20
+
+# Repair
+set top(hold_fast_alone) 1
