@@ -43,7 +43,7 @@ set top(spare_gate_size) 20
 
 # Clock tree
 # A lane's two banks meet in one read-data register behind the bank select, which synthesis maps to two or
-# three cells, so the search for a bank's read flops passes that much logic, and both banks share one branch.
+# three cells behind a buffer, so the search for a bank's read flops passes that much logic, and both banks share one branch.
 set top(read_select_depth) 4
 
 # Upper north taps
@@ -56,3 +56,5 @@ set top(upper_above) {u_fifo1.g_bank[1].u_bank.u_macro}
 # The derivative's clock report holds the skew over the domain to 0.45 ns.
 set top(clock_skew_limit) 0.45
 
+# Repair
+set top(hold_fast_alone) 1

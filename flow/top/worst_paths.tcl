@@ -337,13 +337,13 @@ foreach end $ends {
 }
 
 # Compare the worst slack with sign-off's, and the flat top's with the flat timing
-set name [expr {$level eq "tile" ? $top(tile) : "tarpon_sf"}]
+set name [expr {$level eq "tile" ? $top(tile) : $::env(PATHS_TOP_NAME)}]
 set signoff [figure $::env(PATHS_SIGNOFF)/$name/report.json "\"${word}_slack_${mode}_${scene}_ns\": (-?\[0-9.e-\]+)"]
 set heading [format "%s mode, %s at %s: worst %+.4f ns, sign-off %+.4f ns, difference %.4f ns" $mode $word \
   $scene $worst $signoff [expr {abs($worst - $signoff)}]]
 if {$level eq "flat"} {
   set pattern [expr {$side eq "max" ? "$mode $scene: WNS (\\S+) ns" : "$mode $scene: .*worst hold (\\S+) ns"}]
-  set flat [figure $::env(PATHS_FLAT_REPORTS)/flat_$mode.rpt $pattern]
+  set flat [figure $::env(PATHS_FLAT_REPORTS)/flat_${mode}_$corner.rpt $pattern]
   append heading [format ", flat timing %+.3f ns" $flat]
 }
 progress "worst paths: $heading"
