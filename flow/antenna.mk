@@ -1,9 +1,9 @@
 # Stricter antenna check of the ECO'd top
 
 # Compare another GDS, such as the base's, with ECO_ANTENNA_GDS and an ECO_ANTENNA_OUT of its own
-ECO_ANTENNA_GDS ?= build/eco/tarpon_sf/final.gds
-ECO_ANTENNA_TOP ?= tarpon_sf
-ECO_ANTENNA_OUT ?= build/checks/eco_antenna
+ECO_ANTENNA_GDS ?= $(ECO_BUILD)/final.gds
+ECO_ANTENNA_TOP ?= $(TOP)
+ECO_ANTENNA_OUT ?= build/checks/eco_antenna$(ECO_PART)
 ECO_ANTENNA_THREADS ?= 4
 ECO_ANTENNA_TIMEOUT ?= 2h
 ECO_ANTENNA_CATEGORIES := 31

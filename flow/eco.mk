@@ -3,28 +3,42 @@
 # The ECO starts from the signed-off top in ECO_BASE_BUILD and writes to a folder of its own, so that the
 # base stays as sign-off read it. ECO_CHANGES is the change list that flow/common/metal_eco.tcl applies, by
 # default the control-bit rehearsal, which scripts/eco_map.py writes from its gate list and the base's DEF.
-# ECO_SDC holds constraints that a change adds to the base's, read after them.
+# ECO_SDC holds constraints that a change adds to the base's, read after them. Every folder, change list and
+# configuration follows PART, and those of Tarpon-SF keep the names that they had before the derivative.
 
+ECO_PART := $(if $(PART),_$(PART))
 ECO_BASE_BUILD ?= $(TOP_BUILD)
-ECO_BUILD ?= build/eco/$(TOP)
-ECO_CHANGES ?= flow/eco/control_bit.changes
-ECO_SIGNOFF_OUT ?= build/signoff/$(TOP).eco
+ECO_BUILD ?= build/eco/$(TOP_NAME)
+ECO_CONFIG ?= signoff/$(TOP_NAME).eco.toml
+ECO_CHANGES ?= flow/eco/control_bit$(ECO_PART).changes
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP_NAME).eco
 ECO_SDC ?=
-ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_SDC=$(ECO_SDC) \
+ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) ECO_LEVEL=top ECO_SDC=$(ECO_SDC) \
   ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT)
+
+# Base-layer digest
+# A part that has no released digest in BASE_DIGESTS, as the derivative before its release, has its base
+# digested into the build. Its base check then only records the base, and the check after the change compares
+# the changed GDS with it.
+ECO_DIGEST ?= $(or $(wildcard $(BASE_DIGESTS)/$(TOP_NAME).base.txt),build/eco/$(TOP_NAME).base.txt)
 
 .PHONY: eco-base-check eco-route eco-fill eco-gds eco-check eco-signoff
 
 # Compare the base with the committed digest of the signed-off release before the change
 # The comparison is a stage of its own, so that it runs again only when the base's GDS or the digest changes.
 eco-base-check:
-	@echo "== eco: base layers of $(ECO_BASE_BUILD)/final.gds against $(BASE_DIGESTS)/$(TOP).base.txt"
-	@$(STAGE) base_check build/eco \
-	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.gds $(BASE_DIGESTS)/$(TOP).base.txt scripts/base_layers.py) \
-	  -o build/eco/base_check.txt -- \
+	@if [[ $(ECO_DIGEST) == build/* ]]; then \
+	  echo "== eco: no released digest of $(TOP_NAME) in $(BASE_DIGESTS), so $(ECO_BASE_BUILD)/final.gds is digested into $(ECO_DIGEST)"; \
+	  $(STAGE) base_digest$(ECO_PART) build/eco $(addprefix -i ,$(ECO_BASE_BUILD)/final.gds scripts/base_layers.py) \
+	    -o $(ECO_DIGEST) -- $(BASE_LAYERS) digest $(ECO_BASE_BUILD)/final.gds --top $(TOP) --out $(ECO_DIGEST) || exit 1; \
+	fi
+	@echo "== eco: base layers of $(ECO_BASE_BUILD)/final.gds against $(ECO_DIGEST)"
+	@$(STAGE) base_check$(ECO_PART) build/eco \
+	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.gds $(ECO_DIGEST) scripts/base_layers.py) \
+	  -o build/eco/base_check$(ECO_PART).txt -- \
 	  bash -c 'set -o pipefail; $(BASE_LAYERS) compare $(ECO_BASE_BUILD)/final.gds --top $(TOP) \
-	    --digest $(BASE_DIGESTS)/$(TOP).base.txt | tee build/eco/base_check.txt'
-	@grep -- '-- base: \(PASS\|FAIL\)' build/eco/base_check.txt
+	    --digest $(ECO_DIGEST) | tee build/eco/base_check$(ECO_PART).txt'
+	@grep -- '-- base: \(PASS\|FAIL\)' build/eco/base_check$(ECO_PART).txt
 
 # Reconnect the spares and route the touched nets again, every cell held where it stands
 eco-route: eco-base-check
@@ -43,7 +57,7 @@ eco-fill: eco-route
 	  $(addprefix -i ,$(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.gds $(TOP_SDC) $(TOP_COMMON) $(FILL_FILES) \
 	    flow/top/fill.tcl) \
 	  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.def -- \
-	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYOUT) flow/top/fill.tcl
+	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) $(TOP_LAYOUT) flow/top/fill.tcl
 
 # Stream the GDS, with the base's Activ and GatPoly fill as it was signed off
 eco-gds: eco-fill
@@ -59,17 +73,17 @@ eco-gds: eco-fill
 
 # Compare the ECO'd GDS with the same digest
 eco-check: eco-gds
-	@echo "== eco: base layers of $(ECO_BUILD)/final.gds against $(BASE_DIGESTS)/$(TOP).base.txt"
-	@$(BASE_LAYERS) compare $(ECO_BUILD)/final.gds --top $(TOP) --digest $(BASE_DIGESTS)/$(TOP).base.txt
+	@echo "== eco: base layers of $(ECO_BUILD)/final.gds against $(ECO_DIGEST)"
+	@$(BASE_LAYERS) compare $(ECO_BUILD)/final.gds --top $(TOP) --digest $(ECO_DIGEST)
 
 # Judge the ECO'd top: cells and base layers frozen, electrical rules, slack, DRC and LVS
 eco-signoff: eco-gds
-	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
+	signoff run $(ECO_CONFIG) -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
 	  --only frozen,electrical,slack,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # The connected netlist before detailed routing, whose power at the workload is measured first
-ECO_CONNECT_BUILD ?= build/eco/connect
-ECO_POWER_OUT ?= build/signoff/$(TOP).eco.connect
+ECO_CONNECT_BUILD ?= build/eco/connect$(ECO_PART)
+ECO_POWER_OUT ?= build/signoff/$(TOP_NAME).eco.connect
 
 .PHONY: eco-connect eco-power-connect
 
@@ -77,11 +91,11 @@ eco-connect: eco-base-check
 	@$(STAGE) eco $(ECO_CONNECT_BUILD) \
 	  $(addprefix -i ,$(ECO_BASE_BUILD)/final.odb $(ECO_CHANGES) $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/metal_eco.tcl) \
 	  -o $(ECO_CONNECT_BUILD)/final.def -o $(ECO_CONNECT_BUILD)/final.v -- \
-	  env FLOW_BUILD=$(ECO_CONNECT_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_LEVEL=top ECO_STOP=connect ECO_SDC=$(ECO_SDC) \
+	  env FLOW_BUILD=$(ECO_CONNECT_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) ECO_LEVEL=top ECO_STOP=connect ECO_SDC=$(ECO_SDC) \
 	  ECO_BASE=$(ECO_BASE_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(TOP_LAYOUT) flow/common/metal_eco.tcl
 
 eco-power-connect: eco-connect
-	signoff run signoff/$(TOP).eco.toml -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_CONNECT_BUILD) -D tile=$(TILE_BUILD) \
+	signoff run $(ECO_CONFIG) -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_CONNECT_BUILD) -D tile=$(TILE_BUILD) \
 	  --only power --out $(ECO_POWER_OUT) -j $(THREADS)
 
 # Time the paths of the change on the filled ECO'd top
@@ -90,14 +104,15 @@ eco-paths: eco-fill
 	@$(STAGE) eco_paths $(ECO_BUILD) \
 	  $(addprefix -i ,$(ECO_BUILD)/final.odb $(TOP_SDC) $(ECO_SDC) $(TOP_COMMON) flow/common/eco_paths.tcl) \
 	  -o $(ECO_BUILD)/reports/eco_paths.rpt -- \
-	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_SDC=$(ECO_SDC) $(TOP_LAYOUT) flow/common/eco_paths.tcl
+	  env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART_ENV) ECO_SDC=$(ECO_SDC) $(TOP_LAYOUT) \
+	  flow/common/eco_paths.tcl
 
 # Check that the committed change list and table are what the generator writes from the base's DEF, so that a
 # rebuilt base that differs stops the ECO, and show that a changed gate list is caught
-ECO_GATES ?= flow/eco/control_bit.gates
-ECO_TABLE ?= flow/eco/control_bit.cells.tsv
+ECO_GATES ?= flow/eco/control_bit$(ECO_PART).gates
+ECO_TABLE ?= flow/eco/control_bit$(ECO_PART).cells.tsv
 ECO_MAP = python3 scripts/eco_map.py --def $(ECO_BASE_BUILD)/final.def
-ECO_MAP_OUT := build/eco/map
+ECO_MAP_OUT := build/eco/map$(ECO_PART)
 
 .PHONY: eco-map-check eco-map-check-bad
 
@@ -125,14 +140,14 @@ eco-picture: eco-route
 	@cd scripts && python3 eco_picture.py --def ../$(ECO_BUILD)/routed.def \
 	  --lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(addprefix --lef ../,$(filter build/%,$(TOP_MACRO_LEFS))) \
 	  $(addprefix --lef ,$(filter-out build/%,$(TOP_MACRO_LEFS))) \
-	  --changes ../$(ECO_CHANGES) --table ../$(ECO_TABLE) --png ../build/$(TOP)_eco.png
+	  --changes ../$(ECO_CHANGES) --table ../$(ECO_TABLE) --png ../build/$(TOP_NAME)_eco.png
 
 # List the GDS layers, and so the masks, that the change touched
 .PHONY: eco-masks
 eco-masks: eco-gds
 	@echo "== eco: layers of $(ECO_BUILD)/final.gds against $(ECO_BASE_BUILD)/final.gds"
 	@cd scripts && $(or $(PYTHON_EXE),python3) masks_touched.py ../$(ECO_BASE_BUILD)/final.gds ../$(ECO_BUILD)/final.gds \
-	  --top $(TOP) --out ../build/eco/masks_touched.tsv
+	  --top $(TOP) --out ../build/eco/masks_touched$(ECO_PART).tsv
 
 # Rehearse the ECO stage on the signed-off top: the change list against its generator, power before routing,
 # the routed change with its sign-off, the base layers, the masks touched, the scan checks and a picture

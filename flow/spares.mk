@@ -8,8 +8,8 @@
 #
 # A metal-only ECO renames the spare flops that it uses to the registers of the changed RTL. Both checks take
 # the ECO's cell table with --used-spares and hold the flops of its flop rows, found by new or old name, to
-# the spares' rules. eco-scan-check runs them on the ECO'd top, the floorplan check with the top's settings and
-# --scan-only. eco-scan-check-bad gives the option to the cases above and to the cases in
+# the spares' rules. eco-scan-check runs them on the ECO'd top of the part, the floorplan check with the part's
+# settings and --scan-only. eco-scan-check-bad gives the option to the cases above and to the cases in
 # tests/cases/eco_used_flops, which must end as follows.
 #
 #   off_chains.def with cells.tsv     the used flop, renamed u_mask.mask_q[0], is off the chains: pass
@@ -63,10 +63,10 @@ spare-scan-check-bad:
 	fi
 
 # Scan checks of the ECO'd top
-ECO_SCAN_LEVEL := tarpon_sf
-ECO_SCAN_BUILD ?= build/eco/$(ECO_SCAN_LEVEL)
+ECO_SCAN_LEVEL := $(TOP_NAME)
+ECO_SCAN_BUILD ?= $(ECO_BUILD)
 ECO_USED_SPARES ?= $(ECO_TABLE)
-ECO_SCAN_OUT := build/checks/eco_scan
+ECO_SCAN_OUT := build/checks/eco_scan$(ECO_PART)
 ECO_SCAN_CASES := tests/cases/eco_used_flops
 ECO_SCAN_SHIFT = env SIMULATE='$(CHECK_SIMULATE)' python3 scripts/scan_shift/scan_shift.py --level $(ECO_SCAN_LEVEL) \
   --build $(ECO_SCAN_BUILD) --stage final
@@ -77,7 +77,7 @@ ECO_SCAN_SHIFT = env SIMULATE='$(CHECK_SIMULATE)' python3 scripts/scan_shift/sca
 eco-scan-check:
 	@mkdir -p $(ECO_SCAN_OUT)
 	@echo "== eco scan: $(ECO_SCAN_BUILD)/final.def against the top's scan targets, flops of the ECO from $(ECO_USED_SPARES)"
-	@python3 scripts/check_floorplan.py --settings flow/top/settings.tcl --scan-only \
+	@python3 scripts/check_floorplan.py $(addprefix --settings ,$(TOP_SETTINGS)) --scan-only \
 	  $(addprefix --macro-lef ,$(TOP_MACRO_LEFS)) --used-spares $(ECO_USED_SPARES) $(ECO_SCAN_BUILD)/final.def; \
 	floorplan=$$?; \
 	echo "== eco scan: shift through every chain of $(ECO_SCAN_BUILD)/final.def"; \

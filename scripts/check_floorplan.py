@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check of a placed tile, and scan check of the top.
 
-Usage: check_floorplan.py --settings SETTINGS.tcl [--floorplan FLOORPLAN.def] [--lef CELLS.lef]
+Usage: check_floorplan.py --settings SETTINGS.tcl [--settings PART.tcl] [--floorplan FLOORPLAN.def] [--lef CELLS.lef]
        [--macro-lef MACRO.lef ...] [--scan-only] [--used-spares CELLS.tsv] PLACED.def
 
 Holds the placed DEF, and the floorplan DEF for the starting utilization, to the targets in the
@@ -564,7 +564,8 @@ def check_scan(check, settings, design, macros, used=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings; a later file overrides an earlier one, as a part's does")
     parser.add_argument("--floorplan")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
@@ -577,7 +578,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         macros, sites = read_lef(args.lef)
         sites.update(read_lef(args.tech_lef)[1])
         for path in args.macro_lef:
@@ -588,7 +591,7 @@ def main():
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
-    print(f"-- checking {args.placed} against {args.settings}")
+    print(f"-- checking {args.placed} against {' and '.join(args.settings)}")
     if args.used_spares:
         print(f"-- flops of the ECO from {args.used_spares}")
 

@@ -49,6 +49,21 @@ LEVELS = {
         ],
         "tiles": "tarpon_tile",
     },
+    "tarpon_sf_sp": {
+        "description": "designs/tarpon_sf_sp.json",
+        "lefs": [
+            SRAM_VIEWS / "lef" / "RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
+            SRAM_VIEWS / "lef" / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
+            ROOT / "build" / "tarpon_tile" / "views" / "tarpon_tile.lef",
+        ],
+        "memories": [
+            SRAM_VIEWS / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+            SRAM_VIEWS / "verilog" / "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+            SRAM_VIEWS / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+            SRAM_VIEWS / "verilog" / "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+        ],
+        "tiles": "tarpon_tile",
+    },
 }
 
 
