@@ -22,7 +22,7 @@ ECO_LAYOUT_RUN = env FLOW_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) $(TOP_PART
 # the changed GDS with it.
 ECO_DIGEST ?= $(or $(wildcard $(BASE_DIGESTS)/$(TOP_NAME).base.txt),build/eco/$(TOP_NAME).base.txt)
 
-.PHONY: eco-base-check eco-route eco-fill eco-gds eco-check eco-signoff
+.PHONY: eco-base-check eco-route eco-fill eco-gds eco-check eco-signoff eco-crossing-bad
 
 # Compare the base with the committed digest of the signed-off release before the change
 # The comparison is a stage of its own, so that it runs again only when the base's GDS or the digest changes.
@@ -76,10 +76,65 @@ eco-check: eco-gds
 	@echo "== eco: base layers of $(ECO_BUILD)/final.gds against $(ECO_DIGEST)"
 	@$(BASE_LAYERS) compare $(ECO_BUILD)/final.gds --top $(TOP) --digest $(ECO_DIGEST)
 
-# Judge the ECO'd top: cells and base layers frozen, electrical rules, slack, DRC and LVS
+# Judge the ECO'd top: cells and base layers frozen, the netlist's structure and crossings, the bounds between
+# the clocks, electrical rules, slack, DRC and LVS
+ECO_CHECKS := frozen,structure,crossings,constrained,electrical,slack,drc,lvs
+ECO_SIGNOFF_VARS = -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD)
+
 eco-signoff: eco-gds
-	signoff run $(ECO_CONFIG) -D base=$(ECO_BASE_BUILD) -D eco=$(ECO_BUILD) -D tile=$(TILE_BUILD) \
-	  --only frozen,electrical,slack,drc,lvs --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --only $(ECO_CHECKS) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+
+# Show that the crossings check rejects the change without its own entry
+# The copy of the configuration leaves out the [[crossing]] entry that names the change's new hclk flop, the
+# bit_flop row of the table. Its crossing into clk must then be the only unlisted one, and every other item of
+# the check must pass.
+ECO_CROSSING_BAD := build/checks/eco_crossing$(ECO_PART)
+ECO_CROSSING_COPY := $(ECO_CROSSING_BAD)/$(TOP_NAME).eco.toml
+
+define ECO_CROSSING_JUDGE
+import csv, json, sys
+
+report, table, flop = sys.argv[1], sys.argv[2], sys.argv[3]
+try:
+    check = json.load(open(report))["checks"]["crossings"]
+    rows = list(csv.reader(open(table), delimiter="\t"))[1:]
+except (OSError, KeyError, ValueError) as error:
+    print(f"== eco crossing: FAILED, the run left no crossings result ({error})")
+    sys.exit(2)
+failed = [item for item in check["items"] if item["status"] != "pass"]
+for item in failed:
+    print(f"-- {item['status']} {item['name']}: {item['text'].split('. ')[0]}")
+
+# Rows of the table: mode, from, its clock, to, its clock, entry
+unlisted = [row for row in rows if row[5] == "UNLISTED"]
+expected = check["status"] == "fail" and failed and all(item["name"].startswith("unlisted/") for item in failed) \
+    and unlisted and all(row[1] == flop for row in unlisted)
+sys.exit(0 if expected else 1)
+endef
+export ECO_CROSSING_JUDGE
+
+eco-crossing-bad: eco-gds
+	@mkdir -p $(ECO_CROSSING_BAD)
+	@flop=$$(awk -F'\t' '$$1 == "bit_flop" {print $$3}' $(ECO_TABLE)); \
+	if [[ -z $$flop ]]; then echo "== eco crossing: FAILED, $(ECO_TABLE) has no bit_flop row"; exit 1; fi; \
+	echo "== eco crossing: $(ECO_CONFIG) without the entry of $$flop must fail the crossings check"; \
+	awk -v flop="\"$$flop\"" 'BEGIN {RS = ""; ORS = "\n\n"} !(/\[\[crossing\]\]/ && index($$0, flop))' \
+	  $(ECO_CONFIG) > $(ECO_CROSSING_COPY); \
+	entries=$$(grep -c '^\[\[crossing\]\]' $(ECO_CONFIG)); left=$$(grep -c '^\[\[crossing\]\]' $(ECO_CROSSING_COPY)); \
+	if [[ $$left -ne $$((entries - 1)) ]] || grep -qF "\"$$flop\"" $(ECO_CROSSING_COPY); then \
+	  echo "== eco crossing: FAILED, the copy holds $$left of $$entries entries"; exit 1; fi; \
+	signoff validate $(ECO_CROSSING_COPY) || { echo "== eco crossing: FAILED, the copy cannot be read"; exit 1; }; \
+	signoff run $(ECO_CROSSING_COPY) $(ECO_SIGNOFF_VARS) --only crossings --out $(ECO_CROSSING_BAD)/signoff \
+	  -j $(THREADS) > $(ECO_CROSSING_BAD)/signoff.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^SIGNOFF' $(ECO_CROSSING_BAD)/signoff.log; \
+	python3 -c "$$ECO_CROSSING_JUDGE" $(ECO_CROSSING_BAD)/signoff/report.json \
+	  $(ECO_CROSSING_BAD)/signoff/crossings/crossings.tsv $$flop; judged=$$?; \
+	if [[ $$status -eq 1 && $$judged -eq 0 ]]; then \
+	  echo "== eco crossing: the crossing from $$flop without its entry was rejected, as it must be"; \
+	else \
+	  echo "== eco crossing: FAILED, the copy ended with status $$status, and its failures were not the crossing from $$flop alone"; \
+	  exit 1; \
+	fi
 
 # The connected netlist before detailed routing, whose power at the workload is measured first
 ECO_CONNECT_BUILD ?= build/eco/connect$(ECO_PART)
@@ -150,10 +205,12 @@ eco-masks: eco-gds
 	  --top $(TOP) --out ../build/eco/masks_touched$(ECO_PART).tsv
 
 # Rehearse the ECO stage on the signed-off top: the change list against its generator, power before routing,
-# the routed change with its sign-off, the base layers, the masks touched, the scan checks and a picture
+# the routed change with its sign-off, the crossing without its entry, the base layers, the masks touched, the
+# scan checks and a picture
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	$(MAKE) --no-print-directory eco-map-check
 	$(MAKE) --no-print-directory eco-power-connect
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-crossing-bad
 	$(MAKE) --no-print-directory eco-check eco-masks eco-paths eco-scan-check eco-picture

@@ -1,6 +1,7 @@
 # Tarpon-SF top level after a metal-only ECO rehearsal
-# Every section but the files, the frozen table and the hand-off views is the base's (signoff/tarpon_sf.toml),
-# because the change reconnects spare cells on the same die and leaves the function as it is.
+# Every section but the files, the frozen table, the hand-off views, the unread bus bits and the change's own
+# crossing is the base's (signoff/tarpon_sf.toml), because the change reconnects spare cells on the same die and
+# leaves the function as it is.
 include = "signoff/tarpon_sf.limits.toml"
 design = "design.json"
 patience = 3                      # a die of 5.3 mm2 with four hardened tiles and twelve memories
@@ -47,10 +48,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Unused bus bits
+# The rehearsal's control bit reads ahb_hwdata[16], so that bit is no longer listed.
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "the slave treats SEQ like NONSEQ, and no register is wider than 16 bits"
+names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave treats SEQ like NONSEQ, and no register of the release is wider than 16 bits"
 
 # Memories
 [[macro]]
@@ -116,6 +118,13 @@ reason = "histogram count held in each lane's answer register from its capture u
 scheme = "synchroniser"
 from = ["u_control.u_ahb_slave.mask_q"]
 reason = "each lane's mask bit, a static level written over the bus, enters clk through its own two-flop synchronizer on the compute reset"
+
+# Control bit of the rehearsal into clk
+# The change list maps the new hclk register bit (bit_flop) onto this spare flop.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_g23_hclk_flop0"]
+reason = "the rehearsal's control bit, a static level written over the bus, enters clk through the two spare flops of its synchronizer on the compute reset"
 
 # Supply feed points
 # In the chip the block's TopMetal1 and TopMetal2 straps run on into the chip's grid, which joins them where
