@@ -767,10 +767,16 @@ so that a rebuilt base that differs stops the change, and shows that a changed g
 that becomes a register is renamed to that register's name in the changed RTL's synthesis, so that the
 equivalence proofs pair them. The geometry of a renamed cell does not change.
 
-``make eco-signoff`` judges the changed top with ``signoff/tarpon_sf.eco.toml`` and runs sign-off's
-``frozen``, ``electrical``, ``slack``, ``drc`` and ``lvs`` checks. The configuration is the base's except for the
-changed layout's files and a ``frozen`` table, which holds the cells, pins, outline and base layers to the
-signed-off database. It reads the base's synthesis and writes no hand-off views, because the rehearsed change
+``make eco-signoff`` judges the changed top with the part's ECO configuration (``signoff/tarpon_sf.eco.toml``,
+or ``signoff/tarpon_sf_sp.eco.toml`` with ``PART=sp``) and runs sign-off's ``frozen``, ``structure``,
+``crossings``, ``constrained``, ``electrical``, ``slack``, ``drc`` and ``lvs`` checks. The configuration is the
+base's except for the changed layout's files, a ``frozen`` table, which holds the cells, pins, outline and base
+layers to the signed-off database, the bus bit that the change reads, which leaves the list of unread inputs,
+and a ``[[crossing]]`` entry for the change's new ``hclk`` flop. That entry names the spare flop that the change
+list maps ``bit_flop`` onto, so it differs between the parts and must follow a regenerated change list. The
+clock-level ``set_max_delay`` from ``hclk`` to ``clk`` already bounds the new path, so the change adds no
+constraints. ``make eco-crossing-bad`` runs the ``crossings`` check on a copy of the configuration without that
+entry, which must fail with the change's crossing as the only unlisted one. It reads the base's synthesis and writes no hand-off views, because the rehearsed change
 adds state that nothing reads. A change that alters the function also needs its changed RTL and bench, their
 synthesis, its crossings and constraints, a whole sign-off and hand-off views of its own, as release 1.4 had.
 
@@ -780,12 +786,20 @@ The change adds an ``hclk`` register bit from ``ahb_hwdata[16]``, through a spar
 cell, and a two-flop synchronizer into ``clk`` whose last stage nothing reads, so the function stays as it is.
 The first rehearsal, on release 1.3, is run ``eco-01-rehearsal``.
 
+With ``PART=sp`` the rehearsal runs on the Tarpon-SF-SP top from its own gate list,
+``flow/eco/control_bit_sp.gates``. The derivative's spare clock gate ``clk2`` stands about 1.1 mm from the bus
+slave, so its synchronizer takes the second leaf of ``clk1``, which serves the bit flop's own group, and stops the
+other two leaves of that gate. Until the derivative is released there is no digest of its base layers in
+``views/base/``, so ``make eco-base-check`` digests its base into ``build/eco/`` and only the check after the
+change compares anything.
+
 .. code-block:: text
 
    make eco-rehearsal        # every step below, in this order
    make eco-map-check        # the committed change list and table against the generator's output
    make eco-power-connect    # power at the workload of the connected netlist, before routing
-   make eco-signoff          # the routed change: frozen, electrical, slack, drc and lvs
+   make eco-signoff          # the routed change: frozen, structure, crossings, constrained, electrical, slack, drc, lvs
+   make eco-crossing-bad     # the crossings check on a copy without the change's entry, which must fail
    make eco-check            # the changed GDS against the base-layer digests
    make eco-masks            # the GDS layers, and so the masks, that the change touched
    make eco-paths            # the change's paths on the filled changed top
