@@ -456,3 +456,16 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 618,360
      - 31,257
+   * - ``eco-03-both-parts``
+     - 2026-12-23
+     - top
+     - the control-bit change in the release's clean build and on the Tarpon-SF-SP base, its crossing declared:
+       every check passed on Tarpon-SF, the copy without the entry failed on both; the derivative failed
+       electrical on its base's bank clock roots (fanout 10)
+     - +0.795
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 618,360
+     - 31,257
