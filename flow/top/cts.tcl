@@ -119,9 +119,18 @@ foreach entry $branches {
   set clock [[lindex $clock_pins end] getNet]
   set branch [odb::dbNet_create $block ${name}_clock]
   clock_buffer ${name}_clock_root $top(branch_root) $clock $branch $x $y
+
+  # Give the memories a driver of their own beside the root when the root's fanout would pass the kit's limit
+  # This happens where two banks share 64 read flops, whose eight leaves already fill the root.
+  set leaves [expr {([llength $flops] + $top(tree_cluster_size) - 1) / $top(tree_cluster_size)}]
+  set memory_net $branch
+  if {[llength $clock_pins] + $leaves > $top(tree_cluster_size)} {
+    set memory_net [odb::dbNet_create $block ${name}_clock_memories]
+    clock_buffer ${name}_clock_memories $top(branch_root) $clock $memory_net $x $y
+  }
   foreach pin $clock_pins {
     $pin disconnect
-    $pin connect $branch
+    $pin connect $memory_net
   }
 
   # Cut the read flops into groups along the pin edge, a leaf buffer each
@@ -170,7 +179,7 @@ if {$top(spare_gates_after_tree)} {
 source flow/top/clock_trunk.tcl
 global_connect
 detailed_placement
-set_dont_touch [get_cells {*_clock_root *_clock_leaf_* clk_trunk_* clk_tap_*}]
+set_dont_touch [get_cells {*_clock_root *_clock_memories *_clock_leaf_* clk_trunk_* clk_tap_*}]
 
 # Plan the tree behind every clock gate
 # Groups of at most eight registers get a leaf buffer each, and a root buffer behind the gate drives them.
