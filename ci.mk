@@ -76,7 +76,8 @@ top-signoff: top-gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP_NAME).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The top's sign-off compares the committed views with those that make handoff writes, so the hand-off
-# comes first. The tile is compared with its base-layer digest before the top is built on it.
+# comes first. The tile is compared with its base-layer digest before the top is built on it. The Tarpon-SF-SP part
+# follows on the same tile, and the control-bit rehearsal ends the run on both tops.
 signoff:
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory tile-base-check
@@ -90,3 +91,11 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf SCAN_STAGE=final
 	$(MAKE) --no-print-directory scan-shift-bad
 	$(MAKE) --no-print-directory idle-table-bad
+	$(MAKE) --no-print-directory top-route top-gds handoff PART=sp
+	$(MAKE) --no-print-directory top-signoff PART=sp
+	$(MAKE) --no-print-directory base-check PART=sp
+	$(MAKE) --no-print-directory top-clock-check top-flat-timing handoff-check tile-sources-check worst-paths PART=sp
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=tarpon_sf_sp SCAN_STAGE=final
+	$(MAKE) --no-print-directory sp-power-budget sp-power-budget-bad
+	$(MAKE) --no-print-directory eco-rehearsal
+	$(MAKE) --no-print-directory eco-rehearsal PART=sp
