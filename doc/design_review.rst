@@ -479,3 +479,69 @@ the testbench guide.
      - high
      - A figure per item and no more spare gates than release 1.3.
      - ``release-2.0b`` (power by item)
+   * - D1
+     - The derivative's FIFO on single-port banks must keep every port's cycle behaviour and fit the power
+       target of 72.5 mW.
+     - high
+     - A budget item by item before the RTL, entries alternating between the banks with a register per bank,
+       the write at e + 1 or e + 2 and reads that never wait, one read register behind the bank select, the
+       variant chosen by the part's file list, and the proof ``fifo_sp_order``.
+     - Tarpon-SF-SP power budget (72.468 mW estimated); ``ci-function-sp`` (bench 16/16, coverage, mutants);
+       ``make proofs``; run ``sp-01-first-layouts``. Sign-off of the part is open.
+   * - D2
+     - The banks are wider than a column and would cover the lanes' crossings and the trunk's risers.
+     - high
+     - Two pairs of bank rows, a corridor of at least 74 um for each lane through all four rows, the risers turned
+       into the corridors, a second row of north taps, the pins read from the released abstract.
+     - run ``sp-01-first-layouts`` (global route without overflow). The digest and the rebuild compared with it
+       are open.
+   * - D3
+     - The derivative must close sign-off, the project's checks and the power target.
+     - high
+     - The flow of Tarpon-SF with the part's settings, the checks run per part.
+     - open: no whole sign-off of the part has run yet (run ``sp-01-first-layouts`` lists the state).
+   * - L1
+     - The flat timing check loaded both corners in one session, so the fast corner's hold took slow delays.
+     - high
+     - One corner a session in the flat check for both parts, with a bad case that fails only alone; the
+       derivative's repair stages with the fast corner alone were tried and are off (setup fell to -3.7 ns).
+     - ``make top-flat-timing-bad``; run ``sp-01-first-layouts``; the repair stages' item is open.
+   * - L2
+     - The control-bit rehearsal ran in a development build, with its crossing undeclared.
+     - medium
+     - The crossing declared in each part's ECO configuration and judged (``eco-crossing-bad``), the
+       rehearsal per part and in ``make signoff``.
+     - run ``eco-03-both-parts``; the rehearsal in a release build of 2.1 is open.
+   * - L3
+     - The stricter antenna deck was not run on release 2.0.
+     - medium
+     - The deck on the GDS of release 2.0's clean build.
+     - run ``sp-01-first-layouts`` (release 2.0 top: 0 markers in 31 categories, 873 s); the derivative's GDS
+       is open.
+   * - L4
+     - ``make mask-paths`` read like a check.
+     - low
+     - The README and the make file call it a report.
+     - README, Building and testing
+   * - M1
+     - Four banks abreast leave 105 um for about 264 crossing signals a row and cover the trunk's riser.
+     - high
+     - As D2.
+     - run ``sp-01-first-layouts``
+   * - M2
+     - The 72.0 mW target left out the read flops, the bank buffer and the wider data-in pins.
+     - high
+     - The budget of D1 with one read register, no bank buffer, and a register per bank so that its data-in pins
+       change only for its own entries.
+     - Tarpon-SF-SP power budget
+   * - M3
+     - Alternating banks collide in every full-rate cycle, and a waiting read or a backlog-only branch breaks
+       the locked bench or its coverage.
+     - high
+     - Reads never wait, a waiting write goes at the next edge, one rule with and without a backlog.
+     - Tarpon-SF specification, section FIFO on single-port banks; proof ``fifo_sp_order``; ``ci-function-sp``
+   * - M4
+     - Rerunning the rehearsal only on the derivative leaves release 2.0's finding open.
+     - medium
+     - Both tops rehearsed, each with its crossing declared.
+     - run ``eco-03-both-parts``

@@ -25,19 +25,29 @@ global_placement -timing_driven -density $top(place_density)
 
 # Move each lane's read register and its bank select beside the banks' data pins
 # The placer pulls part of the register toward the tile, off the banks' clock branch, so each bit goes to the
-# middle of the channel below its pins, and the legalizer finds it a site there.
+# middle of the channel below its pins, and the legalizer finds it a site there. Only the flops that take the
+# data and the cells on the way to them move.
 proc read_cone {net depth} {
   set found {}
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {![$pin isInputSignal] || [[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$pin isInputSignal] || [$master isBlock]} {
       continue
     }
-    lappend found $inst
-    if {$depth > 0 && ![[$inst getMaster] isSequential]} {
+    if {[$master isSequential]} {
+      if {[[$pin getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    if {$depth > 0} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[read_cone [$output getNet] [expr {$depth - 1}]]
+          set path [read_cone [$output getNet] [expr {$depth - 1}]]
+          if {[llength $path]} {
+            lappend found $inst {*}$path
+          }
         }
       }
     }

@@ -57,4 +57,8 @@ set top(upper_above) {u_fifo1.g_bank[1].u_bank.u_macro}
 set top(clock_skew_limit) 0.45
 
 # Repair
-set top(hold_fast_alone) 1
+# Hold repair with the fast corner alone in the repair stages was tried and is off: the session cannot see setup
+# at the slow corner, and after the tree it took the derivative from +1.83 ns of setup to -2.09 ns at global
+# routing (-3.71 ns routed, at lane 3's read address). The stages time both corners, as for Tarpon-SF, and the
+# shift mode's routed hold is still repaired with the fast corner alone.
+set top(hold_fast_alone) 0
