@@ -125,7 +125,7 @@ foreach entry $branches {
   set leaves [expr {([llength $flops] + $top(tree_cluster_size) - 1) / $top(tree_cluster_size)}]
   set memory_net $branch
   if {[llength $clock_pins] + $leaves > $top(tree_cluster_size)} {
-    set memory_net [odb::dbNet_create $block ${name}_clock_memories]
+    set memory_net [odb::dbNet_create $block ${name}_clock_memories_net]
     clock_buffer ${name}_clock_memories $top(branch_root) $clock $memory_net $x $y
   }
   foreach pin $clock_pins {
