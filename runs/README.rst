@@ -459,7 +459,7 @@ standard-cell area in um2 without the macros. The record of each run is the file
    * - ``eco-03-both-parts``
      - 2026-12-23
      - top
-     - the control-bit change in the release's clean build and on the Tarpon-SF-SP base, its crossing declared:
+     - the control-bit change in a copy of release 2.0's clean build and on the Tarpon-SF-SP base, its crossing declared:
        every check passed on Tarpon-SF, the copy without the entry failed on both; the derivative failed
        electrical on its base's bank clock roots (fanout 10)
      - +0.795
@@ -469,3 +469,15 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 618,360
      - 31,257
+   * - ``sp-01-first-layouts``
+     - 2026-12-23
+     - Tarpon-SF-SP top
+     - filled layout, views and digest in the development build; fast-corner-alone hold repair tried (-3.71
+       routed) and off; clock skew 0.449 ns
+     - +0.319
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 637,480
+     - 31,708
