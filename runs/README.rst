@@ -473,7 +473,7 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 2026-12-23
      - Tarpon-SF-SP top
      - filled layout, views and digest in the development build; fast-corner-alone hold repair tried (-3.71
-       routed) and off; clock skew 0.449 ns
+       routed) and off; clock skew 0.449 ns; sign-off fails electrical and clocks (slews), 73.333 mW
      - +0.319
      - 0
      - +0.094

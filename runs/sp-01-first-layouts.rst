@@ -91,6 +91,45 @@ Routing
 Global routing had no overflow. Detailed routing ended with 0 violations and 0 nets over the antenna rules,
 and the repairs of the routed layout left 0 violations.
 
+Flat timing
+-----------
+
+``make top-flat-timing PART=sp``, one corner a session, on the flow's parasitics with fill:
+
+.. code-block:: text
+
+   -- flat timing: func slow_1p08V_125C: WNS 0.319 ns, TNS 0.000 ns (0 ends), worst hold 0.214 ns
+   -- flat timing: u_tile0 loop ...timing_q[3] -> ...timing_q[6]: slack 0.955 ns, one cycle, no exception
+   -- flat timing: func fast_1p32V_m40C: WNS 3.334 ns, TNS 0.000 ns (0 ends), worst hold 0.094 ns
+   -- flat timing: shift slow_1p08V_125C: WNS 3.000 ns, TNS 0.000 ns (0 ends), worst hold 0.214 ns
+   -- flat timing: shift fast_1p32V_m40C: WNS 6.147 ns, TNS 0.000 ns (0 ends), worst hold 0.094 ns
+
+The tracker loop has the same +0.955 ns in every tile.
+
+Sign-off of the development build
+---------------------------------
+
+A whole run of ``signoff run signoff/tarpon_sf_sp.toml -j 8`` on this layout passed lock, design, bench (16 of
+16), coverage, gatesim (24 of 24), equiv, rtl, structure, crossings, rebuilt (5 of 5), size, placement, antenna,
+macros, grid, routing, parasitics, corners, slack (48 of 48), power (4 of 4), ir, lvs (12 of 12), sdc,
+constrained and exceptions, and failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fifo2.g_bank[1].u_bank.u_macro/A_ADDR[1] 0.8261 ns (at most 0.5952)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 202.87 ps (at most 150), u_fifo2.bank_data_q[0][30]$_DFF_PP0_/CLK; 3 of 5961 pins over
+
+The first run on the layout before the last fix stopped in ``equiv``, since the banks' clock driver and its net
+had one name. The flow's own repair of the routed layout reports 50 slew and load violations left, against
+its own limits. Both failures are open.
+
+Sign-off's power run puts the derivative's top at 34.193 mW (release 2.0's: 35.676 mW), 9.321 mW of it in the
+eight banks (13.06 mW in release 2.0's FIFO memories). With the tiles' 4 x 9.785 mW the part is at 73.333 mW,
+under the goal of 75.0 mW, 0.83 mW over the target of 72.5 mW and 0.87 mW over the budget's estimate of
+72.468 mW. The difference to the budget is not yet traced item by item.
+
 Stricter antenna deck
 ---------------------
 
@@ -100,10 +139,10 @@ The stricter copy of the kit's antenna deck (``make eco-antenna``) on the GDS of
 What is open
 ------------
 
-- No whole sign-off of the part has been recorded here, and no clean build of the three levels exists, so
+- Sign-off of the part fails electrical and clocks, and no clean build of the three levels exists, so
   release 2.1 is not made and ``v2.1`` is not tagged.
-- Power is measured only by the budget's estimate (72.468 mW), 0.032 mW under the target of 72.5 mW.
+- Power is 73.333 mW at the workload, over the target of 72.5 mW (one attempt).
 - Hold repair with the fast corner alone in the repair stages, which finding L1 asks of the derivative, is off.
 - The skew of 0.449 ns has 1 ps of margin to the target of 0.45 ns.
-- The flat timing, the view check, the worst paths and the scan shift of the derivative, and the stricter
-  antenna deck on its GDS, were not recorded here.
+- The view check, the worst paths and the scan shift of the derivative, and the stricter antenna deck on its
+  GDS, were not recorded here.
