@@ -130,6 +130,10 @@ eight banks (13.06 mW in release 2.0's FIFO memories). With the tiles' 4 x 9.785
 under the goal of 75.0 mW, 0.83 mW over the target of 72.5 mW and 0.87 mW over the budget's estimate of
 72.468 mW. The difference to the budget is not yet traced item by item.
 
+The run ended ``SIGNOFF FAIL tarpon_sf_sp (not signed off): 29 passed; failed: clocks, electrical, record``, drc
+with density among the passed checks. ``record`` fails because ``runs/signoff.csv`` has no row for the part yet.
+The stricter antenna deck on this GDS found 0 markers in 31 categories in 909 s.
+
 Stricter antenna deck
 ---------------------
 
