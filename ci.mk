@@ -99,3 +99,4 @@ signoff:
 	$(MAKE) --no-print-directory sp-power-budget sp-power-budget-bad
 	$(MAKE) --no-print-directory eco-rehearsal
 	$(MAKE) --no-print-directory eco-rehearsal PART=sp
+	$(MAKE) --no-print-directory sp-power-target sp-power-target-bad

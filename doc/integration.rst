@@ -830,9 +830,8 @@ The first rehearsal, on release 1.3, is run ``eco-01-rehearsal``.
 With ``PART=sp`` the rehearsal runs on the Tarpon-SF-SP top from its own gate list,
 ``flow/eco/control_bit_sp.gates``. The derivative's spare clock gate ``clk2`` stands about 1.1 mm from the bus
 slave, so its synchronizer takes the second leaf of ``clk1``, which serves the bit flop's own group, and stops the
-other two leaves of that gate. Until the derivative is released there is no digest of its base layers in
-``views/base/``, so ``make eco-base-check`` digests its base into ``build/eco/`` and only the check after the
-change compares anything.
+other two leaves of that gate. Its base is compared with ``views/base/tarpon_sf_sp.base.txt`` before and after
+the change.
 
 .. code-block:: text
 
@@ -868,6 +867,11 @@ base before it changes anything. A difference names the layer and the part of th
 Open items and weaknesses
 -------------------------
 
+- Tarpon-SF-SP is not signed off. Its one whole sign-off (run ``sp-01-first-layouts``) failed the electrical
+  check (a slew of 0.826 ns at the slow corner at ``A_ADDR[1]`` of lane 2's bank 1, against 0.595 ns), the clock
+  check (202.9 ps at the typical corner at three clock pins behind lane 2's bank-register gate, against 150 ps)
+  and the run record, and its power at the workload of 73.333 mW is over the part's target of 72.5 mW. Each
+  stands in ``signoff/pending`` with its figure.
 - The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
   that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of
   ``release-1.1`` and ``release-1.2b``, run by hand, nor on the ECO'd top of release 1.4 (``make eco-antenna``,
@@ -877,11 +881,11 @@ Open items and weaknesses
 - Mutants of the sign-off draw that survive in release 2.0: tile 18, 21, 91 and 96, top 18, 24 and 31, control 90,
   98 and 100 (the draw of 1.3's survivors renumbered by the lane mask's code), each with its reason in run
   ``mutants-r13``. The lane mask's one mutant of the draw is killed.
-- The flat timing check and the flow's repairs other than the shift-mode hold stage time the slow and the fast
-  corner in one session, in which the fast corner's hold takes the slow delays. In run ``release-2.0`` the check
-  read +0.012 ns where a session at the fast corner alone found -0.019 ns, which the stage of release 2.0 now
-  repairs (+0.104 ns in run ``release-2.0b``). Read the worst-path sessions (``make worst-paths``) for the fast
-  corner.
+- The flow's repairs other than the shift-mode hold stage time the slow and the fast corner in one session, in
+  which the fast corner's hold takes the slow delays. The flat timing check times each mode and corner in a
+  session of its own, and ``make top-flat-timing-bad`` shows a hold miss that only such a session finds. In
+  run ``release-2.0`` a two-corner session read +0.012 ns where the fast corner alone found -0.019 ns, which
+  the stage of release 2.0 now repairs (+0.104 ns in run ``release-2.0b``).
 - The timing models leave out the path exceptions that name ``-to`` or ``-through``, so they can be tighter
   than the block. The shift models' constraints also leave out the bounds between registers of the two
   clocks, which touch no port but made the model writer drop the ``hclk`` outputs' clock-to-output.

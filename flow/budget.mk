@@ -43,3 +43,23 @@ sp-power-budget: sp-power-budget-tables
 
 sp-power-budget-bad: sp-power-budget-tables
 	$(sp_budget_bad)
+
+# Power of the Tarpon-SF-SP part against its target, from its whole sign-off run
+SP_POWER_TARGET_MW := 72.5
+SP_POWER_RUN ?= build/signoff/tarpon_sf_sp
+
+.PHONY: sp-power-target sp-power-target-bad
+
+sp-power-target:
+	@echo "== sp power target: $(SP_POWER_RUN) against $(SP_POWER_TARGET_MW) mW"
+	@python3 scripts/power_target.py $(SP_POWER_RUN)/report.json $(SP_POWER_TARGET_MW)
+
+# A report 0.001 mW over the target must be refused
+sp-power-target-bad:
+	@mkdir -p $(SP_BUDGET_OUT)
+	@echo "== sp power target: a report at $(SP_POWER_TARGET_MW) + 0.001 mW must be refused"
+	@printf '{"checks": {"power": {"status": "pass", "figures": {"power_mw": {"value": %s}}}}}\n' \
+	  $$(python3 -c 'print($(SP_POWER_TARGET_MW) + 0.001)') > $(SP_BUDGET_OUT)/over_target.json
+	@if python3 scripts/power_target.py $(SP_BUDGET_OUT)/over_target.json $(SP_POWER_TARGET_MW); then \
+	  echo "== sp power target: FAILED, the report over the target was passed"; exit 1; \
+	else echo "== sp power target: the report over the target was refused, as it must be"; fi
