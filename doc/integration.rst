@@ -4,9 +4,10 @@ Tarpon-SF integration guide
 Tarpon-SF is a hardened block ``tarpon_sf`` in IHP SG13G2, 3,252.96 x 1,629.18 um, with four hardened
 ``tarpon_tile`` instances and twelve two-port SRAMs inside it. It runs on the compute clock ``clk`` at
 120.24 MHz (8.3167 ns) and the fabric clock ``hclk`` at 75 MHz (13.333 ns), which are asynchronous to each
-other. Candidates enter on the north edge, segments leave on the east edge, and the AHB-Lite slave, the clocks,
-the resets and the scan ports sit at the west end of the south edge. The block is signed off with 5% on-chip
-variation at the slow corner (1.08 V, 125 C) and for hold at the fast corner (1.32 V, -40 C).
+other, and it is specified at these two frequencies only. Candidates enter on the north edge, segments leave on
+the east edge, and the AHB-Lite slave, the clocks, the resets and the scan ports sit at the west end of the south
+edge. The block is signed off with 5% on-chip variation at the slow corner (1.08 V, 125 C) and for hold at the
+fast corner (1.32 V, -40 C).
 
 This guide tells you what you receive, how the views are built and checked, and what the block expects of the
 chip around it. The behaviour at the ports is in the Tarpon-SF interface specification, and the design's budgets

@@ -8,8 +8,10 @@ accepts it against a tracked chamber timing. Accepted candidates leave as 56-bit
 of all scored candidates are collected in one histogram for each lane.
 
 The block is built in IHP SG13G2. The compute clock ``clk`` runs at 120.24 MHz (8.3167 ns), three times the
-bunch clock, and the fabric clock ``hclk`` at 75 MHz (13.333 ns), asynchronous to ``clk``. Timing is signed off
-at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner.
+bunch clock, and the fabric clock ``hclk`` at 75 MHz (13.333 ns), asynchronous to ``clk``. The block is specified
+at these two clock frequencies only, because the stretch of the compute reset flag, the handshakes' quiet times
+and the lane mask's window are sized for them. Timing is signed off at the slow corner (1.08 V, 125 C) with 5%
+on-chip variation, and hold also at the fast corner.
 
 This document is the specification. The reference model in model/ is its executable form and is bit-exact with it.
 Ports, registers and the outcome of requests that meet on one resource are in the Tarpon-SF interface
@@ -145,8 +147,8 @@ Scoring
 The chamber's layers are equally spaced, and the wires of layers 1 and 3 are staggered by half a cell. In units
 of drift time the half cell is 493 TDC counts (21 mm at 54.5 um/ns), so the wire offsets are W = (0, 493, 0, 493).
 
-The lane has H = ``HYPOTHESES`` hypotheses, h = 0 to H-1 (H = 6; see Sizing). Hypothesis h has the offset
-k(h) = h - floor(H/2), which is -3 to 2 for H = 6. For candidate n of a lane, the hypothesis times are
+The lane has H = ``HYPOTHESES`` hypotheses, h = 0 to H-1 (H = 8; see Sizing). Hypothesis h has the offset
+k(h) = h - floor(H/2), which is -4 to 3 for H = 8. For candidate n of a lane, the hypothesis times are
 
     T_h = (T_head >> 4) + k(h) * step
 
@@ -257,7 +259,7 @@ edge after the accepting edge.
 reset). ``cfg_window``, ``cfg_score_limit``, ``cfg_step``, ``cfg_shift`` and ``cfg_hist_shift`` are levels that
 the top changes only while the lane is idle. ``cfg_load_t`` is a one-cycle pulse that loads T, the history and the
 segment count from ``cfg_t_init`` at that edge. ``cfg_valid`` rises in the same cycle as the pulse that follows a
-compute reset, so ``cand_ready`` rises one edge after T is loaded.
+compute reset, so ``cand_ready`` rises at the edge that loads T and is first sampled high at the next edge.
 
 Tracker loop
 ~~~~~~~~~~~~
@@ -368,7 +370,8 @@ Sizing
 
 ``HYPOTHESES`` sets the lane count of the tile and so the time-zero range covered (H times ``step``), not the
 throughput. It may be 4 to 8 and is chosen after the first synthesis to bring the tile nearest 16,000 cells.
-The figures and the choice are recorded in runs/.
+``HYPOTHESES`` is 8, the largest allowed, since the tile stays below 16,000 cells at every value. The figures are
+recorded in run ``tile-01-sizing``.
 
 Floorplan
 ---------
