@@ -70,6 +70,8 @@ Ports
      - scan chains: 0 to 15 the tiles' (tile k chain j is chain 4k+j), 16 to 22 the top's ``clk`` flops, 23
        the ``hclk`` flops
 
+The block is specified at these two clock frequencies only.
+
 Candidate and segment handshakes
 --------------------------------
 
@@ -165,7 +167,7 @@ Lane k has a page of configuration registers at 0x040 * k and a histogram window
    * - 0x040k + 0x18
      - ``CONTROL``
      - write; reads 0
-     - 0 ``APPLY``, 1 ``LOAD_T``, 2 ``CLEAR``
+     - 0 ``APPLY``, 1 ``LOAD_T``, 2 ``CLEAR``, bits 31:3 are ignored
      -
    * - 0x040k + 0x1C
      - ``STATUS``
@@ -201,9 +203,9 @@ Lane mask section says. A write needs no ``APPLY`` and takes no wait state, and 
 registers. Parts of release 1.3 have no ``MASK`` and answer ERROR at 0x038, which the Tarpon-SF integration
 guide, section Parts and releases, uses to tell the parts apart.
 
-Every other access gets an ERROR response and changes nothing: an address outside the table (0x100 to 0xFFF
-included, and offset 0x38 of lanes 1 to 3), a write to ``STATUS``, ``ACTIVE_*`` or ``HIST``, a transfer that is
-not a word, and an unaligned address.
+Every other access gets an ERROR response at once and changes nothing: an address outside the table (0x100 to
+0xFFF included, and offset 0x38 of lanes 1 to 3), a write to ``STATUS``, ``ACTIVE_*`` or ``HIST``, a transfer that
+is not a word, and an unaligned address.
 
 Apply
 ~~~~~
@@ -217,22 +219,25 @@ so apply with the lane idle: no candidate in its FIFO or tile, and no candidate 
 
 ``CLEAR`` sets all 256 counts of the lane to 0. A ``CONTROL`` write with ``CLEAR`` set completes once the
 ``clk`` side has taken the clear, so a read issued after it sees the cleared histogram. ``APPLY`` and ``CLEAR``
-may be set together. ``LOAD_T`` without ``APPLY`` does nothing.
+may be set together. ``LOAD_T`` without ``APPLY`` does nothing. Once ``STATUS`` reads ``CONFIGURED`` 1 and
+``BUSY`` 0, a ``CONTROL`` write completes within 20 ``hclk`` cycles of its address phase (for the first accesses
+after a fabric reset, see Fabric reset alone).
 
 Histogram reads
 ~~~~~~~~~~~~~~~
 
 A read of ``HIST[b]`` of lane k inserts wait states until the count has come back from the ``clk`` domain, and
-then completes with OKAY and the count. With the lane idle, reads and clears are exact: the count is the number
-of updates to bin b since the last clear or compute reset, saturated at 2^32 - 1.
+then completes with OKAY and the count. With the lane idle (no candidate in its FIFO or tile), reads and clears
+are exact: the count is the number of updates to bin b since the last clear or compute reset, saturated at
+2^32 - 1.
 
 With traffic, a read or clear takes effect between two updates of the lane at a point that the clock phase
 decides. Number the lane's histogram updates in the order of their candidates. For a request whose address phase
 is taken at time t_a and whose response ends at time t_r, the point lies after every update whose candidate was
 taken at ``cand_*`` at least 32 ``clk`` cycles before t_a, and before every update whose candidate was taken after
 t_r. A read returns the count at that point, and a clear empties the histogram at that point. The read port waits
-at most 257 ``clk`` cycles for a slot, so a histogram read completes within 300 ``clk`` cycles plus the
-synchronizer delays.
+at most 257 ``clk`` cycles for a slot, so a histogram read completes within 300 ``clk`` cycles plus 12 ``hclk``
+cycles of its address phase.
 
 Requests that meet
 ------------------
@@ -249,8 +254,8 @@ Requests that meet
    * - an ``APPLY`` while the lane's transfer is busy
      - ``ahb_hreadyout`` stays low until the transfer has landed, then the apply is carried out
    * - an ``APPLY`` while the compute side is in reset (``IN_RESET``)
-     - completes at once with OKAY and starts no transfer, since the configuration pulled after the reset
-       delivers the staging registers, with the load flag set
+     - completes with OKAY after three wait states, leaves the holding register as it is and starts no transfer,
+       since the configuration pulled after the reset delivers the staging registers, with the load flag set
    * - a histogram read or ``CLEAR`` while another is waiting for the same lane
      - cannot happen: AHB-Lite has one transfer in flight, and the slave holds ``ahb_hreadyout`` low
    * - a write of a staging register while a transfer is busy
@@ -266,18 +271,33 @@ Compute reset alone
 
 ``rst_n`` low empties the four FIFOs, clears the tiles' pipelines, T, the histograms' valid and pending flags and
 the lanes' ``clk`` configuration copies. ``cand_ready`` is low and ``seg_valid`` is low throughout, and
-``seg_data`` returns to 0. The ``hclk`` side sees ``IN_RESET`` after a synchronizer delay. A histogram read that
-is waiting, or issued while ``IN_RESET`` is 1, ends with ERROR. A ``CLEAR`` then completes with OKAY, since the
-histogram is empty after the reset. An ``APPLY`` completes as in the table above. The response data register is
-not reset by ``rst_n``. ``IN_RESET`` stays 1 for about three ``clk`` and two ``hclk`` cycles after ``rst_n``
-rises, so a histogram read in that time also ends with ERROR.
+``seg_data`` returns to 0. A histogram read that is waiting, or issued while ``IN_RESET`` is 1, ends with ERROR. A
+``CLEAR`` then completes with OKAY, since the histogram is empty after the reset. An ``APPLY`` completes as in the
+table above. The response data register is not reset by ``rst_n``.
 
-After ``rst_n`` rises, each lane pulls its staged configuration: the ``hclk`` side copies the staging registers
-into the holding register and transfers them with the load flag set. When the transfer lands, T is loaded from
-``t_init``, ``CONFIGURED`` reads 1, and only then does ``cand_ready`` rise. A candidate offered in the first cycle
-after the reset is therefore not taken; it is taken once ``cand_ready`` rises. An ``APPLY`` in the first ``hclk``
-cycle after the reset either finds ``IN_RESET`` still 1 and completes at once, or finds the pull's transfer busy
-and waits for it; either way the lane ends with the staging registers and T loaded from ``t_init``.
+The status bits follow the reset through synchronizers. A ``STATUS`` read returns the bits below when its address
+phase falls in the time given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Address phase of the read
+   * - ``IN_RESET`` 1, ``CONFIGURED`` 0
+     - from 2 ``hclk`` cycles after ``rst_n`` falls until ``rst_n`` rises
+   * - ``IN_RESET`` 0
+     - from 6 ``clk`` and 3 ``hclk`` cycles after ``rst_n`` rises
+   * - ``CONFIGURED`` 1
+     - from 3 ``hclk`` cycles after the lane's ``cand_ready`` rises
+
+After ``rst_n`` rises, each lane pulls its staged configuration, which the ``hclk`` side transfers with the load
+flag set. The pull copies the staging registers when it starts, after ``IN_RESET`` falls, so staging registers
+written while ``rst_n`` is low are in it, and a later write needs an ``APPLY``. One ``clk`` cycle after the
+transfer lands, T is loaded from ``t_init`` and ``cand_ready`` rises, and ``CONFIGURED`` reads 1 after the
+synchronizer delay. A candidate offered in the first cycle after the reset is therefore not taken. It is taken
+once ``cand_ready`` rises. An ``APPLY`` in the first ``hclk`` cycles after the reset either finds ``IN_RESET``
+still 1 and completes after three wait states, or finds the pull pending and waits for it. Either way the lane
+ends with the staging registers and T loaded from ``t_init``.
 
 ``MASK`` keeps its value through a compute reset. Its ``clk`` copies are cleared while the reset is held and
 follow ``MASK`` again two ``clk`` edges after the synchronized reset is released, which is before the pull's
@@ -289,19 +309,23 @@ Fabric reset alone
 ``hresetn`` low returns the staging registers to their defaults and the AHB slave to idle, and leaves the lanes
 running on their last transferred configuration, which ``ACTIVE_*`` and ``CONFIGURED`` still show. The holding
 register is not reset. A transfer in flight completes on the ``clk`` side with the data it carried, and the
-``clk`` side takes no second copy. A histogram read in flight is dropped: its count is not used. A pull that
-follows a compute reset during the fabric reset is served after ``hresetn`` rises, with the default staging
-values. A transfer that the fabric reset cut before the ``clk`` side had seen it is sent once more, with its
-original load flag, so that ``ACTIVE_*`` always shows what the lane uses. For the first two ``hclk`` cycles after
-the release, while the synchronizers refill, accesses to ``STATUS``, ``CONTROL`` and ``HIST`` wait. If the fabric
-reset cut a histogram command, the next read of that lane can first wait for the dropped answer, up to about
-twice the 257-cycle bound.
+``clk`` side takes no second copy. A histogram read in flight is dropped, and its count is not used. A ``CLEAR``
+in flight is carried out or dropped, as the clock phase decides. A pull that follows a compute reset during the
+fabric reset is served after ``hresetn`` rises, with the default staging values. A transfer that the fabric reset
+cut before the ``clk`` side had seen it is sent once more, with its original load flag, at the seventh ``hclk``
+edge after the release, so that ``ACTIVE_*`` always shows what the lane uses. ``BUSY`` reads 0 until that edge,
+so the bound of Apply counts only from a ``STATUS`` read whose address phase is at that edge or later.
+
+For the first two ``hclk`` cycles after the release, while the synchronizers refill, every read and every
+``CONTROL`` write with ``APPLY`` or ``CLEAR`` waits. If the fabric reset cut a histogram command, the next read
+or ``CLEAR`` of that lane can first wait for the dropped answer, and it completes within 600 ``clk`` cycles plus
+12 ``hclk`` cycles of its address phase.
 
 ``hresetn`` low clears ``MASK`` at once, and its ``clk`` copies follow within the window N of the specification's
 Lane mask section, so every lane is unmasked within N ``clk`` cycles of the assertion.
 
 Because ``hresetn`` is released synchronously to ``hclk``, the slave takes a transfer in the first cycle after
-the release and answers it normally.
+the release.
 
 Both resets
 ~~~~~~~~~~~
