@@ -99,7 +99,8 @@ the testbench guide.
        whole reset and could deadlock a chip whose reset is released over this bus.
      - high
      - The compute reset state is synchronized into ``hclk`` (``IN_RESET``). While it is set, histogram reads end
-       with ERROR and applies complete at once; the pull after the reset delivers the staged values.
+       with ERROR and applies complete after three wait states; the pull after the reset delivers the staged
+       values.
      - run ``compute_reset`` (accesses while ``rst_n`` is low)
    * - S3
      - Laterality 0000 or 1111 moves all four positions alike with time zero, so every hypothesis ties and
