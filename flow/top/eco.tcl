@@ -44,8 +44,35 @@ if {$top(hold_fast_alone)} {
   set early 0
 }
 
+# Buffer the clock pins that stand far from their leaf with a slow edge
+# Sign-off bounds the clock pins' slew at the typical corner, which these sessions do not time. A register
+# that spilled from a full channel over the back of its bank is wired round the bank, and only a buffer beside
+# it keeps its edge sharp. The buffer makes it later, so hold is repaired with it.
+set changes {}
+if {[info exists top(far_clock_slew)]} {
+  set far_pins [far_clock_pins $top(far_clock_slew) $top(far_clock_reach)]
+  progress "eco: clock pins far from their leaf over [format %.3f $top(far_clock_slew)] ns on [dict size $far_pins] nets"
+  if {[dict size $far_pins]} {
+    set changes [list buffer_far_clock_pins $far_pins $top(far_clock_buffer)]
+    set early 1
+  }
+}
+
 if {$late || $early || $drv} {
-  repair_routed $late $early $drv $hold_margin
+  repair_routed $late $early $drv $hold_margin $changes
+}
+
+# Repair the slew and load that the rerouted nets still break
+# A buffer of the repair can only stand outside a full channel, and the routed wire round a bank can be far
+# longer than the estimate that placed it, so the extraction is read again until no violation is left.
+set rounds [expr {[info exists top(eco_design_rounds)] ? $top(eco_design_rounds) : 1}]
+for {set round 2} {$round <= $rounds && $drv} {incr round} {
+  read_extracted_parasitics $scenes
+  set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  progress "eco: round $round, $drv slew and load violations"
+  if {$drv} {
+    repair_routed 0 0 1 $hold_margin
+  }
 }
 
 # Stop the first step here, ahead of the eco_hold stage

@@ -62,3 +62,17 @@ set top(clock_skew_limit) 0.45
 # routing (-3.71 ns routed, at lane 3's read address). The stages time both corners, as for Tarpon-SF, and the
 # shift mode's routed hold is still repaired with the fast corner alone.
 set top(hold_fast_alone) 0
+
+# Routed repairs
+# Registers that spilled from a full channel over the back of their bank are wired round the bank, and sign-off
+# found 203 ps at the typical corner at three of their clock pins, against 150 ps. A clock pin over 0.175 ns at
+# the slow corner and over 100 um from its driver gets a buffer beside it on the routed layout. A lower limit also
+# takes registers whose spot in the full channel has no room, and their buffer would be legalized far away.
+set top(far_clock_slew) 0.175
+set top(far_clock_reach) 100.0
+set top(far_clock_buffer) sg13g2_buf_4
+
+# A repair buffer for a bank pin can only stand outside the full channel, and its wire round the bank can
+# route far longer than the estimate that placed it, so the routed repair of slew and load runs up to three
+# rounds, each on a new extraction.
+set top(eco_design_rounds) 3
