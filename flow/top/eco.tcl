@@ -54,6 +54,7 @@ if {[info exists top(far_clock_slew)]} {
   progress "eco: clock pins far from their leaf over [format %.3f $top(far_clock_slew)] ns on [dict size $far_pins] nets"
   if {[dict size $far_pins]} {
     set changes [list buffer_far_clock_pins $far_pins $top(far_clock_buffer)]
+    set far_clock_hold_uncertainty $top(far_clock_hold_uncertainty)
     set early 1
   }
 }
@@ -62,15 +63,20 @@ if {$late || $early || $drv} {
   repair_routed $late $early $drv $hold_margin $changes
 }
 
+# Give the buffered registers the constraints' uncertainty again
+if {[info exists far_clock_pins] && [llength $far_clock_pins]} {
+  set_clock_uncertainty -hold 0.05 $far_clock_pins
+}
+
 # Repair the slew and load that the rerouted nets still break
 # A buffer of the repair can only stand outside a full channel, and the routed wire round a bank can be far
 # longer than the estimate that placed it, so the extraction is read again until no violation is left.
 set rounds [expr {[info exists top(eco_design_rounds)] ? $top(eco_design_rounds) : 1}]
-for {set round 2} {$round <= $rounds && $drv} {incr round} {
+for {set round 2} {$rounds > 1 && $round <= $rounds + 1 && $drv} {incr round} {
   read_extracted_parasitics $scenes
   set drv [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  progress "eco: round $round, $drv slew and load violations"
-  if {$drv} {
+  progress "eco: after round [expr {$round - 1}], $drv slew and load violations"
+  if {$drv && $round <= $rounds} {
     repair_routed 0 0 1 $hold_margin
   }
 }

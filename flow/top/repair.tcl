@@ -145,5 +145,15 @@ proc buffer_far_clock_pins {found master} {
     }
     progress [format "eco: %d clock pins of %s under %s at %.1f %.1f" [llength $points] [$net getName] \
       [$buffer getName] $buffer_x $buffer_y]
+    foreach point $points {
+      lappend ::far_clock_pins [get_pins -of_objects [get_cells [[[lindex $point 0] getInst] getName]] \
+        -filter "is_clock"]
+    }
+  }
+
+  # Ask the hold repair for more at the buffered registers, whose clock is now later than their neighbours'
+  # A session with both corners reads the fast corner's hold high, and sign-off found 1 ps on such a path.
+  if {[info exists ::far_clock_pins] && [llength $::far_clock_pins] && $::far_clock_hold_uncertainty > 0} {
+    set_clock_uncertainty -hold $::far_clock_hold_uncertainty $::far_clock_pins
   }
 }

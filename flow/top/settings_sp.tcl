@@ -72,7 +72,11 @@ set top(far_clock_slew) 0.175
 set top(far_clock_reach) 100.0
 set top(far_clock_buffer) sg13g2_buf_4
 
+# The hold repair that follows asks 0.10 ns of clock uncertainty at those registers, the constraints' 0.05 ns and
+# 0.05 ns more, since the buffer makes their clock later and the session with both corners reads hold high.
+set top(far_clock_hold_uncertainty) 0.10
+
 # A repair buffer for a bank pin can only stand outside the full channel, and its wire round the bank can
-# route far longer than the estimate that placed it, so the routed repair of slew and load runs up to three
+# route far longer than the estimate that placed it, so the routed repair of slew and load runs up to four
 # rounds, each on a new extraction.
-set top(eco_design_rounds) 3
+set top(eco_design_rounds) 4
