@@ -44,28 +44,8 @@ if {$top(hold_fast_alone)} {
   set early 0
 }
 
-# Buffer the clock pins that stand far from their leaf with a slow edge
-# Sign-off bounds the clock pins' slew at the typical corner, which these sessions do not time. A register
-# that spilled from a full channel over the back of its bank is wired round the bank, and only a buffer beside
-# it keeps its edge sharp. The buffer makes it later, so hold is repaired with it.
-set changes {}
-if {[info exists top(far_clock_slew)]} {
-  set far_pins [far_clock_pins $top(far_clock_slew) $top(far_clock_reach)]
-  progress "eco: clock pins far from their leaf over [format %.3f $top(far_clock_slew)] ns on [dict size $far_pins] nets"
-  if {[dict size $far_pins]} {
-    set changes [list buffer_far_clock_pins $far_pins $top(far_clock_buffer)]
-    set far_clock_hold_uncertainty $top(far_clock_hold_uncertainty)
-    set early 1
-  }
-}
-
 if {$late || $early || $drv} {
-  repair_routed $late $early $drv $hold_margin $changes
-}
-
-# Give the buffered registers the constraints' uncertainty again
-if {[info exists far_clock_pins] && [llength $far_clock_pins]} {
-  set_clock_uncertainty -hold 0.05 $far_clock_pins
+  repair_routed $late $early $drv $hold_margin
 }
 
 # Repair the slew and load that the rerouted nets still break

@@ -64,18 +64,6 @@ set top(clock_skew_limit) 0.45
 set top(hold_fast_alone) 0
 
 # Routed repairs
-# Registers that spilled from a full channel over the back of their bank are wired round the bank, and sign-off
-# found 203 ps at the typical corner at three of their clock pins, against 150 ps. A clock pin over 0.175 ns at
-# the slow corner and over 100 um from its driver gets a buffer beside it on the routed layout. A lower limit also
-# takes registers whose spot in the full channel has no room, and their buffer would be legalized far away.
-set top(far_clock_slew) 0.175
-set top(far_clock_reach) 100.0
-set top(far_clock_buffer) sg13g2_buf_4
-
-# The hold repair that follows asks 0.10 ns of clock uncertainty at those registers, the constraints' 0.05 ns and
-# 0.05 ns more, since the buffer makes their clock later and the session with both corners reads hold high.
-set top(far_clock_hold_uncertainty) 0.10
-
 # A repair buffer for a bank pin can only stand outside the full channel, and its wire round the bank can
 # route far longer than the estimate that placed it, so the routed repair of slew and load runs up to four
 # rounds, each on a new extraction.
