@@ -481,3 +481,15 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 0
      - 637,480
      - 31,708
+   * - ``sp-02-routed-repairs``
+     - 2026-12-24
+     - Tarpon-SF-SP top
+     - filled layout, views and digest in the development build; routed slew and load repair in rounds (bank
+       address slew mended); clock slew at three pins open after six repairs; 73.336 mW
+     - +0.475 (routed, before fill)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 637,602
+     - 31,717
