@@ -3,7 +3,7 @@ sp-02-routed-repairs: the derivative's clock slew, address slew and power
 
 The whole sign-off of run ``sp-01-first-layouts`` failed the derivative on two checks, each at a handful of
 pins in lane 2. This run traced both to the full bank channels, mended the address slew on the routed layout
-and left the clock slew open after six other repairs, and it traced the power at the workload against the
+and left the clock slew open after eight other repairs, and it traced the power at the workload against the
 Tarpon-SF-SP power budget. All builds here are development builds on the tile of release 2.0, at ``THREADS=8``
 (the top's steps run at four threads). The first rebuild of the ``sp-01-first-layouts`` layout on a new machine
 gave its figures again to the last digit (routed setup +0.541 ns, hold +0.083 ns, sign-off power of the top
@@ -80,6 +80,13 @@ and, where it got that far, ``signoff run --only electrical,clocks,slack`` in a 
        gate driving the added level in place of the root buffer
      - 18 of 130 gated trees split; the hold buffers that the tree stage then added found room only outside the
        channels, and a bank's ``A_DIN`` was 6.95 ns late at global routing; stopped
+     - no
+   * - after global placement, the 35 cells of lane 2 that stood behind its bank 1 moved to the ends of its
+       channel
+     - no bank register stands behind bank 1, but the input buffers' registers (``buffer0_data_q``,
+       ``buffer1_data_q``), whose leaves stand below bank 0 in the feed strip, rose from 0.17 to 0.195 ns at the
+       flow's slow corner, the power recovery took setup to -1.388 ns before routing, and two data slews of
+       2.64 ns (limit 2.51) were left after four routed rounds; stopped before sign-off
      - no
 
 What limits it
