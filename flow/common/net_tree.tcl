@@ -189,7 +189,7 @@ proc lay_repeaters {net pin reach master prefix {spine ""}} {
 # no group spans one of those x positions, so that each column gets a subtree of its own, which the driver
 # takes at the top. Where reach is set, a buffer further than that from its driver gets repeaters at that
 # spacing, those of the driver's own branches along the line at height spine if one is given.
-proc plan_net_tree {net prefix masters fanout {reach 0} {spine ""} {cuts {}}} {
+proc plan_net_tree {net prefix masters fanout {reach 0} {spine ""} {cuts {}} {row_cuts {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -201,6 +201,11 @@ proc plan_net_tree {net prefix masters fanout {reach 0} {spine ""} {cuts {}}} {
       foreach cut $cuts {
         if {$x > $cut} {
           incr column
+        }
+      }
+      foreach cut $row_cuts {
+        if {$y > $cut} {
+          incr column 1000
         }
       }
       dict lappend columns $column [list $pin $x $y]

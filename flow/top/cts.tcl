@@ -184,6 +184,21 @@ set_dont_touch [get_cells {*_clock_root *_clock_memories *_clock_leaf_* clk_trun
 # Plan the tree behind every clock gate
 # Groups of at most eight registers get a leaf buffer each, and a root buffer behind the gate drives them.
 # The tree builder, when it is given the gated nets, pads every one of them to the latency of the largest.
+# With top(gated_bank_sides) set, registers on two sides of a bank's edge never share a leaf, because the wire
+# between them would run round the bank or along it. Only the FIFOs' trees of more than one leaf stand by banks.
+set column_cuts {}
+set row_cuts {}
+if {[info exists top(gated_bank_sides)] && $top(gated_bank_sides)} {
+  foreach memory [$block getInsts] {
+    if {[[$memory getMaster] getName] eq $top(fifo_memory)} {
+      set box [$memory getBBox]
+      lappend column_cuts [expr {[$box xMin] / $units}] [expr {[$box xMax] / $units}]
+      lappend row_cuts [expr {[$box yMin] / $units}] [expr {[$box yMax] / $units}]
+    }
+  }
+  set column_cuts [lsort -real -unique $column_cuts]
+  set row_cuts [lsort -real -unique $row_cuts]
+}
 set gates 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
@@ -191,7 +206,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [[$output getNet] getName]
-  plan_net_tree [$output getNet] ${name}_tree [list $top(gated_leaf)] $top(tree_cluster_size)
+  set sinks [llength [lsearch -all [lmap pin [[$output getNet] getITerms] {$pin isInputSignal}] 1]]
+  set sides [expr {$sinks > $top(tree_cluster_size) && [string match u_fifo* [$inst getName]]}]
+  plan_net_tree [$output getNet] ${name}_tree [list $top(gated_leaf)] $top(tree_cluster_size) 0 "" \
+    [expr {$sides ? $column_cuts : {}}] [expr {$sides ? $row_cuts : {}}]
   insert_buffer -net $name -buffer_cell $top(gated_root) -buffer_name ${name}_tree_root -net_name ${name}_tree_root
   incr gates
 }

@@ -16,6 +16,11 @@ set top(bank_rows) {{0 2} {1 3}}
 set top(bank_x) {0 240.0 1 1110.0 2 1515.0 3 2385.0}
 set top(bank_pair_gap) 7.56
 
+# Gated trees
+# Registers of a full channel spill beyond its banks, and a leaf shared across a bank is wired round it, which
+# gave 203 ps at the typical corner at three clock pins in sign-off, against 150 ps.
+set top(gated_bank_sides) 1
+
 # Clock trunk
 # The north taps stand in the channel of the lower pair, between lane 0's banks. The risers leave the channels
 # between the tiles in the feed strip and climb the corridors beside lanes 1 and 2, since banks cover the
