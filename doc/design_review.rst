@@ -501,8 +501,8 @@ the testbench guide.
      - high
      - The flow of Tarpon-SF with the part's settings, the checks run per part.
      - open: the part's one whole sign-off failed electrical, clocks and record (run ``sp-01-first-layouts``);
-       electrical is mended, clocks (three pins behind a bank) and power (73.336 mW against 72.5 mW) are not
-       (run ``sp-02-routed-repairs``); each open item stands in the pending list.
+       electrical and clocks are mended (run ``sp-02-routed-repairs``), power (73.746 mW against 72.5 mW) and
+       the record are not; each open item stands in the pending list.
    * - L1
      - The flat timing check loaded both corners in one session, so the fast corner's hold took slow delays.
      - high

@@ -868,11 +868,10 @@ base before it changes anything. A difference names the layer and the part of th
 Open items and weaknesses
 -------------------------
 
-- Tarpon-SF-SP is not signed off. Sign-off's clock check finds 202.9 ps at the typical corner at three clock
-  pins of lane 2's bank registers, against 150 ps and the part's target of 130 ps (runs
-  ``sp-01-first-layouts`` and ``sp-02-routed-repairs``), and its power at the workload of 73.336 mW is over the
-  part's target of 72.5 mW. The part has no row in the run table. Each stands in ``signoff/pending`` with its
-  figure.
+- Tarpon-SF-SP is not signed off. Its layout passes sign-off's electrical, clock, slack and power checks run
+  alone (run ``sp-02-routed-repairs``), but no whole sign-off of it was made, the part has no row in the run
+  table, and its power at the workload of 73.746 mW is over the part's target of 72.5 mW. Each stands in
+  ``signoff/pending`` with its figure.
 - The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
   that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of
   ``release-1.1`` and ``release-1.2b``, run by hand, nor on the ECO'd top of release 1.4 (``make eco-antenna``,

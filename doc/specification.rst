@@ -741,5 +741,7 @@ channel, for its candidates, its feed to the tile, its clock, scan and reset. Th
 and the upper 39.98 um. The banks' logic also uses the free rows beside the banks. The clock trunk leaves the
 channels between the tiles in the feed strip and climbs the corridors c1 and c2, which banks do not cover. Its
 north taps stand in the lower channel as in Tarpon-SF, and a second row of taps in the upper channel drives the
-registers of lanes 1 and 3. The Metal5 stripes of the memory grid cross the banks' supply pins as they cross the
-two-port macros'.
+registers of lanes 1 and 3. The channels' rows are full, so part of each lane's registers stand beyond its banks.
+No routing layer crosses a bank vertically, so a clock leaf of the FIFOs' gated trees only serves registers on
+one side of every bank edge, and a tree that this splits has one level more. The Metal5 stripes of the memory
+grid cross the banks' supply pins as they cross the two-port macros'.

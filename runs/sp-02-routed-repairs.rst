@@ -3,8 +3,8 @@ sp-02-routed-repairs: the derivative's clock slew, address slew and power
 
 The whole sign-off of run ``sp-01-first-layouts`` failed the derivative on two checks, each at a handful of
 pins in lane 2. This run traced both to the full bank channels, mended the address slew on the routed layout
-and left the clock slew open after eight other repairs, and it traced the power at the workload against the
-Tarpon-SF-SP power budget. All builds here are development builds on the tile of release 2.0, at ``THREADS=8``
+and, after eight repairs that failed, the clock slew at the planning of the gated trees, and it traced the power
+at the workload against the Tarpon-SF-SP power budget. All builds here are development builds on the tile of release 2.0, at ``THREADS=8``
 (the top's steps run at four threads). The first rebuild of the ``sp-01-first-layouts`` layout on a new machine
 gave its figures again to the last digit (routed setup +0.541 ns, hold +0.083 ns, sign-off power of the top
 34.193 mW).
@@ -88,20 +88,28 @@ and, where it got that far, ``signoff run --only electrical,clocks,slack`` in a 
        flow's slow corner, the power recovery took setup to -1.388 ns before routing, and two data slews of
        2.64 ns (limit 2.51) were left after four routed rounds; stopped before sign-off
      - no
+   * - the bank-edge cuts again, on both axes (a bank's west and east edges as well), for the FIFOs' gated trees
+       alone, with the root buffer kept, so that a split tree is one level deeper
+     - 19 gated trees take a second level; no FIFO clock pin stands far from its leaf, the flow's worst register
+       clock slew is 0.174 ns (a control register), and sign-off's clock check passes (see below)
+     - yes
 
-What limits it
---------------
+Why the last attempt holds
+--------------------------
 
 Every attempt that moves or adds a cell in or near a lane's channel pushes another cell out of it, because the
 channel's rows are full after routing (lane 2: 26,661 um2 of cells on 26,688 um2 of rows, 22,947 um2 after
-placement), and whatever is pushed out is wired round a bank. The three clock pins stay over the limit until the channels hold their logic, which takes a
-change of the floorplan or of where each lane's input registers stand, beyond the routed repair. The layout is
-kept with the first attempt alone.
+placement), and whatever is pushed out is wired round a bank. The registers are left where the placer put them,
+and each leaf serves only registers on one side of every bank edge, so that no leaf wire runs round or along a
+bank. A tree split so takes one more level, and the tree builder pads the other gated trees to it, which the
+clock report's skew of 0.444 ns shows to be within its limit. The first form of the cuts, on one axis and with the
+gate driving the added level, grouped the registers at both ends of a bank into one leaf and, without the root
+buffer, left the tree stage's hold repair with far-flung buffers.
 
 The layout that is kept
 -----------------------
 
-The development build with the routed repair's rounds (the commit that records this run) gives:
+The development build with the routed repair's rounds alone gave:
 
 .. code-block:: text
 
@@ -109,9 +117,8 @@ The development build with the routed repair's rounds (the commit that records t
    -- eco: after round 2, 1 slew and load violations
    -- eco: after round 3, 0 slew and load violations
    -- routed: WNS 0.475 ns, TNS 0.000 ns, worst hold 0.083 ns, utilization 140.6%
-   -- PASS skew/clk/slow      0.449 ns <= 0.450 ns  2.122 to 2.572 ns, tiles and memories included
 
-``signoff run signoff/tarpon_sf_sp.toml --only electrical,clocks,slack,power`` on its filled layout:
+and ``signoff run signoff/tarpon_sf_sp.toml --only electrical,clocks,slack,power`` on its filled layout:
 
 .. code-block:: text
 
@@ -121,32 +128,56 @@ The development build with the routed repair's rounds (the commit that records t
          fail slew/func/typ_1p20V_25C: 202.87 ps (at most 150), u_fifo2.bank_data_q[0][30]$_DFF_PP0_/CLK; 3 of 5961 pins over
    figures: power_mw=34.196 period_ns=8.3167 setup_slack_ns=0.47301 hold_slack_ns=0.056861
 
-The electrical row was then taken off the pending list. Against run ``sp-01-first-layouts``:
+With the bank-edge cuts as well, the same checks (in a folder of their own, on a copy of the configuration that
+reads the experiment's build folder) gave:
+
+.. code-block:: text
+
+   -- tree: _01152__tree reaches 64 pins through 12 buffers in 2 levels, and 0 repeaters
+   -- eco: after round 2, 0 slew and load violations
+   -- routed: WNS 0.944 ns, TNS 0.000 ns, worst hold 0.064 ns, utilization 140.8%
+   -- PASS skew/clk/slow      0.444 ns <= 0.450 ns  2.104 to 2.548 ns, tiles and memories included
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row tarpon_sf_sp:clocks: remove the row
+   figures: power_mw=34.606 period_ns=8.3167 setup_slack_ns=1.0024 hold_slack_ns=0.013791
+
+Both pending rows came off the list.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``sp-01-first-layouts``
-     - this run
+     - repair rounds
+     - repair rounds and bank-edge cuts
    * - worst slew at a bank pin, slow corner (sign-off)
      - 0.826 ns, over 0.595
-     - 0 pins over, worst 0.439 ns at lane 2's bank 0 ``A_BIST_DIN[28]``
+     - 0.439 ns
+     - within its limit
    * - clock slew at registers, typical corner (sign-off)
      - 202.87 ps, 3 pins over 150
      - 202.87 ps, 3 pins over 150
+     - 110.87 ps (``u_control`` lane 1's ``config_q[24]``)
    * - setup, hold (sign-off)
      - +0.550, +0.057 ns
      - +0.473, +0.057 ns
+     - +1.002, +0.014 ns
    * - ``clk`` insertion, skew (clock report, slow)
      - 2.572, 0.449 ns
      - 2.572, 0.449 ns
+     - 2.548, 0.444 ns
    * - top's power at the workload (sign-off)
      - 34.193 mW
      - 34.196 mW
+     - 34.606 mW (clock tree 6.143, logic 4.366)
 
-The views in ``views/sp``, the base-layer digest and the control-bit change list (unchanged) were written again
-from this layout. No whole sign-off and no clean build of it were made.
+The hold slack of +0.014 ns is on ``cand_data[209]`` into lane 3's ``bank_data_q[1][17]`` at the fast corner.
+The views in ``views/sp``, the base-layer digest and the control-bit change list were written again from the kept
+layout, built in the development build's own folder. No whole sign-off and no clean build of it were made in this
+run.
 
 Power against the budget
 ------------------------
@@ -228,8 +259,7 @@ counted as unchanged, so it underestimated the part by 0.87 mW.
 What is open
 ------------
 
-- Sign-off's clock check at three clock pins of lane 2 (202.87 ps against 150 ps, and the part's target of
-  130 ps). It needs room in the channels, a floorplan change that no routed repair gives.
-- Power: 73.336 mW at the workload against the target of 72.5 mW, one layout. No repair aimed at power was tried
-  here.
-- No whole sign-off, no clean build and no record row of this layout.
+- Power: 73.746 mW at the workload (34.606 mW and the tiles' 4 x 9.785 mW) against the target of 72.5 mW. The
+  bank-edge cuts cost 0.41 mW of it. No repair aimed at power was tried here.
+- The hold slack of +0.014 ns at the fast corner has little margin.
+- No whole sign-off, no clean build and no record row of the kept layout.
