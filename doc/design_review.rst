@@ -501,8 +501,8 @@ the testbench guide.
      - high
      - The flow of Tarpon-SF with the part's settings, the checks run per part.
      - open: the part's one whole sign-off failed electrical, clocks and record (run ``sp-01-first-layouts``);
-       electrical and clocks are mended (run ``sp-02-routed-repairs``), power (73.746 mW against 72.5 mW) and
-       the record are not; each open item stands in the pending list.
+       electrical and clocks are mended, and the whole sign-off of the new layout is OPEN on the record alone
+       (run ``sp-02-routed-repairs``); power (73.745 mW against 72.5 mW) and the clean build are open.
    * - L1
      - The flat timing check loaded both corners in one session, so the fast corner's hold took slow delays.
      - high

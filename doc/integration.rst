@@ -868,9 +868,9 @@ base before it changes anything. A difference names the layer and the part of th
 Open items and weaknesses
 -------------------------
 
-- Tarpon-SF-SP is not signed off. Its layout passes sign-off's electrical, clock, slack and power checks run
-  alone (run ``sp-02-routed-repairs``), but no whole sign-off of it was made, the part has no row in the run
-  table, and its power at the workload of 73.746 mW is over the part's target of 72.5 mW. Each stands in
+- Tarpon-SF-SP is not signed off. The whole sign-off of its layout in a development build ended SIGNOFF OPEN
+  with every check passed but the run record (run ``sp-02-routed-repairs``), which waits for a clean build, and
+  its power at the workload of 73.745 mW is over the part's target of 72.5 mW. Each stands in
   ``signoff/pending`` with its figure.
 - The chip-level antenna deck on the merged GDS is left to the chip. The kit's antenna deck, made stricter so
   that a driver joined only through a higher metal is not counted, found no marker on the block's GDS of

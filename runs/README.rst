@@ -485,7 +485,7 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - 2026-12-24
      - Tarpon-SF-SP top
      - filled layout, views and digest in the development build; routed slew and load repair in rounds (bank
-       address slew mended); clock slew at three pins mended by bank-edge leaf groups (110.87 ps); 73.746 mW
+       address slew mended); clock slew at three pins mended by bank-edge leaf groups (110.87 ps); 73.745 mW
      - +0.944 (routed, before fill)
      - 0
      - +0.064

@@ -176,8 +176,28 @@ Both pending rows came off the list.
 
 The hold slack of +0.014 ns is on ``cand_data[209]`` into lane 3's ``bank_data_q[1][17]`` at the fast corner.
 The views in ``views/sp``, the base-layer digest and the control-bit change list were written again from the kept
-layout, built in the development build's own folder. No whole sign-off and no clean build of it were made in this
-run.
+layout, built in the development build's own folder, where it came out equal to the experiment (routed setup
++0.944 ns, hold +0.064 ns, skew 0.444 ns).
+
+Whole sign-off of the kept layout
+---------------------------------
+
+With the tile's own whole run in the same development build (``SIGNOFF PASS tarpon_tile: 29 passed; not
+applicable: frozen, macros, rebuilt, levels, faults``), ``signoff run signoff/tarpon_sf_sp.toml -j 8`` on the
+kept layout gave:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1086 s
+   PASS  mutants      2 of 2 items passed, 1595 s
+   PASS  drc          3 of 3 items passed, 2513 s
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... power_mw=73.745 period_ns=8.3167 setup_slack_ns=1.0024 hold_slack_ns=0.013791 ...
+   SIGNOFF OPEN tarpon_sf_sp (not signed off): 31 passed; open: record; not applicable: frozen, faults
+
+Every check passed but ``record``, which waits for a run with ``--record``, and which the pending list holds. Both
+mutants of the part's draw are caught, so no survivor is listed. The stricter antenna deck on the same GDS (``make
+eco-antenna PART=sp ECO_ANTENNA_GDS=build/tarpon_sf_sp/final.gds``) found 0 markers in 31 categories in 1094 s.
 
 Power against the budget
 ------------------------
@@ -259,7 +279,7 @@ counted as unchanged, so it underestimated the part by 0.87 mW.
 What is open
 ------------
 
-- Power: 73.746 mW at the workload (34.606 mW and the tiles' 4 x 9.785 mW) against the target of 72.5 mW. The
+- Power: 73.745 mW at the workload (34.606 mW and the tiles' 4 x 9.785 mW) against the target of 72.5 mW. The
   bank-edge cuts cost 0.41 mW of it. No repair aimed at power was tried here.
 - The hold slack of +0.014 ns at the fast corner has little margin.
-- No whole sign-off, no clean build and no record row of the kept layout.
+- No clean build and no record row of the kept layout, so the part is not signed off.
