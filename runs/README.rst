@@ -486,9 +486,9 @@ standard-cell area in um2 without the macros. The record of each run is the file
      - Tarpon-SF-SP top
      - filled layout, views and digest in the development build; routed slew and load repair in rounds (bank
        address slew mended); clock slew at three pins mended by bank-edge leaf groups (110.87 ps); 73.745 mW
-     - +0.944 (routed, before fill)
+     - +0.799
      - 0
-     - +0.064
+     - +0.019
      - 0
      - 0
      - 642,052

@@ -195,7 +195,20 @@ kept layout gave:
    figures: ... power_mw=73.745 period_ns=8.3167 setup_slack_ns=1.0024 hold_slack_ns=0.013791 ...
    SIGNOFF OPEN tarpon_sf_sp (not signed off): 31 passed; open: record; not applicable: frozen, faults
 
-Every check passed but ``record``, which waits for a run with ``--record``, and which the pending list holds. Both
+The flat timing check (``make top-flat-timing PART=sp``, one mode and corner a session, with the fill) on the same
+layout:
+
+.. code-block:: text
+
+   -- flat timing: func slow_1p08V_125C: WNS 0.799 ns, TNS 0.000 ns (0 ends), worst hold 0.165 ns, hold TNS 0.000 ns (0 ends)
+   -- flat timing: u_tile0 loop ...timing_q[3]... -> ...timing_q[6]...: slack 0.955 ns, capture edge 8.317 ns, one cycle, no exception
+   -- flat timing: func fast_1p32V_m40C: WNS 3.339 ns, TNS 0.000 ns (0 ends), worst hold 0.019 ns, hold TNS 0.000 ns (0 ends)
+   -- flat timing: shift slow_1p08V_125C: WNS 2.792 ns, TNS 0.000 ns (0 ends), worst hold 0.165 ns, hold TNS 0.000 ns (0 ends)
+   -- flat timing: shift fast_1p32V_m40C: WNS 6.003 ns, TNS 0.000 ns (0 ends), worst hold 0.019 ns, hold TNS 0.000 ns (0 ends)
+
+The tracker loop has the same +0.955 ns in every tile.
+
+Every check of the whole sign-off passed but ``record``, which waits for a run with ``--record``, and which the pending list holds. Both
 mutants of the part's draw are caught, so no survivor is listed. The stricter antenna deck on the same GDS (``make
 eco-antenna PART=sp ECO_ANTENNA_GDS=build/tarpon_sf_sp/final.gds``) found 0 markers in 31 categories in 1094 s.
 
@@ -281,5 +294,5 @@ What is open
 
 - Power: 73.745 mW at the workload (34.606 mW and the tiles' 4 x 9.785 mW) against the target of 72.5 mW. The
   bank-edge cuts cost 0.41 mW of it. No repair aimed at power was tried here.
-- The hold slack of +0.014 ns at the fast corner has little margin.
+- The hold slack of +0.014 ns at the fast corner in sign-off (+0.019 ns in the flat check) has little margin.
 - No clean build and no record row of the kept layout, so the part is not signed off.
